@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : test cases of the clusterer from fixed seeds
+# ============================================================================
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import orc_model as model  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+LOW  = -32768
+HIGH = 32767
+
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+class Spacing:
+    """Points kept further apart than a gap, on a grid of gap-sized cells."""
+
+    def __init__(self, gap):
+        self.gap = gap
+        self.size = max(gap, 1)
+        self.cells = {}
+
+    def key(self, point):
+        return tuple(value // self.size for value in point)
+
+    def clear(self, point):
+        kx, ky, kz = self.key(point)
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for dz in (-1, 0, 1):
+                    for other in self.cells.get((kx + dx, ky + dy, kz + dz), ()):
+                        if sum((a - b) ** 2 for a, b in zip(point, other)) <= self.gap ** 2:
+                            return False
+        return True
+
+    def add(self, point):
+        self.cells.setdefault(self.key(point), []).append(point)
+
+
+def clamp(value):
+    return max(LOW, min(HIGH, value))
+
+
+def cell_point(rng, cell, margin=0):
+    """A random point inside a coarse cell, given in cell coordinates."""
+    return tuple(((c << 10) + rng.randint(margin, 1023 - margin)) - 32768 for c in cell)
+
+
+def ball(rng, centre, radius, count):
+    points = []
+    while len(points) < count:
+        offset = [rng.randint(-radius, radius) for _ in range(3)]
+        if sum(value * value for value in offset) <= radius * radius:
+            points.append(tuple(clamp(c + o) for c, o in zip(centre, offset)))
+    return points
+
+
+def scatter(rng, spacing, count, low, high):
+    points = []
+    while len(points) < count:
+        point = tuple(rng.randint(a, b) for a, b in zip(low, high))
+        if spacing.clear(point):
+            spacing.add(point)
+            points.append(point)
+    return points
+
+
+# ============================================================================
+# Workload: the reference frame
+# ============================================================================
+
+WORKLOAD_SEED      = 1
+WORKLOAD_RADIUS    = 64
+WORKLOAD_MIN       = 4
+WORKLOAD_OBJECTS   = 36
+WORKLOAD_ISOLATED  = 410
+WORKLOAD_SPACING   = 34
+WORKLOAD_SPAN_XY   = 24000
+WORKLOAD_SPAN_Z    = 1500
+ISOLATED_SPAN_XY   = 32000
+ISOLATED_SPAN_Z    = 4000
+
+
+def object_surface(rng, count, spacing):
+    """Points on the top and four sides of a box, at a fixed area per point."""
+    shape = [rng.uniform(1.0, 3.0) for _ in range(3)]
+    unit_area = shape[0] * shape[1] + 2 * shape[2] * (shape[0] + shape[1])
+    scale = math.sqrt(count * spacing * spacing / unit_area)
+    width, depth, height = (value * scale for value in shape)
+    faces = [width * depth, width * height, width * height, depth * height, depth * height]
+
+    points = []
+    for _ in range(count):
+        pick = rng.uniform(0.0, sum(faces))
+        face = 0
+        while face < 4 and pick > faces[face]:
+            pick -= faces[face]
+            face += 1
+        u, v = rng.random(), rng.random()
+        points.append([
+            (u * width, v * depth, height),
+            (u * width, 0.0, v * height),
+            (u * width, depth, v * height),
+            (0.0, u * depth, v * height),
+            (width, u * depth, v * height),
+        ][face])
+    return points, (width, depth, height)
+
+
+def workload():
+    rng = random.Random(WORKLOAD_SEED)
+    radius = WORKLOAD_RADIUS
+    clustered = model.FRAME_POINTS - WORKLOAD_ISOLATED
+    weights = [rng.uniform(0.4, 1.6) for _ in range(WORKLOAD_OBJECTS)]
+    sizes = [int(clustered * weight / sum(weights)) for weight in weights]
+    sizes[0] += clustered - sum(sizes)
+
+    # Objects, each at least two radii clear of every other
+    placed = []
+    points = []
+    for size in sizes:
+        local, extent = object_surface(rng, size, WORKLOAD_SPACING)
+        while True:
+            origin = (rng.uniform(-WORKLOAD_SPAN_XY, WORKLOAD_SPAN_XY - extent[0]),
+                      rng.uniform(-WORKLOAD_SPAN_XY, WORKLOAD_SPAN_XY - extent[1]),
+                      rng.uniform(-WORKLOAD_SPAN_Z, WORKLOAD_SPAN_Z - extent[2]))
+            bounds = [(origin[a] - 2 * radius, origin[a] + extent[a] + 2 * radius)
+                      for a in range(3)]
+            if all(any(bounds[a][1] < other[a][0] or other[a][1] < bounds[a][0]
+                       for a in range(3)) for other in placed):
+                placed.append(bounds)
+                break
+        points += [tuple(round(o + p) for o, p in zip(origin, point)) for point in local]
+
+    # Isolated points, beyond the radius of every other point
+    spacing = Spacing(radius)
+    for point in points:
+        spacing.add(point)
+    points += scatter(rng, spacing, WORKLOAD_ISOLATED,
+                      (-ISOLATED_SPAN_XY, -ISOLATED_SPAN_XY, -ISOLATED_SPAN_Z),
+                      (ISOLATED_SPAN_XY, ISOLATED_SPAN_XY, ISOLATED_SPAN_Z))
+
+    rng.shuffle(points)
+    return radius, WORKLOAD_MIN, points
+
+
+# ============================================================================
+# Directed cases
+# ============================================================================
+
+def big_cluster():
+    rng = random.Random(2)
+    radius = 200
+
+    # 600 points within 100 of a coarse-cell corner whose eight cells
+    # hash to all four tiles, so every query claims from four tiles
+    points = ball(rng, (1024, 1024, 1024), 100, 600)
+    points += ball(rng, (-5000, 3000, 200), 100, 40)
+    spacing = Spacing(radius + 100)
+    spacing.add((1024, 1024, 1024))
+    spacing.add((-5000, 3000, 200))
+    points += scatter(rng, spacing, 20, (-12000, -12000, -2000), (12000, 12000, 2000))
+    rng.shuffle(points)
+    return radius, 4, points
+
+
+def cells_of_home(home, span):
+    return [(cx, cy, cz) for cx in span for cy in span for cz in span
+            if model.home_of_cell(cx, cy, cz) == home]
+
+
+def overflow_tile():
+    rng = random.Random(3)
+    radius = 64
+    spacing = Spacing(2 * radius + 70)
+    points = []
+
+    # 1,100 points homed to tile 2 in groups of 10 to 30
+    loaded = cells_of_home(2, range(30, 35))[:6]
+    homed = 0
+    while homed < 1100:
+        size = min(rng.randint(10, 30), 1100 - homed)
+        centre = cell_point(rng, rng.choice(loaded), margin=70)
+        if not spacing.clear(centre):
+            continue
+        spacing.add(centre)
+        points += ball(rng, centre, 60, size)
+        homed += size
+
+    # A few points homed to tiles 0 and 1, so the spill target varies
+    for home, count in ((0, 30), (1, 20)):
+        cells = cells_of_home(home, range(30, 35))[:2]
+        while count:
+            centre = cell_point(rng, rng.choice(cells), margin=70)
+            if not spacing.clear(centre):
+                continue
+            spacing.add(centre)
+            size = min(count, 10)
+            points += ball(rng, centre, 60, size)
+            count -= size
+
+    rng.shuffle(points)
+    return radius, 4, points
+
+
+def two_boxes():
+    rng = random.Random(4)
+    radius = 64
+    points = ball(rng, (-3000, 2500, 100), 30, 12)
+    points += ball(rng, (7000, -9000, -300), 30, 7)
+    points += ball(rng, (12000, 12000, 0), 30, 3)
+    spacing = Spacing(radius + 100)
+    for point in points:
+        spacing.add(point)
+    points += scatter(rng, spacing, 4, (-20000, -20000, -2000), (20000, 20000, 2000))
+    rng.shuffle(points)
+    return radius, 4, points
+
+
+def hash_cells(rng, count):
+    """Coarse cells that take every value on each axis and every single bit."""
+    cells = []
+    for axis in range(3):
+        for value in range(64):
+            cell = [rng.randrange(64) for _ in range(3)]
+            cell[axis] = value
+            cells.append(tuple(cell))
+    for bit in range(18):
+        number = 1 << bit
+        cells.append((number & 63, (number >> 6) & 63, number >> 12))
+        number ^= (1 << 18) - 1
+        cells.append((number & 63, (number >> 6) & 63, number >> 12))
+    while len(cells) < count:
+        cells.append(tuple(rng.randrange(64) for _ in range(3)))
+    return cells[:count]
+
+
+def box_limit(clusters):
+    """Isolated points and small groups, one to a coarse cell of hash_cells."""
+    rng = random.Random(8)
+    radius = 64
+    spacing = Spacing(3 * radius)
+    groups = []
+    for index, cell in enumerate(hash_cells(rng, 257)):
+        while True:
+            centre = cell_point(rng, cell, margin=radius)
+            if spacing.clear(centre):
+                break
+        spacing.add(centre)
+        group = [centre]
+        if index % 8 == 7:
+            group += ball(rng, centre, radius // 2, rng.randint(1, 3))
+        groups.append(group)
+
+    points = [point for group in groups[:clusters] for point in group]
+    random.Random(9).shuffle(points)
+    return radius, 1, points
+
+
+def face_points():
+    rng = random.Random(5)
+    points = []
+
+    # Groups on the six faces
+    for axis in range(3):
+        for side in (LOW, HIGH):
+            inward = 1 if side == LOW else -1
+            base = [rng.randint(-20000, 20000) for _ in range(3)]
+            base[axis] = side
+            for step in (0, 0, 1, 7, 511, 512):
+                point = list(base)
+                point[axis] = side + inward * step
+                points.append(tuple(point))
+            along = list(base)
+            along[(axis + 1) % 3] += 511
+            points.append(tuple(along))
+
+    # Groups at the eight corners
+    for corner in range(8):
+        base = [HIGH if (corner >> axis) & 1 else LOW for axis in range(3)]
+        inward = [-1 if value == HIGH else 1 for value in base]
+        for step in ((0, 0, 0), (0, 0, 0), (1, 1, 1), (295, 295, 295),
+                     (296, 296, 296), (511, 0, 0)):
+            points.append(tuple(b + i * s for b, i, s in zip(base, inward, step)))
+
+    rng.shuffle(points)
+    return points
+
+
+def faces(radius):
+    return radius, 1, face_points()
+
+
+def dup_points():
+    rng = random.Random(6)
+    points = []
+    for size in (12, 9, 8, 3, 2, 2, 1, 1, 1):
+        point = tuple(rng.randint(-30000, 30000) for _ in range(3))
+        points += [point] * size
+        points.append((point[0] + 1, point[1], point[2]))
+    rng.shuffle(points)
+    return 0, 2, points
+
+
+def one_point():
+    return 64, 0, [(-1, 0, 1)]
+
+
+def dropped_points():
+    rng = random.Random(7)
+    radius = 20
+
+    # Sixteen sheets of 16 x 16 points at the radius apart, each centred on a
+    # coarse-cell corner whose four cells in its plane hash to four tiles
+    corners = [(2 * k + 1) * 1024 - 32768 for k in range(32)]
+    points = []
+    for sheet in range(16):
+        centre = [rng.choice(corners) for _ in range(3)]
+        normal = sheet % 3
+        for u in range(16):
+            for v in range(16):
+                point = list(centre)
+                point[(normal + 1) % 3] += radius * u - 150
+                point[(normal + 2) % 3] += radius * v - 150
+                points.append(tuple(point))
+    rng.shuffle(points)
+
+    points += [tuple(rng.randint(LOW, HIGH) for _ in range(3)) for _ in range(2100)]
+    return radius, 4, points
+
+
+CASES = {
+    "workload":       workload,
+    "big_cluster":    big_cluster,
+    "overflow_tile":  overflow_tile,
+    "two_boxes":      two_boxes,
+    "box_limit_256":  lambda: box_limit(256),
+    "box_limit_257":  lambda: box_limit(257),
+    "faces_r0":       lambda: faces(0),
+    "faces_r511":     lambda: faces(511),
+    "dup_points":     dup_points,
+    "one_point":      one_point,
+    "dropped_points": dropped_points,
+}
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the clusterer.")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--estimate", action="store_true",
+                        help="print the cycle estimate of every case, not only the workload")
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    options = parser.parse_args()
+    options.out.mkdir(parents=True, exist_ok=True)
+
+    for name in options.names:
+        radius, min_points, points = CASES[name]()
+        result = model.write_case(options.out / name, radius, min_points, points)
+        summary = model.figures(result)
+        print(f"{name}: radius {radius} min_points {min_points} inputs {len(points)}"
+              f" records {len(result.records)} clusters {summary['clusters']}"
+              f" boxes {summary['boxes']} dropped_boxes {summary['dropped_boxes']}"
+              f" tile_points {summary['tile_points']} overflow {summary['overflow']}"
+              f" frontier_drops {summary['frontier_drops']} sweeps {summary['sweeps']}")
+
+        if name == "workload":
+            for key in ("objects", "isolated_share", "mean_neighbours", "clusters", "boxes"):
+                value = summary[key]
+                print(f"  {key:<16s} {value:.3f}" if isinstance(value, float)
+                      else f"  {key:<16s} {value}")
+        if name == "workload" or options.estimate:
+            for contexts in (2, 4, 6):
+                estimate = model.estimate_cycles(points, radius, min_points, contexts)
+                print(f"  estimate at {contexts} contexts: {estimate['total']} cycles"
+                      f" (load {estimate['load']}, build {estimate['build']},"
+                      f" cluster {estimate['cluster']}, output {estimate['output']},"
+                      f" scanned {estimate['scanned']}, node reads {estimate['node_reads']})")
+
+if __name__ == "__main__":
+    main()
