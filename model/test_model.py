@@ -33,8 +33,7 @@ def test_morton_against_bit_strings():
     rng = random.Random(11)
     for _ in range(500):
         x, y, z = (rng.randint(-32768, 32767) for _ in range(3))
-        bits = [f"{value ^ 0x8000 if value >= 0 else (value & 0xFFFF) ^ 0x8000:016b}"
-                for value in (x, y, z)]
+        bits = [f"{(value & 0xFFFF) ^ 0x8000:016b}" for value in (x, y, z)]
         text = "".join(bits[2][i] + bits[1][i] + bits[0][i] for i in range(16))
         assert model.morton(x, y, z) == int(text, 2)
         assert model.point_of(model.morton(x, y, z)) == (x, y, z)
