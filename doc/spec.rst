@@ -581,45 +581,20 @@ for resized and added cells beside them.
 
 The reference frame builds and clusters within 300,000 cycles at 4 query
 contexts and within 500,000 at 2. The cycles are counted as for
-CYCLES_LO and CYCLES_HI (*Navarrete-ORC interface*, section 4.2), and
-the workload run of the testbench prints ``FIGURE frame_cycles N``.
+CYCLES_LO and CYCLES_HI (*Navarrete-ORC interface*, section 4.2). The
+reference frame is the test case ``workload``, a full frame of 4,096
+points at the reset values of RADIUS and MIN_POINTS, with 36 objects,
+10% isolated points and between 8 and 16 neighbours on average for a
+point of an object. Its recipe and the figures that the model measures
+on it are given in *Navarrete-ORC test cases*, section 2. The workload
+run of the testbench sends it twice back to back and prints
+``FIGURE frame_cycles N`` for the longer frame.
 
-The reference frame is a full frame of 4,096 points at the reset values
-of RADIUS (64) and MIN_POINTS (4). The model generates it from a fixed
-seed as follows.
-
-- 32 objects of 115 points each, uniform in a cube of 200 units. The low
-  corners of the cubes are uniform in -30,000 to 29,799 on each axis, and
-  any two cubes are at least 328 units apart on some axis.
-- 416 isolated points, uniform over the whole coordinate range, each more
-  than 128 units from every other point.
-- The 4,096 points are sent in random order, one a cycle, with
-  ``pt_last`` on the last and ``lb_ready`` held high.
-
-A point of an object then has about 10 neighbours within the radius, and
-the frame gives about 450 clusters. Table 13 estimates the cycles at 4
-contexts from the recipe.
-
-==============================  =================  =============================================
-Phase                           Cycles (estimate)  Basis
-==============================  =================  =============================================
-Load                            4,096              one point a cycle
-Build                           28,000             about 9,200 slot visits a tile over 11
-                                                   levels, 3 cycles each
-Queries of object points        170,000            3,680 queries testing about 46 points each,
-                                                   one point a cycle in one tile
-Seeds and isolated points       36,000             about 450 clusters at about 80 cycles
-Output                          100                about 35 boxes of 2 records, and the end record
-Total                           238,000            against 300,000
-==============================  =================  =============================================
-
-The scanner bounds the frame at 4 contexts, because an object lies in
-one tile and its queries are served one cluster at a time. A query of an
-object point reads about 28 node entries, 110 cycles of one context, and
-4 contexts together start a query about every 28 cycles, against the 46
-cycles of the scanner.
-At 2 contexts the descent becomes the bound at about 55 cycles a query,
-about 270,000 cycles a frame. If the workload run exceeds the limit, a
+The model's cycle estimate of the frame leaves about 40% of the limit at
+4 contexts and about half of it at 2. At 4 contexts the leaf scanner sets
+the pace, because an object lies mostly in one tile and its queries are
+served by one distance unit at one point a cycle. At 2 contexts the
+descent becomes the bound. If the workload run exceeds the limit, a
 second distance unit on the other leaf bank is the first remedy.
 
 12 Status

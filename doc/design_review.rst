@@ -1,0 +1,175 @@
+==========================================
+Navarrete-ORC design review
+==========================================
+
+The plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. Three
+independent passes looked at ordinary operation, at limits, errors and
+mode changes, and at the budgets. The reviews read the plan and the
+kit's SRAM and cell data, worked concrete cases through them by hand,
+and ran nothing. Each finding was fixed in the plan before the
+specification was written. A second reading of the fixed plan found
+R13 to R15. Work that later changes the architecture is reviewed in the
+same way.
+
+1 Findings
+==========
+
+Table 1 lists the findings with the failing case, the severity, the fix
+and the test or run that covers it. Bench runs are named by their
+arguments to the testbench.
+
+.. list-table:: Table 1. Findings of the plan review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The reference frame has about 440 clusters, and a sweep of 512
+       cycles at each close adds about 225,000 cycles, which brings the
+       frame to about 390,000 cycles against 300,000.
+     - high
+     - A cluster closes on an empty frontier with no query in flight,
+       and a sweep runs only after a dropped push. Seeds come from a
+       rising pointer in each tile.
+     - ``+test=workload`` with the RTL built at 4 and at 2 query
+       contexts, and ``+test=directed +cases=big_cluster``
+   * - R2
+     - A full frame almost always overflows a tile, and the old rule
+       then sent every query of the frame to all four tiles.
+     - medium
+     - A 4x4 spill map adds only the receiving tiles to the mask of a
+       query. A full frame normally sets an overflow flag and loses no
+       point.
+     - ``+test=directed +cases=overflow_tile`` and ``+test=workload``
+   * - R3
+     - A tile received only the centre and r², but its overlap test
+       needs the box of the centre plus and minus r.
+     - medium
+     - ``cfg_`` carries r and r², and each tile forms the same clamped
+       box as the top.
+     - every clustering run, and ``+test=directed
+       +cases=faces_r0,faces_r511``
+   * - R4
+     - With two boxed clusters, the box records of cluster 0 leave after
+       the label records of cluster 1, against the stated rule that the
+       records of a cluster leave together.
+     - medium
+     - Label records leave cluster by cluster, then the box records in
+       label order, then the end record.
+     - every bench run, and ``+test=directed +cases=two_boxes``
+   * - R5
+     - With one node read a cycle taken in turn, six contexts get one
+       read each every 6 cycles without any bank conflict, which breaks
+       the 4-cycle level.
+     - medium
+     - Each node bank has its own read port and overlap-and-pick unit, a
+       context issues to the bank of its next entry, and a conflict is
+       served round-robin.
+     - an assertion that a context without a bank conflict finishes each
+       level within 4 cycles, in every clustering run, with the RTL
+       built at 2, 4 and 6 query contexts
+   * - R6
+     - The seed was pushed unclaimed, so its own query found it within
+       the radius and pushed it again.
+     - medium
+     - The tile claims the seed with its label when it returns it.
+     - every bench run (one label record for each point)
+   * - R7
+     - With MIN_POINTS at 1 the reference frame gives about 440 boxes
+       for 256 entries, and box 256 overwrote entry 0 or was lost
+       without a trace in the end record.
+     - high
+     - Boxes beyond the 256th are dropped, counted and flagged in the
+       end record.
+     - ``+test=directed +cases=box_limit_256,box_limit_257``
+   * - R8
+     - Points at x = 32,767 and 32,760 with radius 20 give an upper
+       bound that wraps to 0x0013. No child overlaps, and the two points
+       become two clusters.
+     - high
+     - The box is formed with one extra bit and clamped to 0 and 65,535
+       on each axis before the tile mask and the overlap test.
+     - ``+test=directed +cases=faces_r0,faces_r511``
+   * - R9
+     - ``rp_rst_n`` falls in the cycle the core writes from the held
+       address and data, and the core writes a mix of old and cleared
+       bits. In the mirror case a core reset clears the read data while
+       the acknowledge is crossing, and ``rp_ack`` rises with wrong data.
+     - high
+     - The held address, write data, write flag and read data are
+       cleared by neither reset, and the core copies the request in the
+       cycle its synchronized request rises (see also R15).
+     - ``+test=reset_transfer`` (each reset alone and both together in
+       each cycle of a register transfer, then the next access), with
+       ``+test=reset_core`` and ``+test=reset_port``
+   * - R10
+     - The south edge carried 119 signals against about 111 vertical
+       tracks on Metal2, Metal4 and TopMetal1 in the 25 um channel,
+       because the tiles block every layer to TopMetal1 and TopMetal2
+       carries the power of the top.
+     - high
+     - The register port data is 16 bits wide, and the scan pins stand
+       at the band ends of the west and east edges, which leaves 45
+       south signals.
+     - the floorplan check in CI (pin sides, channel width), and the
+       global route of the top without overflow in the channel
+   * - R11
+     - About 4,000 scan flops a tile at 63.5 um² and 13,000 other cells
+       at about 10 um² need about 384,000 um² against 323,000 um²
+       planned at 19 um² a cell, and utilization started near 56%
+       overall and 62% in the tile rows.
+     - medium
+     - The outline is derived from 63.5 um² a flop and about 10 um² for
+       other cells. The core of about 3,480 x 2,320 um has tile rows of
+       about 940 um and a band of about 440 um, each near 52%.
+     - the utilization check in CI at the first floorplan of each level,
+       and the outline goal added at RTL freeze
+   * - R12
+     - A band stage of ``buf_4`` and 300 um of Metal3 loses 8.3 ps to
+       the capacitance change against a planned margin of 1.45 ps, and
+       replacing ``o21ai_1`` costs about 70 ps a cell, about 1.3 ns on a
+       carry chain of 18.
+     - medium
+     - The arithmetic stages keep at least 15% of the period as slack. A
+       what-if timing run before the first layout is frozen lists the
+       paths that the ECO must mend.
+     - the what-if timing run with its record in ``runs/``, and the
+       sign-off run of the ECO
+   * - R13
+     - A sweep starts with the frontier empty and no query in flight, so
+       the close condition holds again in the next cycle. The cluster
+       closes before the sweep returns its points, which are then
+       expanded under the next label.
+     - high
+     - Each tile ends its sweep with a done record. The drop flag is
+       cleared when the sweep starts, and the frontier is not popped,
+       nor the cluster closed, until all four done records have arrived.
+     - ``+test=directed +cases=big_cluster``
+   * - R14
+     - A claim of slot 12 is decided in cycle 5 and written in cycle 6.
+       A second read of slot 12, issued in cycle 4, shows it unclaimed
+       and reaches the claim stage in cycle 9, when the first claim is
+       no longer in flight. The point is claimed twice and gets two
+       label records.
+     - high
+     - The claim stage compares each point with every claim decided
+       since its own read was issued, including claims already written.
+     - every clustering run (one label record for each point), and
+       ``+test=directed +cases=big_cluster``
+   * - R15
+     - The core answers a write and ``rst_n`` falls while the
+       acknowledge is still crossing to ``rp_clk``. The front end keeps
+       the request, and the core performs the write again after the
+       reset, against the promise that an answered access completes once
+       with the values from before the reset.
+     - medium
+     - The promise is replaced. An access whose ``rp_ack`` was seen high
+       at the port before ``rst_n`` falls completes with the values from
+       before the reset. For any other access the order is free (before
+       the reset, after it or both), and a read may return either value.
+     - ``+test=reset_transfer``
