@@ -99,9 +99,9 @@ describes the build.
 A cluster starts from a seed. The sequencer asks the lowest-numbered tile
 that is not yet exhausted for a seed, with the next label on
 ``qry_label``. A seed record opens a cluster with that label. The label
-record of the seed is sent, and the seed is pushed onto the frontier. A no-seed
-record marks that tile exhausted for the frame, and the next tile is
-asked. Clustering ends when all four tiles are exhausted.
+record of the seed is sent, and the seed is pushed onto the frontier. A
+no-seed record marks that tile exhausted for the frame, and the next
+tile is asked. Clustering ends when all four tiles are exhausted.
 
 While a cluster is open, the sequencer pops the frontier and sends each
 entry as a query. The query carries the Morton code and slot of its
@@ -109,12 +109,12 @@ centre and the label of the cluster, and ``qry_owner`` is set only at the
 tile that holds the centre. It goes to the tile mask of section 8 of
 *Navarrete-ORC interface*, and only when each tile of the mask has a free
 query credit. A tile has ``QUERY_CONTEXTS`` credits and returns one with
-each done record. Each point record gives a label record with the label
-of the cluster and the signed coordinates of the point, updates the count
-and box of the cluster, and is pushed onto the frontier with its owner
-tile (the tile that returned it) and slot. A push onto a full frontier (512
-entries) is dropped and sets the drop flag. The dropped point stays
-claimed and unexpanded in its tile.
+each done record. Each point record of a query gives a label record with
+the label of the cluster and the signed coordinates of the point,
+updates the count and box of the cluster, and is pushed onto the
+frontier with its owner tile (the tile that returned it) and slot. A
+push onto a full frontier (512 entries) is dropped and sets the drop
+flag. The dropped point stays claimed and unexpanded in its tile.
 
 A cluster can close when the frontier is empty, no query is in flight,
 and no result or record is in progress. If the drop flag is clear, the
@@ -326,14 +326,16 @@ The modes are ``func``, with ``scan_en`` and ``scan_mode`` at 0, and
 
 The register port crosses by its four-phase handshake, with a two-flop
 synchronizer for the request into ``clk`` and one for the acknowledge
-into ``rp_clk``. The front end holds the address, write data and write
-flag in ``rp_clk`` registers while the request is high. The core copies
-them in the cycle its synchronized request rises, performs the access,
-and holds the read data in a ``clk`` register until the acknowledge
-falls. These held registers load only during a handshake and are cleared
-by neither reset. The core's reset state is synchronized into ``rp_clk``
-by a third two-flop synchronizer, so that the front end knows when the
-core is in reset.
+into ``rp_clk``. The front end loads the address, write data and write
+flag into ``rp_clk`` registers when a request starts, and they stay
+unchanged until the acknowledge has fallen. The core performs the access
+from them in the cycle its synchronized request rises. It keeps the read
+data in a ``clk`` register until the next read, and ``rp_rdata`` is
+driven from that register. These held registers are cleared by neither
+reset. The reset state of the core is brought into ``rp_clk`` by a reset
+synchronizer, which falls with ``rst_n`` and rises two ``rp_clk`` edges
+after it. The front end passes a request to the core only while that
+state shows the core running.
 
 6.3 Reset length
 ----------------
@@ -341,33 +343,41 @@ core is in reset.
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer on their own clock. ``scan_mode`` bypasses the
 synchronizers. Each reset must be held low for at least 4 ``rp_clk``
-cycles (160 ns). The core reset sets that length. Every ``clk`` flop,
-including the request synchronizer, clears when ``rst_n`` falls, but the
-front end must also see the core in reset while the core is still in
-reset, so that it discards an acknowledge still inside its synchronizer
-and waits for the core to return. Table 8 adds up the time that takes.
+cycles (160 ns). The core reset needs the longer time. Every ``clk`` flop,
+including the request synchronizer and the acknowledge register, clears
+when ``rst_n`` falls. Before ``rst_n`` rises, the handshake must also be
+clean on the ``rp_clk`` side. The front end must have dropped its
+request, so that the request synchronizer of the core leaves reset with
+the request low. The acknowledge synchronizer, which ``rst_n`` does not
+clear, must have flushed the acknowledge from before the reset, so that
+it cannot answer a later request. Table 8 adds up the time, counted in
+``rp_clk`` cycles from the fall of ``rst_n``.
 
-==============================================================  ===========  ========
-Step                                                            rp_clk       Time
-==============================================================  ===========  ========
-From the asynchronous assertion to the next ``rp_clk`` edge     1            40 ns
-A first sample lost to metastability                            1            40 ns
-Two-flop synchronizer of the core reset state                   2            80 ns
-Core reset, minimum                                             4            160 ns
-==============================================================  ===========  ========
+=================================================================  ======  ======
+Step                                                               Cycles  Time
+=================================================================  ======  ======
+Next ``rp_clk`` edge after the asynchronous assertion              1       40 ns
+A first sample lost to metastability                               1       40 ns
+Second flop of the acknowledge synchronizer                        1       40 ns
+Spare                                                              1       40 ns
+Core reset, minimum                                                4       160 ns
+=================================================================  ======  ======
 
-The acknowledge synchronizer is not cleared by ``rst_n``. It shows the
-cleared acknowledge within 2 ``rp_clk`` cycles (80 ns), inside the same
-time. The top and each tile release their own synchronizers within one
-``clk`` cycle of each other, which the registered tile ports absorb.
+The request is dropped after the first two steps, and the acknowledge
+synchronizer is clean after the third. The front end accepts the next
+request two ``rp_clk`` edges after ``rst_n`` rises, when the reset state
+of the core shows it running. The top and each tile release their own
+synchronizers within one ``clk`` cycle of each other, which the
+registered tile ports absorb.
 
 The register-port reset needs less. When ``rp_rst_n`` falls, the front
 end clears its request, its acknowledge synchronizer and ``rp_ack``. The
 core must then see the request fall and lower its acknowledge before the
-front end leaves reset. That takes one ``clk`` cycle to the next edge,
-two through the request synchronizer and one for the acknowledge
-register, 4 ``clk`` cycles (34.8 ns). The common minimum of 160 ns covers
-it with margin, and one pulse of that length can drive both resets.
+front end leaves reset and samples it again. That takes one ``clk``
+cycle to the next edge, two through the request synchronizer and one for
+the acknowledge register, 4 ``clk`` cycles (34.8 ns). The common minimum
+of 160 ns covers it with margin, and one pulse of that length can drive
+both resets.
 
 6.4 Reset of one domain
 -----------------------
@@ -378,22 +388,21 @@ The port behaviour of each reset is given in section 5 of
 A core reset alone clears every ``clk`` flop of the top and the tiles.
 The fill counts, the build done flags, the seed pointers, the claim
 histories, the frontier and box table pointers, the result credits and
-the registers of the core return to their reset values, so the tiles are
-empty and the frame in progress is lost with its records. SRAM contents
-are kept but are never read before they are written again. The front end
-keeps running. It holds a pending request without acknowledge until the
-core leaves reset, and the core then performs it. An access whose
-``rp_ack`` was already seen high completes with the values from before
-the reset. The front end lowers ``rp_ack`` only after ``rp_req`` has
-fallen, and ``rp_rdata`` comes from the read data register, which
-neither reset clears. For any other access the order is free, as
-section 5 of *Navarrete-ORC interface* states.
+the registers of the core return to their reset values. The tiles are
+then empty, and the frame in progress is lost with its records. SRAM
+contents are kept but are never read before they are written again. The
+front end keeps running. A request that is pending waits without
+acknowledge until the core runs again, and the core then performs it. An
+access whose ``rp_ack`` was already seen high completes with the values
+from before the reset, because the access was performed before the
+reset and the read data register is not cleared. For any other access
+the order is free, as section 5 of *Navarrete-ORC interface* states.
 
 A register-port reset alone clears the front end. ``rp_ack`` stays low
-and ``rp_req`` is ignored until the reset has been released and the core
-has lowered its acknowledge. The core keeps running with its registers.
-A write that the core has already copied completes from the held
-registers, and the data of a read is discarded.
+and ``rp_req`` is ignored until the reset has been released and the
+acknowledge of the core has fallen. The core keeps running with its
+registers. A write that the core has already performed stays done, and
+the data of a read is discarded.
 
 7 Scan
 ======
