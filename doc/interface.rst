@@ -16,31 +16,31 @@ that verification needs is given here once.
 Table 1 lists the ports of ``orc_top``. Every input is sampled on the
 rising edge of its clock, and every output is driven from a register.
 
-========================  =====  ========  =====  ====================================
-Port                      Dir    Width     Clock  Function
-========================  =====  ========  =====  ====================================
-clk                       in     1         -      core clock, 115 MHz
-rst_n                     in     1         -      core reset, active low, asynchronous
-pt_valid                  in     1         clk    point stream valid
-pt_ready                  out    1         clk    point stream ready
-pt_data                   in     48        clk    point {z, y, x}, signed 16-bit each
-pt_last                   in     1         clk    last point of the frame
-lb_valid                  out    1         clk    label stream valid
-lb_ready                  in     1         clk    label stream ready
-lb_data                   out    64        clk    output record (section 3)
-rp_clk                    in     1         -      register-port clock, 25 MHz
-rp_rst_n                  in     1         -      register-port reset, active low
-rp_req                    in     1         rp_clk request, four-phase
-rp_ack                    out    1         rp_clk acknowledge, four-phase
-rp_write                  in     1         rp_clk 1 for a write, 0 for a read
-rp_addr                   in     6         rp_clk register address
-rp_wdata                  in     16        rp_clk write data
-rp_rdata                  out    16        rp_clk read data, valid while rp_ack is high
-scan_en                   in     1         -      scan shift enable
-scan_mode                 in     1         -      test mode, bypasses reset synchronizers
-scan_in                   in     20        -      scan chain inputs
-scan_out                  out    20        -      scan chain outputs
-========================  =====  ========  =====  ====================================
+========================  =====  ========  ======  ====================================
+Port                      Dir    Width     Clock   Function
+========================  =====  ========  ======  ====================================
+clk                       in     1         -       core clock, 115 MHz
+rst_n                     in     1         -       core reset, active low, asynchronous
+pt_valid                  in     1         clk     point stream valid
+pt_ready                  out    1         clk     point stream ready
+pt_data                   in     48        clk     point {z, y, x}, signed 16-bit each
+pt_last                   in     1         clk     last point of the frame
+lb_valid                  out    1         clk     label stream valid
+lb_ready                  in     1         clk     label stream ready
+lb_data                   out    64        clk     output record (section 3)
+rp_clk                    in     1         -       register-port clock, 25 MHz
+rp_rst_n                  in     1         -       register-port reset, active low
+rp_req                    in     1         rp_clk  request, four-phase
+rp_ack                    out    1         rp_clk  acknowledge, four-phase
+rp_write                  in     1         rp_clk  1 for a write, 0 for a read
+rp_addr                   in     6         rp_clk  register address
+rp_wdata                  in     16        rp_clk  write data
+rp_rdata                  out    16        rp_clk  read data, valid while rp_ack is high
+scan_en                   in     1         -       scan shift enable
+scan_mode                 in     1         -       test mode, bypasses reset synchronizers
+scan_in                   in     20        -       scan chain inputs
+scan_out                  out    20        -       scan chain outputs
+========================  =====  ========  ======  ====================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 
@@ -122,6 +122,8 @@ The port is a four-phase handshake on ``rp_clk``. The requester drives
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` and raises ``rp_req``. The
 core performs the access and ``rp_ack`` rises, with ``rp_rdata`` valid
 for a read. The requester then lowers ``rp_req``, and ``rp_ack`` falls.
+Once high, ``rp_ack`` stays high until ``rp_req`` is low, also across a
+core reset, and only a register-port reset takes it low earlier.
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` must stay unchanged while
 ``rp_req`` is high, and a new request may start once ``rp_ack`` is low.
 An access takes about 3 ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``.
@@ -145,7 +147,7 @@ Address  Name           Access  Width  Reset     Function
 0x05     LAST_POINTS    RO      13     0x0000    points of the last frame
 0x06     LAST_CLUSTERS  RO      13     0x0000    clusters of the last frame
 0x07     LAST_BOXES     RO      9      0x000     boxes of the last frame
-0x08     LAST_DROPPED   RO      13     0x0000    points dropped in the last frame
+0x08     LAST_DROPPED   RO      13     0x0000    points dropped in the last frame, saturates
 0x09     LAST_BOXDROP   RO      12     0x000     boxes dropped in the last frame
 0x0A     CYCLES_LO      RO      16     0x0000    cycles of the last frame, bits 15:0
 0x0B     CYCLES_HI      RO      16     0x0000    cycles of the last frame, bits 31:16
@@ -154,7 +156,7 @@ Address  Name           Access  Width  Reset     Function
 
 The phase field reads 0 when idle, 1 in load, 2 in build, 3 in
 clustering and 4 in output. The overflow and dropped flags belong to
-the frame in progress, or to the last frame when idle. The LAST_
+the frame in progress, or to the last frame when idle. The last-frame
 registers and FRAMES are updated in the cycle the end record is sent.
 The cycle count of a frame runs from the cycle its first point is
 accepted to the cycle its end record is accepted, both counted.
@@ -165,10 +167,9 @@ accepted to the cycle its end record is accepted, both counted.
 ``rst_n`` resets the core of the top and of every tile. ``rp_rst_n``
 resets the register-port front end. Each is asserted asynchronously and
 released through a two-flop synchronizer on its own clock. Each must be
-held low for at least 4 ``rp_clk`` cycles (160 ns). That covers the
-two-flop synchronizer of the core reset state in the ``rp_clk`` domain
-with one cycle to spare, and the request and acknowledge synchronizers
-of both directions.
+held low for at least 4 ``rp_clk`` cycles (160 ns), which lets the
+request and acknowledge synchronizers of both directions settle before
+the release (section 6 of the specification derives it).
 
 A core reset alone returns the registers of the core to their reset
 values, empties the tiles, drops the frame in progress and its output
