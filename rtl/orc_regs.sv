@@ -7,6 +7,7 @@ module orc_regs
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                core_reset_n,
   input  logic                rp_clk,
   input  logic                rp_rst_n,
   input  logic                scan_en,
@@ -37,8 +38,8 @@ module orc_regs
   // Register-port front end
   // --------------------------------------------------------------------------
   // A request is passed on only while the core is out of reset as seen on
-  // rp_clk, so the core's request synchronizer leaves reset with the request
-  // low. The held address, data and write flag load only when a request
+  // rp_clk (core_reset_n is the reset port itself), so the core's request
+  // synchronizer leaves reset with the request low. The held address, data and write flag load only when a request
   // starts, so neither reset needs to clear them.
   logic        core_run_rp;
   logic        frontend_run_q;
@@ -51,7 +52,7 @@ module orc_regs
 
   orc_reset_sync u_core_state_sync (
     .clk        (rp_clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_reset_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (core_run_rp)
   );

@@ -286,6 +286,7 @@ module orc_top
   orc_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .core_reset_n  (rst_n),
     .rp_clk        (rp_clk),
     .rp_rst_n      (port_rst_n),
     .scan_en       (scan_en),
