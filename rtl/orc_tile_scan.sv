@@ -9,11 +9,11 @@
 //   cycle c+1  address at the bank
 //   cycle c+2  macro output
 //   cycle c+3  leaf word registered (orc_tile_arb); distance stage 1: three
-//              17-bit differences, magnitudes, |d| > r means out, 9-bit
-//              magnitudes kept
-//   cycle c+4  distance stage 2: squares of the 9-bit magnitudes, their sum
-//              against r^2
-//   cycle c+5  claim stage: claim, claim write request, result record
+//              17-bit differences and their magnitudes; |d| > r on any axis
+//              means out, else the 9-bit magnitudes go on
+//   cycle c+4  distance stage 2: squares of the three 9-bit magnitudes
+//   cycle c+5  distance stage 3: sum of the squares against r^2
+//   cycle c+6  claim stage: claim, claim write request, result record
 //
 // Sources of tokens, one kind at a time by the top's flow control:
 // - Queries: the bucket queue holds the buckets that the descent found, in
@@ -30,9 +30,9 @@
 // unless a claim of the same slot was decided in one of the last
 // CLAIM_WINDOW cycles. A claim decided in cycle d is written at the macro
 // edge at the end of d+1 (claim writes always get their bank); a read issued
-// in cycle r reads at the end of r+1 and reaches the claim stage in r+5. The
+// in cycle r reads at the end of r+1 and reaches the claim stage in r+6. The
 // read sees every claim decided before r, and a claim decided in r itself
-// took the bank that the read needed; the window covers r to r+4.
+// took the bank that the read needed; the window of six covers r to r+5.
 //
 // Results: an 8-entry record FIFO; a token is issued only while the FIFO has
 // room for it and every token in flight. A record leaves while the tile holds
@@ -89,7 +89,7 @@ module orc_tile_scan
 );
 
   localparam int FIFO_DEPTH   = 8;
-  localparam int CLAIM_WINDOW = 5;
+  localparam int CLAIM_WINDOW = 6;
   localparam int CREDIT_W     = 4;
 
   typedef enum logic [2:0] {
@@ -132,10 +132,12 @@ module orc_tile_scan
   // ------------------------------------------------------------------
   // Pipeline registers
   // ------------------------------------------------------------------
-  logic [5:1]                       tv_q;
-  tkind_t                           tk_q [5:1];
-  logic [CTX_W-1:0]                 tctx_q [5:1];
-  logic [SLOT_W-1:0]                tslot_q [5:1];
+  localparam int NST = 6;
+
+  logic [NST:1]                     tv_q;
+  tkind_t                           tk_q [NST:1];
+  logic [CTX_W-1:0]                 tctx_q [NST:1];
+  logic [SLOT_W-1:0]                tslot_q [NST:1];
 
   logic [CODE_W-1:0]                t4_code_q;
   logic                             t4_claimed_q;
@@ -145,7 +147,12 @@ module orc_tile_scan
   logic [CODE_W-1:0]                t5_code_q;
   logic                             t5_claimed_q;
   logic                             t5_expanded_q;
-  logic                             t5_in_q;
+  logic [2:0][17:0]                 t5_sq_q;
+  logic                             t5_out_q;
+  logic [CODE_W-1:0]                t6_code_q;
+  logic                             t6_claimed_q;
+  logic                             t6_expanded_q;
+  logic                             t6_in_q;
 
   // ------------------------------------------------------------------
   // Modes
@@ -189,7 +196,7 @@ module orc_tile_scan
 
   always_comb begin
     in_pipe = '0;
-    for (int s = 1; s <= 5; s++) begin
+    for (int s = 1; s <= NST; s++) begin
       in_pipe = in_pipe + {3'd0, tv_q[s]};
     end
     room = ({1'b0, f_used_q} + {1'b0, in_pipe}) < (FP_W + 2)'(FIFO_DEPTH);
@@ -299,18 +306,24 @@ module orc_tile_scan
   end
 
   // ------------------------------------------------------------------
-  // Distance stage 2 (cycle c+4): sum of squares against r^2
+  // Distance stage 2 (cycle c+4): squares
   // ------------------------------------------------------------------
-  logic [19:0]                      d2_sum;
-  logic                             d2_in;
+  logic [2:0][17:0]                 d2_sq;
 
   always_comb begin
-    d2_sum = 20'd0;
     for (int a = 0; a < 3; a++) begin
-      d2_sum = d2_sum + (20'(t4_mag_q[a]) * 20'(t4_mag_q[a]));
+      d2_sq[a] = 18'(t4_mag_q[a]) * 18'(t4_mag_q[a]);
     end
-    d2_in = !t4_out_q && (d2_sum <= {2'd0, radius_sq});
   end
+
+  // ------------------------------------------------------------------
+  // Distance stage 3 (cycle c+5): sum of the squares against r^2
+  // ------------------------------------------------------------------
+  logic [19:0]                      d3_sum;
+  logic                             d3_in;
+
+  assign d3_sum = {2'd0, t5_sq_q[0]} + {2'd0, t5_sq_q[1]} + {2'd0, t5_sq_q[2]};
+  assign d3_in = !t5_out_q && (d3_sum <= {2'd0, radius_sq});
 
   // ------------------------------------------------------------------
   // Claim stage (cycle c+5)
@@ -324,13 +337,13 @@ module orc_tile_scan
   always_comb begin
     win_hit = 1'b0;
     for (int k = 0; k < CLAIM_WINDOW; k++) begin
-      if (win_v_q[k] && (win_slot_q[k] == tslot_q[5])) begin
+      if (win_v_q[k] && (win_slot_q[k] == tslot_q[NST])) begin
         win_hit = 1'b1;
       end
     end
   end
 
-  assign seed_hit = tv_q[5] && (tk_q[5] == TK_SEED) && sd_act_q && !t5_claimed_q;
+  assign seed_hit = tv_q[NST] && (tk_q[NST] == TK_SEED) && sd_act_q && !t6_claimed_q;
 
   always_comb begin
     claim = 1'b0;
@@ -339,27 +352,27 @@ module orc_tile_scan
     c_done = '0;
     cl_label = '0;
     for (int i = 0; i < NCTX; i++) begin
-      if (tctx_q[5] == CTX_W'(i)) begin
+      if (tctx_q[NST] == CTX_W'(i)) begin
         cl_label = c_label[i];
       end
     end
-    if (tv_q[5]) begin
-      case (tk_q[5])
+    if (tv_q[NST]) begin
+      case (tk_q[NST])
         TK_PT: begin
-          claim = t5_in_q && !t5_claimed_q && !win_hit;
+          claim = t6_in_q && !t6_claimed_q && !win_hit;
           f_push = claim;
         end
         TK_QDONE: begin
           f_push = 1'b1;
           f_push_kind = RES_DONE;
           for (int i = 0; i < NCTX; i++) begin
-            if (tctx_q[5] == CTX_W'(i)) begin
+            if (tctx_q[NST] == CTX_W'(i)) begin
               c_done[i] = 1'b1;
             end
           end
         end
         TK_SWP: begin
-          f_push = t5_claimed_q && !t5_expanded_q;
+          f_push = t6_claimed_q && !t6_expanded_q;
         end
         TK_SWDONE: begin
           f_push = 1'b1;
@@ -382,7 +395,16 @@ module orc_tile_scan
   end
 
   assign cl_req = claim;
-  assign cl_slot = tslot_q[5];
+  assign cl_slot = tslot_q[NST];
+
+  // point and slot of a record: none for done and no-seed records
+  logic [CODE_W-1:0]                rec_code;
+  logic [SLOT_W-1:0]                rec_slot_in;
+  logic                             rec_has_point;
+
+  assign rec_has_point = (f_push_kind == RES_POINT) || (f_push_kind == RES_SEED);
+  assign rec_code = rec_has_point ? t6_code_q : '0;
+  assign rec_slot_in = rec_has_point ? tslot_q[NST] : '0;
 
   // ------------------------------------------------------------------
   // Records out
@@ -407,7 +429,7 @@ module orc_tile_scan
       bq_used_q <= '0;
       hoff_q <= '0;
       tv_q <= '0;
-      for (int s = 1; s <= 5; s++) begin
+      for (int s = 1; s <= NST; s++) begin
         tk_q[s] <= TK_PT;
         tctx_q[s] <= '0;
         tslot_q[s] <= '0;
@@ -420,7 +442,12 @@ module orc_tile_scan
       t5_code_q <= '0;
       t5_claimed_q <= 1'b0;
       t5_expanded_q <= 1'b0;
-      t5_in_q <= 1'b0;
+      t5_sq_q <= '0;
+      t5_out_q <= 1'b0;
+      t6_code_q <= '0;
+      t6_claimed_q <= 1'b0;
+      t6_expanded_q <= 1'b0;
+      t6_in_q <= 1'b0;
       sw_act_q <= 1'b0;
       sw_ptr_q <= '0;
       sd_iss_q <= 1'b0;
@@ -472,7 +499,7 @@ module orc_tile_scan
       tk_q[1] <= iss_k;
       tctx_q[1] <= iss_ctx;
       tslot_q[1] <= iss_slot;
-      for (int s = 2; s <= 5; s++) begin
+      for (int s = 2; s <= NST; s++) begin
         tv_q[s] <= tv_q[s-1];
         tk_q[s] <= tk_q[s-1];
         tctx_q[s] <= tctx_q[s-1];
@@ -489,12 +516,19 @@ module orc_tile_scan
         t5_code_q <= t4_code_q;
         t5_claimed_q <= t4_claimed_q;
         t5_expanded_q <= t4_expanded_q;
-        t5_in_q <= d2_in;
+        t5_sq_q <= d2_sq;
+        t5_out_q <= t4_out_q;
+      end
+      if (tv_q[5]) begin
+        t6_code_q <= t5_code_q;
+        t6_claimed_q <= t5_claimed_q;
+        t6_expanded_q <= t5_expanded_q;
+        t6_in_q <= d3_in;
       end
 
       // claim window
       win_v_q <= {win_v_q[CLAIM_WINDOW-2:0], claim};
-      win_slot_q <= {win_slot_q[CLAIM_WINDOW-2:0], tslot_q[5]};
+      win_slot_q <= {win_slot_q[CLAIM_WINDOW-2:0], tslot_q[NST]};
 
       // sweep
       if (op_sweep) begin
@@ -526,14 +560,14 @@ module orc_tile_scan
             sd_iptr_q <= sd_iptr_q + COUNT_W'(1);
           end
         end
-        if (tv_q[5] && sd_act_q) begin
-          if (tk_q[5] == TK_SEED) begin
-            seed_ptr_q <= {1'b0, tslot_q[5]} + COUNT_W'(1);
+        if (tv_q[NST] && sd_act_q) begin
+          if (tk_q[NST] == TK_SEED) begin
+            seed_ptr_q <= {1'b0, tslot_q[NST]} + COUNT_W'(1);
             if (seed_hit) begin
               sd_act_q <= 1'b0;
               sd_iss_q <= 1'b0;
             end
-          end else if (tk_q[5] == TK_NOSEED) begin
+          end else if (tk_q[NST] == TK_NOSEED) begin
             sd_act_q <= 1'b0;
           end
         end
@@ -548,8 +582,8 @@ module orc_tile_scan
       end else begin
         if (f_push) begin
           f_kind_q[f_wptr_q] <= f_push_kind;
-          f_point_q[f_wptr_q] <= (f_push_kind == RES_NOSEED) ? '0 : t5_code_q;
-          f_slot_q[f_wptr_q] <= (f_push_kind == RES_NOSEED) ? '0 : tslot_q[5];
+          f_point_q[f_wptr_q] <= rec_code;
+          f_slot_q[f_wptr_q] <= rec_slot_in;
           f_wptr_q <= f_wptr_q + FP_W'(1);
         end
         if (f_pop) begin
