@@ -37,13 +37,18 @@ module orc_regs
   // --------------------------------------------------------------------------
   // Register-port front end
   // --------------------------------------------------------------------------
-  // A request is passed on only while the core is out of reset as seen on
-  // rp_clk (core_reset_n is the reset port itself), so the core's request
-  // synchronizer leaves reset with the request low. The held address, data and write flag load only when a request
-  // starts, so neither reset needs to clear them.
+  // An accepted request stays pending until the core answers it. It is
+  // passed to the core only while the core is seen running on rp_clk
+  // (core_reset_n is the reset port itself), so the core's request
+  // synchronizer always leaves reset with the request low. rp_ack is held
+  // here until rp_req falls, also across a core reset. The held address,
+  // data and write flag load only when a request starts, so neither reset
+  // needs to clear them.
   logic        core_run_rp;
   logic        frontend_run_q;
+  logic        pending_q;
   logic        request_q;
+  logic        ack_port_q;
   logic        ack_rp;
   logic        request_start;
   logic        held_write_q;
@@ -57,15 +62,23 @@ module orc_regs
     .rst_sync_n (core_run_rp)
   );
 
-  assign request_start = rp_req & ~request_q & ~ack_rp & frontend_run_q & core_run_rp;
+  assign request_start = rp_req & ~pending_q & ~ack_port_q & ~ack_rp & frontend_run_q;
 
   always_ff @(posedge rp_clk or negedge rp_rst_n) begin
     if (!rp_rst_n) begin
       frontend_run_q <= 1'b0;
+      pending_q      <= 1'b0;
       request_q      <= 1'b0;
+      ack_port_q     <= 1'b0;
     end else begin
       frontend_run_q <= 1'b1;
-      request_q      <= (request_start | (request_q & rp_req)) & core_run_rp;
+      if (request_start) begin
+        pending_q <= 1'b1;
+      end else if (ack_rp) begin
+        pending_q <= 1'b0;
+      end
+      request_q  <= (request_start | (pending_q & ~ack_rp)) & core_run_rp;
+      ack_port_q <= rp_req & (ack_port_q | (pending_q & ack_rp));
     end
   end
 
@@ -117,7 +130,7 @@ module orc_regs
     end
   end
 
-  assign rp_ack   = ack_rp;
+  assign rp_ack   = ack_port_q;
   assign rp_rdata = rdata_q;
 
   // --------------------------------------------------------------------------
