@@ -160,28 +160,95 @@ module orc_intake
   // --------------------------------------------------------------------------
   // The first point of a frame waits one cycle here while bld_start goes
   // out ahead of it and the counts are cleared.
+  //
+  // The least-filled tile is ranked a cycle ahead from the registered counts,
+  // keeping the runner-up and its gap. If the previous point went to the
+  // least-filled tile, the runner-up takes over when it is now lower, or
+  // equal with a lower index. This keeps the ranking off the one-cycle loop
+  // through the counts.
   logic [COUNT_W-1:0] fill_q [TILES];
   logic [TILES-1:0]   overflow_q;
   logic [15:0]        spill_q;
   logic [12:0]        points_q;
   logic [12:0]        dropped_q;
+  logic [1:0]         least_q;
+  logic [1:0]         second_q;
+  logic [1:0]         gap_q;
+  logic               bumped_q;
+  logic [1:0]         bumped_tile_q;
   logic               home_full;
-  logic [1:0]         pair_low;
-  logic [1:0]         pair_high;
+  logic               storing;
   logic [1:0]         least;
   logic [1:0]         target;
-  logic [COUNT_W-1:0] fill_low;
-  logic [COUNT_W-1:0] fill_high;
+  logic               ahead [TILES][TILES];
+  logic [1:0]         rank [TILES];
+  logic [1:0]         first_rank;
+  logic [1:0]         second_rank;
+  logic [COUNT_W-1:0] gap;
 
   assign home_full = fill_q[home_q][COUNT_W-1];
+  assign storing   = dispatching & ~points_q[12];
 
   always_comb begin
-    pair_low  = (fill_q[1] < fill_q[0]) ? 2'd1 : 2'd0;
-    pair_high = (fill_q[3] < fill_q[2]) ? 2'd3 : 2'd2;
-    fill_low  = fill_q[pair_low];
-    fill_high = fill_q[pair_high];
-    least     = (fill_high < fill_low) ? pair_high : pair_low;
-    target    = home_full ? least : home_q;
+    for (int i = 0; i < TILES; i++) begin
+      for (int j = 0; j < TILES; j++) begin
+        if (i < j) begin
+          ahead[i][j] = (fill_q[i] <= fill_q[j]);
+        end else if (i > j) begin
+          ahead[i][j] = (fill_q[i] < fill_q[j]);
+        end else begin
+          ahead[i][j] = 1'b0;
+        end
+      end
+    end
+    first_rank  = 2'd0;
+    second_rank = 2'd0;
+    for (int i = 0; i < TILES; i++) begin
+      rank[i] = 2'd0;
+      for (int j = 0; j < TILES; j++) begin
+        rank[i] = rank[i] + 2'(ahead[j][i]);
+      end
+      if (rank[i] == 2'd0) begin
+        first_rank = 2'(i);
+      end
+      if (rank[i] == 2'd1) begin
+        second_rank = 2'(i);
+      end
+    end
+    gap = fill_q[second_rank] - fill_q[first_rank];
+  end
+
+  always_comb begin
+    least = least_q;
+    if (bumped_q && bumped_tile_q == least_q) begin
+      if (gap_q == 2'd0) begin
+        least = second_q;
+      end else if (gap_q == 2'd1 && second_q < least_q) begin
+        least = second_q;
+      end
+    end
+    target = home_full ? least : home_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      least_q       <= 2'd0;
+      second_q      <= 2'd1;
+      gap_q         <= 2'd0;
+      bumped_q      <= 1'b0;
+      bumped_tile_q <= 2'd0;
+    end else if (inserting) begin
+      least_q       <= 2'd0;
+      second_q      <= 2'd1;
+      gap_q         <= 2'd0;
+      bumped_q      <= 1'b0;
+    end else begin
+      least_q       <= first_rank;
+      second_q      <= second_rank;
+      gap_q         <= (gap > 11'd1) ? 2'd2 : gap[1:0];
+      bumped_q      <= storing;
+      bumped_tile_q <= target;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,11 +279,15 @@ module orc_intake
           dropped_q <= dropped_q + 13'd1;
         end
       end else begin
-        points_q       <= points_q + 13'd1;
-        fill_q[target] <= fill_q[target] + 11'd1;
+        points_q <= points_q + 13'd1;
+        for (int t = 0; t < TILES; t++) begin
+          if (target == 2'(t)) begin
+            fill_q[t] <= fill_q[t] + 11'd1;
+          end
+        end
         if (home_full) begin
-          overflow_q[home_q]         <= 1'b1;
-          spill_q[{home_q, target}]  <= 1'b1;
+          overflow_q[home_q]        <= 1'b1;
+          spill_q[{home_q, target}] <= 1'b1;
         end
       end
     end
@@ -250,7 +321,7 @@ module orc_intake
     end else begin
       send_start_q <= inserting;
       send_valid_q <= '0;
-      if (dispatching && !points_q[12]) begin
+      if (storing) begin
         send_valid_q[target] <= 1'b1;
       end
       send_last_q  <= dispatching & code_last_q;
