@@ -1,0 +1,31 @@
+# ============================================================================
+# tools.mk : tools of the flow and their options
+# ============================================================================
+
+THREADS ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+PNR     := laypnr
+PNR_RUN  = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Open tools
+# ----------------------------------------------------------------------------
+# Floorplan, macro and pin scripts run in OpenROAD's Python, and pictures in
+# OpenROAD's viewer, since the router draws none.
+OPENROAD_PY  = openroad -python -exit -no_splash -threads $(THREADS)
+OPENROAD_RUN = openroad -exit -no_splash -threads $(THREADS)
+
+# Outputs carry no version stamp, so that a stage run again on the same
+# inputs writes the same files.
+export EDA_NO_STAMP := 1
