@@ -3,8 +3,8 @@
 // ============================================================================
 // Every access is registered at its bank (address, data, mask, enables) in
 // the cycle after the request, and the macro reads or writes at the edge
-// after that. Read data is registered straight from the macro at the edge
-// after the macro's read edge, with no logic before the register:
+// after that. Read data is registered straight from the macro output at
+// every edge, with no logic before the register:
 //
 //   cycle c    request (combinational grant)
 //   cycle c+1  address register at the bank, macro edge at its end
@@ -67,7 +67,6 @@ module orc_tile_arb
   logic [1:0]        nd_ren_q;
   logic [1:0][8:0]   nd_addr_q;
   logic [1:0][31:0]  nd_din_q;
-  logic [1:0]        nd_rd_d1_q;
   logic [1:0][31:0]  nd_dout;
 
   // ------------------------------------------------------------------
@@ -82,7 +81,6 @@ module orc_tile_arb
   logic [1:0][8:0]   lf_addr_q;
   logic [1:0][63:0]  lf_din_q;
   logic [1:0][63:0]  lf_bm_q;
-  logic [1:0]        lf_rd_d1_q;
   logic [1:0][63:0]  lf_dout;
 
   // per-bank decisions of this cycle
@@ -140,14 +138,12 @@ module orc_tile_arb
       nd_ren_q <= '0;
       nd_addr_q <= '0;
       nd_din_q <= '0;
-      nd_rd_d1_q <= '0;
       lf_men_q <= '0;
       lf_wen_q <= '0;
       lf_ren_q <= '0;
       lf_addr_q <= '0;
       lf_din_q <= '0;
       lf_bm_q <= '0;
-      lf_rd_d1_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         // node bank b
@@ -167,7 +163,6 @@ module orc_tile_arb
           nd_wen_q[b] <= 1'b0;
           nd_ren_q[b] <= 1'b0;
         end
-        nd_rd_d1_q[b] <= nd_ren_q[b];
         // leaf bank b
         if (st_lf_req[b]) begin
           lf_men_q[b] <= 1'b1;
@@ -200,25 +195,21 @@ module orc_tile_arb
           lf_wen_q[b] <= 1'b0;
           lf_ren_q[b] <= 1'b0;
         end
-        lf_rd_d1_q[b] <= lf_ren_q[b];
       end
     end
   end
 
-  // read data registered at the macro edge
+  // Read data registered at the macro edge, with no logic before the
+  // register: it loads every cycle, and the macro output holds the word of
+  // its last read, so the register holds the word in the cycle after the
+  // macro output of the read, the one cycle in which the reader uses it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_nd_q <= '0;
       rd_lf_q <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (nd_rd_d1_q[b]) begin
-          rd_nd_q[b] <= nd_dout[b];
-        end
-        if (lf_rd_d1_q[b]) begin
-          rd_lf_q[b] <= lf_dout[b];
-        end
-      end
+      rd_nd_q <= nd_dout;
+      rd_lf_q <= lf_dout;
     end
   end
 
