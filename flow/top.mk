@@ -1,0 +1,131 @@
+# ============================================================================
+# top.mk : floorplan, power grid and placement of orc_top
+# ============================================================================
+# Included by the Makefile after tools/tools.mk, which gives the commands
+# (PNR_RUN, OPENROAD_PY, OPENROAD_RUN). A stage runs again only when the
+# content of its inputs or settings changes.
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+TOP_DESIGN        ?= orc_top
+TILE_DESIGN       ?= orc_tile
+TOP_BUILD         ?= build/orc_top
+TILE_BUILD        ?= build/orc_tile
+TOP_NETLIST       ?= $(TOP_BUILD)/synth.v
+TOP_SDC           ?= constraints/orc_top.func.sdc
+KIT_SETTINGS      ?= constraints/orc_kit.tcl
+TILE_LEF          ?= $(TILE_BUILD)/orc_tile.lef
+TILE_LIB_SLOW     ?= $(TILE_BUILD)/orc_tile_slow.lib
+TILE_LIB_FAST     ?= $(TILE_BUILD)/orc_tile_fast.lib
+
+PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+THREADS           ?= 4
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+TOP_PLACE_DENSITY ?= 0.6
+TOP_IMAGE_WIDTH   ?= 2400
+
+# Standard-cell area of one tile with its scan flops, from the tile's
+# floorplan report once it exists, else the estimate of the plan
+TILE_SIZE_REPORT  ?= $(TILE_BUILD)/reports/floorplan_size.rpt
+TILE_CELL_AREA    ?= $(or $(shell awk '$$1 == "cell_area_scan_um2" {print $$2}' \
+                       $(TILE_SIZE_REPORT) 2>/dev/null),384000)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# A kit macro is taken from the platform first, as sign-off takes it.
+TOP_SRAMS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TILE_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+top_view    = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+
+TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach sram,$(TOP_SRAMS) $(TILE_SRAMS),$(call top_view,$(sram),lef,.lef)) \
+                 $(TILE_LEF)
+TOP_LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach sram,$(TOP_SRAMS),$(call top_view,$(sram),lib,_slow_1p08V_125C.lib)) \
+                 $(TILE_LIB_SLOW)
+TOP_LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach sram,$(TOP_SRAMS),$(call top_view,$(sram),lib,_fast_1p32V_m55C.lib)) \
+                 $(TILE_LIB_FAST)
+
+TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+          TOP_DESIGN=$(TOP_DESIGN) TILE_DESIGN=$(TILE_DESIGN) TOP_BUILD=$(TOP_BUILD) \
+          TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+          TOP_LEFS="$(TOP_LEFS)" TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
+          KIT_SETTINGS=$(KIT_SETTINGS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) TILE_CELL_AREA=$(TILE_CELL_AREA)
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A key file changes, and so dates its stage, only when the hash of the
+# stage's files and settings changes.
+define top_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_run
+	@test -n "$(PNR_RUN)" || { echo "top.mk: PNR_RUN is not set"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: $(2)"
+	@$(TOP_ENV) $(PNR_RUN) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: floorplan-top scan-top grid-top place-top image-top top-key-force
+top-key-force:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+floorplan-top: $(TOP_BUILD)/floorplan.def
+scan-top: $(TOP_BUILD)/scan.odb
+grid-top: $(TOP_BUILD)/grid.odb
+place-top: $(TOP_BUILD)/place.odb
+image-top: $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/floorplan.key: top-key-force $(TOP_NETLIST) $(TOP_LEFS)
+	$(call top_key,$(TOP_NETLIST) $(TOP_LEFS) flow/top/floorplan.py,$(TILE_CELL_AREA))
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.key
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: floorplan"
+	@test -n "$(OPENROAD_PY)" || { echo "top.mk: OPENROAD_PY is not set"; exit 1; }
+	@$(TOP_ENV) TOP_FLOORPLAN_DEF=$@ TOP_FLOORPLAN_REPORT=$(TOP_BUILD)/floorplan.rpt \
+	  $(OPENROAD_PY) flow/top/floorplan.py > $(TOP_BUILD)/logs/floorplan.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/floorplan.log; exit 1; }
+
+$(TOP_BUILD)/scan.key: top-key-force $(TOP_BUILD)/floorplan.def
+	$(call top_key,$(TOP_BUILD)/floorplan.def $(TOP_NETLIST) $(TOP_LEFS) $(TOP_LIBS_SLOW) \
+	  $(TOP_LIBS_FAST) $(KIT_SETTINGS) flow/top/load.tcl flow/top/scan.tcl,$(THREADS))
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.key
+	$(call top_run,flow/top/scan.tcl,scan)
+
+$(TOP_BUILD)/grid.key: top-key-force $(TOP_BUILD)/scan.odb
+	$(call top_key,$(TOP_BUILD)/scan.odb $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(KIT_SETTINGS) \
+	  flow/top/load.tcl flow/top/grid.tcl,$(THREADS))
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
+	$(call top_run,flow/top/grid.tcl,grid)
+
+$(TOP_BUILD)/place.key: top-key-force $(TOP_BUILD)/grid.odb $(TOP_SDC)
+	$(call top_key,$(TOP_BUILD)/grid.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/place.tcl,$(TOP_PLACE_DENSITY))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
+	$(call top_run,flow/top/place.tcl,place)
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
+	@echo "top: image"
+	@test -n "$(OPENROAD_RUN)" || { echo "top.mk: OPENROAD_RUN is not set"; exit 1; }
+	@TOP_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$@ \
+	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
