@@ -319,60 +319,75 @@ module orc_labeler
   // --------------------------------------------------------------------------
   // Output buffer
   // --------------------------------------------------------------------------
-  // Entry 0 drives lb_valid and lb_data. Label records always find room
-  // because of the credits; records of the output phase wait for room.
-  logic [OUT_DEPTH-1:0] out_valid_q;
-  logic [63:0]          out_data_q [OUT_DEPTH];
-  logic                 out_pop;
-  logic                 out_push;
-  logic [63:0]          out_in;
-  logic [OUT_DEPTH:0]   shifted_valid;
-  logic [63:0]          shifted_data [OUT_DEPTH];
-  logic [OUT_DEPTH-1:0] write_here;
-  logic                 end_taken_q;
+  // The lb_ register is fed from a three-entry queue, or straight from the
+  // input when the queue is empty. A record is written into the queue even
+  // when it goes straight on, so lb_ready reaches only the lb_ register and
+  // the read side of the queue. Label records always find room because of
+  // the credits, and records of the output phase wait for room.
+  localparam int SPARE = OUT_DEPTH - 1;
 
-  assign space    = ~out_valid_q[OUT_DEPTH-1];
-  assign out_pop  = out_valid_q[0] & lb_ready;
-  assign out_push = band_label | reader_push;
-  assign out_in   = band_label ? band_record_q : reader_record;
+  logic              lb_valid_q;
+  logic [63:0]       lb_data_q;
+  logic [63:0]       spare_q [SPARE];
+  logic [1:0]        spare_write_q;
+  logic [1:0]        spare_read_q;
+  logic [1:0]        spare_count_q;
+  logic              out_pop;
+  logic              out_push;
+  logic              out_load;
+  logic              spare_take;
+  logic [63:0]       out_in;
+  logic [63:0]       out_next;
+  logic              end_taken_q;
 
-  always_comb begin
-    shifted_valid[OUT_DEPTH] = 1'b0;
-    for (int i = 0; i < OUT_DEPTH; i++) begin
-      if (out_pop) begin
-        shifted_valid[i] = (i < OUT_DEPTH - 1) ? out_valid_q[(i + 1) % OUT_DEPTH] : 1'b0;
-        shifted_data[i]  = out_data_q[(i + 1) % OUT_DEPTH];
-      end else begin
-        shifted_valid[i] = out_valid_q[i];
-        shifted_data[i]  = out_data_q[i];
-      end
-    end
-    for (int i = 0; i < OUT_DEPTH; i++) begin
-      write_here[i] = out_push & ~shifted_valid[i] & ((i == 0) ? 1'b1 : shifted_valid[(i + OUT_DEPTH - 1) % OUT_DEPTH]);
-    end
-  end
+  function automatic logic [1:0] spare_step(input logic [1:0] index);
+    return (index == 2'(SPARE - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign space      = ~(lb_valid_q & (spare_count_q == 2'(SPARE)));
+  assign out_push   = band_label | reader_push;
+  assign out_in     = band_label ? band_record_q : reader_record;
+  assign out_next   = (spare_count_q != 2'd0) ? spare_q[spare_read_q] : out_in;
+  assign out_pop    = lb_valid_q & lb_ready;
+  assign out_load   = ~lb_valid_q | lb_ready;
+  assign spare_take = out_load & ((spare_count_q != 2'd0) | out_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q <= '0;
-      return_q    <= 1'b0;
-      end_taken_q <= 1'b0;
+      lb_valid_q    <= 1'b0;
+      spare_write_q <= '0;
+      spare_read_q  <= '0;
+      spare_count_q <= '0;
+      return_q      <= 1'b0;
+      end_taken_q   <= 1'b0;
     end else begin
-      out_valid_q <= shifted_valid[OUT_DEPTH-1:0] | write_here;
-      return_q    <= out_pop & (out_data_q[0][63:62] == REC_LABEL);
-      end_taken_q <= end_taken;
+      if (out_load) begin
+        lb_valid_q <= (spare_count_q != 2'd0) | out_push;
+      end
+      if (out_push) begin
+        spare_write_q <= spare_step(spare_write_q);
+      end
+      if (spare_take) begin
+        spare_read_q <= spare_step(spare_read_q);
+      end
+      spare_count_q <= spare_count_q + 2'(out_push) - 2'(spare_take);
+      return_q      <= out_pop & (lb_data_q[63:62] == REC_LABEL);
+      end_taken_q   <= end_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < OUT_DEPTH; i++) begin
-      out_data_q[i] <= write_here[i] ? out_in : shifted_data[i];
+    if (out_push) begin
+      spare_q[spare_write_q] <= out_in;
+    end
+    if (out_load) begin
+      lb_data_q <= out_next;
     end
   end
 
-  assign lb_valid     = out_valid_q[0];
-  assign lb_data      = out_data_q[0];
-  assign end_taken    = out_pop & (out_data_q[0][63:62] == REC_END);
+  assign lb_valid     = lb_valid_q;
+  assign lb_data      = lb_data_q;
+  assign end_taken    = out_pop & (lb_data_q[63:62] == REC_END);
   assign end_accepted = end_taken_q;
 
 endmodule
