@@ -338,6 +338,7 @@ module orc_labeler
   logic              spare_take;
   logic [63:0]       out_in;
   logic [63:0]       out_next;
+  logic [63:0]       spare_head;
   logic              end_taken_q;
 
   function automatic logic [1:0] spare_step(input logic [1:0] index);
@@ -347,10 +348,19 @@ module orc_labeler
   assign space      = ~(lb_valid_q & (spare_count_q == 2'(SPARE)));
   assign out_push   = band_label | reader_push;
   assign out_in     = band_label ? band_record_q : reader_record;
-  assign out_next   = (spare_count_q != 2'd0) ? spare_q[spare_read_q] : out_in;
+  assign out_next   = (spare_count_q != 2'd0) ? spare_head : out_in;
   assign out_pop    = lb_valid_q & lb_ready;
   assign out_load   = ~lb_valid_q | lb_ready;
   assign spare_take = out_load & ((spare_count_q != 2'd0) | out_push);
+
+  always_comb begin
+    spare_head = spare_q[0];
+    for (int i = 1; i < SPARE; i++) begin
+      if (spare_read_q == 2'(i)) begin
+        spare_head = spare_q[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -377,8 +387,10 @@ module orc_labeler
   end
 
   always_ff @(posedge clk) begin
-    if (out_push) begin
-      spare_q[spare_write_q] <= out_in;
+    for (int i = 0; i < SPARE; i++) begin
+      if (out_push && spare_write_q == 2'(i)) begin
+        spare_q[i] <= out_in;
+      end
     end
     if (out_load) begin
       lb_data_q <= out_next;

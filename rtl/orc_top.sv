@@ -118,7 +118,7 @@ module orc_top
   logic [SLOT_W-1:0]       send_slot;
   logic [TILES-1:0]        merge_credit;
 
-  logic [TILES-1:0]        bld_start_q;
+  logic                    bld_start_q;
   logic [TILES-1:0]        bld_valid_q;
   logic [CODE_W-1:0]       bld_point_q;
   logic [TILES-1:0]        qry_valid_q;
@@ -129,7 +129,11 @@ module orc_top
   logic [SLOT_W-1:0]       qry_slot_q;
   logic [TILES-1:0]        res_credit_q;
   logic [RADIUS_W-1:0]     cfg_radius_q;
-  logic [RSQ_W-1:0]        cfg_radius_sq_q;
+  logic [RSQ_W-2:0]        square_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [RSQ_W-1:0]        square;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [RSQ_W-1:0]        cfg_radius_sq;
   logic [TILES-1:0]        res_valid_q;
   logic [1:0]              res_kind_q  [TILES];
   logic [CODE_W-1:0]       res_point_q [TILES];
@@ -325,7 +329,7 @@ module orc_top
       res_valid_q  <= '0;
       build_done_q <= '0;
     end else begin
-      bld_start_q  <= {TILES{intake_bld_start}};
+      bld_start_q  <= intake_bld_start;
       bld_valid_q  <= intake_bld_valid;
       qry_valid_q  <= send_valid;
       qry_owner_q  <= send_owner;
@@ -348,7 +352,13 @@ module orc_top
     end
   end
 
-  // Radius and its square load once a frame
+  // Radius and its square load once a frame. Bit 1 of a square is always 0,
+  // so it is tied rather than held in a register.
+  localparam logic [RSQ_W-1:0] SQUARE_RESET = RSQ_W'(RADIUS_RESET) * RSQ_W'(RADIUS_RESET);
+
+  assign square        = RSQ_W'(frame_radius) * RSQ_W'(frame_radius);
+  assign cfg_radius_sq = {square_q[RSQ_W-2:1], 1'b0, square_q[0]};
+
   orc_clock_gate u_config_gate (
     .clk     (clk),
     .en      (config_load),
@@ -358,11 +368,11 @@ module orc_top
 
   always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_radius_q    <= RADIUS_RESET;
-      cfg_radius_sq_q <= RSQ_W'(RADIUS_RESET) * RSQ_W'(RADIUS_RESET);
+      cfg_radius_q <= RADIUS_RESET;
+      square_q     <= {SQUARE_RESET[RSQ_W-1:2], SQUARE_RESET[0]};
     end else begin
-      cfg_radius_q    <= frame_radius;
-      cfg_radius_sq_q <= RSQ_W'(frame_radius) * RSQ_W'(frame_radius);
+      cfg_radius_q <= frame_radius;
+      square_q     <= {square[RSQ_W-1:2], square[0]};
     end
   end
 
@@ -376,7 +386,7 @@ module orc_top
   orc_tile u_tile0 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bld_start      (bld_start_q[0]),
+    .bld_start      (bld_start_q),
     .bld_valid      (bld_valid_q[0]),
     .bld_point      (bld_point_q),
     .qry_valid      (qry_valid_q[0]),
@@ -391,7 +401,7 @@ module orc_top
     .res_slot       (tile_res_slot[0]),
     .res_credit     (res_credit_q[0]),
     .cfg_radius     (cfg_radius_q),
-    .cfg_radius_sq  (cfg_radius_sq_q),
+    .cfg_radius_sq  (cfg_radius_sq),
     .sts_count      (),
     .sts_full       (),
     .sts_build_done (tile_build_done[0]),
@@ -404,7 +414,7 @@ module orc_top
   orc_tile u_tile1 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bld_start      (bld_start_q[1]),
+    .bld_start      (bld_start_q),
     .bld_valid      (bld_valid_q[1]),
     .bld_point      (bld_point_q),
     .qry_valid      (qry_valid_q[1]),
@@ -419,7 +429,7 @@ module orc_top
     .res_slot       (tile_res_slot[1]),
     .res_credit     (res_credit_q[1]),
     .cfg_radius     (cfg_radius_q),
-    .cfg_radius_sq  (cfg_radius_sq_q),
+    .cfg_radius_sq  (cfg_radius_sq),
     .sts_count      (),
     .sts_full       (),
     .sts_build_done (tile_build_done[1]),
@@ -432,7 +442,7 @@ module orc_top
   orc_tile u_tile2 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bld_start      (bld_start_q[2]),
+    .bld_start      (bld_start_q),
     .bld_valid      (bld_valid_q[2]),
     .bld_point      (bld_point_q),
     .qry_valid      (qry_valid_q[2]),
@@ -447,7 +457,7 @@ module orc_top
     .res_slot       (tile_res_slot[2]),
     .res_credit     (res_credit_q[2]),
     .cfg_radius     (cfg_radius_q),
-    .cfg_radius_sq  (cfg_radius_sq_q),
+    .cfg_radius_sq  (cfg_radius_sq),
     .sts_count      (),
     .sts_full       (),
     .sts_build_done (tile_build_done[2]),
@@ -460,7 +470,7 @@ module orc_top
   orc_tile u_tile3 (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bld_start      (bld_start_q[3]),
+    .bld_start      (bld_start_q),
     .bld_valid      (bld_valid_q[3]),
     .bld_point      (bld_point_q),
     .qry_valid      (qry_valid_q[3]),
@@ -475,7 +485,7 @@ module orc_top
     .res_slot       (tile_res_slot[3]),
     .res_credit     (res_credit_q[3]),
     .cfg_radius     (cfg_radius_q),
-    .cfg_radius_sq  (cfg_radius_sq_q),
+    .cfg_radius_sq  (cfg_radius_sq),
     .sts_count      (),
     .sts_full       (),
     .sts_build_done (tile_build_done[3]),
