@@ -1,0 +1,75 @@
+# ============================================================================
+# tile_setup.tcl : libraries, wires and layers of every tile stage
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Kit settings
+# ----------------------------------------------------------------------------
+source $::env(KIT_SETTINGS)
+
+set_dont_use $dont_use_cells
+
+# The kit's wire values are read in a scratch interpreter, so that the
+# capacitance of Metal2 to Metal5, and of the averaged signal and clock wires
+# that run on them, takes the kit setting's scale.
+set rc_reader [interp create]
+$rc_reader eval {
+  proc set_layer_rc {args} { lappend ::calls [list set_layer_rc {*}$args] }
+  proc set_wire_rc {args} { lappend ::calls [list set_wire_rc {*}$args] }
+}
+$rc_reader eval [list source $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_calls [$rc_reader eval {set ::calls}]
+interp delete $rc_reader
+
+foreach call $rc_calls {
+  set layer [lindex $call [expr {[lsearch -exact $call -layer] + 1}]]
+  set scaled [expr {[lindex $call 0] eq "set_wire_rc" || $layer in {Metal2 Metal3 Metal4 Metal5}}]
+  set at [lsearch -exact $call -capacitance]
+  if {$scaled && $at >= 0} {
+    lset call [expr {$at + 1}] [expr {[lindex $call [expr {$at + 1}]] * $wire_cap_scale}]
+  }
+  {*}$call
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# A stage starts from the database of the stage before it, the floorplan from
+# the netlist.
+if {[info exists ::env(IN_DEF)]} {
+  read_def $::env(IN_DEF)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The layout times shift paths too, at the functional period, so that the
+# chains get hold repair: the test controls are left free.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+if {[llength [[ord::get_db_block] getRows]]} {
+  set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+}

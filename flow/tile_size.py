@@ -1,0 +1,101 @@
+# ============================================================================
+# tile_size.py : tile outline for the starting utilization
+# ============================================================================
+# Run by: openroad -python -exit flow/tile_size.py, with the stage's env.
+
+import math
+import os
+
+from openroad import Design, Tech
+
+UTILIZATION = 0.52
+ASPECT = 940.0 / 1727.0
+HALO = 20.0
+MARGIN_SITES = 21
+MARGIN_ROWS = 3
+
+env = os.environ
+tech = Tech()
+for lef in [env["TECH_LEF"], env["SC_LEF"], *env["MACRO_LEFS"].split()]:
+    tech.readLef(lef)
+design = Design(tech)
+design.readVerilog(env["NETLIST"])
+design.link(env["DESIGN"])
+
+db = tech.getDB()
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def area_um2(master):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+# ----------------------------------------------------------------------------
+# Cell area, with every flop at the size of its scan twin
+# ----------------------------------------------------------------------------
+macro_area = 0.0
+macros = []
+cell_area = 0.0
+scan_area = 0.0
+flops = 0
+cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macro_area += area_um2(master)
+        macros.append(master)
+        continue
+    cells += 1
+    cell_area += area_um2(master)
+    twin = db.findMaster(master.getName().replace("sg13g2_df", "sg13g2_sdf", 1))
+    if twin is not None and twin.getName() != master.getName():
+        flops += 1
+        scan_area += area_um2(twin)
+    else:
+        scan_area += area_um2(master)
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == "CoreSite")
+site_w = site.getWidth() / dbu
+row_h = site.getHeight() / dbu
+
+# The widest banks stand side by side along the outer edge, so the core is
+# never narrower than they are with their halos. A narrower result keeps the
+# utilization and gives up some of the aspect ratio.
+widest = max(m.getWidth() for m in macros)
+outer_row = [m for m in macros if m.getWidth() == widest]
+least_w = sum(m.getWidth() / dbu for m in outer_row) + 2 * HALO * (len(outer_row) - 1)
+
+core_target = (scan_area + macro_area) / UTILIZATION
+sites = math.ceil(max(math.sqrt(core_target / ASPECT), least_w) / site_w)
+rows = round(core_target / (sites * site_w) / row_h)
+core_w = sites * site_w
+core_h = rows * row_h
+margin_x = MARGIN_SITES * site_w
+margin_y = MARGIN_ROWS * row_h
+
+die = (0.0, 0.0, core_w + 2 * margin_x, core_h + 2 * margin_y)
+core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
+utilization = (scan_area + macro_area) / (core_w * core_h)
+
+with open(env["SIZE_TCL"], "w") as out:
+    out.write("set die_area  {%.2f %.2f %.2f %.2f}\n" % die)
+    out.write("set core_area {%.2f %.2f %.2f %.2f}\n" % core)
+
+with open(env["SIZE_REPORT"], "w") as out:
+    rows_out = [
+        ("cells", "%d" % cells),
+        ("flops", "%d" % flops),
+        ("cell_area_um2", "%.0f" % cell_area),
+        ("cell_area_scan_um2", "%.0f" % scan_area),
+        ("macro_area_um2", "%.0f" % macro_area),
+        ("core_um", "%.2f x %.2f" % (core_w, core_h)),
+        ("die_um", "%.2f x %.2f" % (die[2], die[3])),
+        ("utilization_pct", "%.1f" % (100 * utilization)),
+    ]
+    for name, value in rows_out:
+        out.write("%-20s %s\n" % (name, value))
+print(open(env["SIZE_REPORT"]).read())
