@@ -39,7 +39,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# A hardened block below this level stays an instance of its own ports.
+set boxes {}
+foreach box [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : {}}] {
+  lappend boxes -blackbox $box
+}
+read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
