@@ -73,5 +73,9 @@ foreach net {VDD VSS} {
   }
 }
 
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
 write_db  $::env(OUT_ODB)
 write_def $::env(OUT_DEF)

@@ -4,6 +4,10 @@
 
 source $::env(FLOW_DIR)/tile_setup.tcl
 
+# Placement and repair time the shift paths too, at the functional period,
+# so the test controls are left free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------

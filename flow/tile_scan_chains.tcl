@@ -114,8 +114,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Buffer trees
 # ----------------------------------------------------------------------------
-# scan_en now reaches every flop; repair builds its tree and that of the
-# synchronized reset.
+# With every pin driven, nothing may be left untimed. Repair then sees the
+# shift paths too, with the test controls free, and builds the tree of
+# scan_en, which now reaches every flop, and that of the synchronized reset.
+check_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 

@@ -62,10 +62,28 @@ if {[info exists ::env(IN_DEF)]} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The layout times shift paths too, at the functional period, so that the
-# chains get hold repair: the test controls are left free.
+# A stage stops on any warning from the constraints, such as a name that
+# matches nothing or an exception without paths.
+utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en scan_mode}]
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {WARNING STA} $sdc_messages]} {
+  error "the constraints read with warnings"
+}
+
+# Once the chains are stitched, a stage also stops on any endpoint, clock
+# pin or output that the constraints leave untimed. rst_n has no input
+# delay, as its set_max_delay bounds it, so input delays are not asked for.
+proc check_constraints {} {
+  with_output_to_variable gaps {
+    check_setup -verbose -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
+  }
+  if {[string trim $gaps] ne ""} {
+    puts $gaps
+    error "the constraints leave paths untimed"
+  }
+}
+
 
 # ----------------------------------------------------------------------------
 # Layers
