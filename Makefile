@@ -142,7 +142,7 @@ place-tile: chains-tile
 	$(call stage,$(TILE_DIR),place_detail,$(TILE_DIR)/6_chains.def $(TILE_SETUP) $(FLOW_DIR)/tile_place_detail.tcl,,\
 	  $(TILE_DIR)/7_place.def,\
 	  $(TILE_ENV) IN_DEF=$(TILE_DIR)/6_chains.def OUT_DEF=$(TILE_DIR)/7_place.def OUT_ODB=$(TILE_DIR)/7_place.odb \
-	  REPORT_DIR=$(TILE_DIR)/reports $(PNR_RUN) $(FLOW_DIR)/tile_place_detail.tcl)
+	  OUT_NETLIST=$(TILE_DIR)/7_place.v REPORT_DIR=$(TILE_DIR)/reports $(PNR_RUN) $(FLOW_DIR)/tile_place_detail.tcl)
 	@cat $(TILE_DIR)/reports/place.wns.rpt
 
 image-tile: place-tile
