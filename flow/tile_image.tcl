@@ -11,4 +11,4 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(IN_DEF)
 
 # The supply nets are left out, as their straps would hide the cells.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_PNG)
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_PNG)
