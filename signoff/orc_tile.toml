@@ -1,0 +1,58 @@
+# ============================================================================
+# orc_tile.toml : sign-off configuration of the search tile
+# ============================================================================
+include = "signoff/orc_tile.limits.toml"
+design  = "designs/orc_tile.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/orc_tile/synth.v"
+def   = "build/orc_tile/final.def"
+gds   = "build/orc_tile/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/orc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orc_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so in test the reset comes straight from its port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the tile's two-flop reset synchronizer"
