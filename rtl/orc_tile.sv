@@ -227,7 +227,7 @@ module orc_tile
   logic [1:0]                   st_lf_req;
   logic [1:0]                   st_lf_we;
   logic [1:0][8:0]              st_lf_addr;
-  logic [1:0][63:0]             st_lf_wdata;
+  logic [1:0][59:0]             st_lf_wdata;
   logic [1:0][31:0]             rd_nd_q;
   logic [1:0][63:0]             rd_lf_q;
   logic [COUNT_W-1:0]           count;

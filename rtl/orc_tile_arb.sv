@@ -41,7 +41,7 @@ module orc_tile_arb
   input  logic [1:0]              st_lf_req,
   input  logic [1:0]              st_lf_we,
   input  logic [1:0][8:0]         st_lf_addr,
-  input  logic [1:0][63:0]        st_lf_wdata,
+  input  logic [1:0][59:0]        st_lf_wdata,
   // claim writes of the scanner (label and claimed flag)
   input  logic                    cl_req,
   input  logic [SLOT_W-1:0]       cl_slot,
@@ -72,15 +72,26 @@ module orc_tile_arb
   // ------------------------------------------------------------------
   // Leaf banks
   // ------------------------------------------------------------------
+  // A leaf write is a whole word (store and build), a claim (label and
+  // claimed flag) or the expanded flag. The bank registers hold the kind
+  // and bits 59:0 of the data; the mask and flag bits follow from the kind.
   localparam logic [63:0] CLAIM_MASK = 64'h1FFF << SLOT_LABEL_LSB;
   localparam logic [63:0] FLAG_MASK  = 64'h1 << SLOT_EXPANDED;
+
+  typedef enum logic [1:0] {
+    W_WORD,
+    W_CLAIM,
+    W_FLAG
+  } wkind_t;
 
   logic [1:0]        lf_men_q;
   logic [1:0]        lf_wen_q;
   logic [1:0]        lf_ren_q;
   logic [1:0][8:0]   lf_addr_q;
-  logic [1:0][63:0]  lf_din_q;
-  logic [1:0][63:0]  lf_bm_q;
+  logic [1:0][59:0]  lf_din_q;
+  wkind_t            lf_wkind_q [2];
+  logic [1:0][63:0]  lf_din;
+  logic [1:0][63:0]  lf_bm;
   logic [1:0][63:0]  lf_dout;
 
   // per-bank decisions of this cycle
@@ -143,7 +154,8 @@ module orc_tile_arb
       lf_ren_q <= '0;
       lf_addr_q <= '0;
       lf_din_q <= '0;
-      lf_bm_q <= '0;
+      lf_wkind_q[0] <= W_WORD;
+      lf_wkind_q[1] <= W_WORD;
     end else begin
       for (int b = 0; b < 2; b++) begin
         // node bank b
@@ -170,21 +182,20 @@ module orc_tile_arb
           lf_ren_q[b] <= !st_lf_we[b];
           lf_addr_q[b] <= st_lf_addr[b];
           lf_din_q[b] <= st_lf_wdata[b];
-          lf_bm_q[b] <= '1;
+          lf_wkind_q[b] <= W_WORD;
         end else if (lf_cl[b]) begin
           lf_men_q[b] <= 1'b1;
           lf_wen_q[b] <= 1'b1;
           lf_ren_q[b] <= 1'b0;
           lf_addr_q[b] <= cl_slot[SLOT_W-1:1];
-          lf_din_q[b] <= ({51'd0, 1'b1, cl_label} << SLOT_LABEL_LSB);
-          lf_bm_q[b] <= CLAIM_MASK;
+          lf_din_q[b] <= {cl_label, 48'd0};
+          lf_wkind_q[b] <= W_CLAIM;
         end else if (lf_fl[b]) begin
           lf_men_q[b] <= 1'b1;
           lf_wen_q[b] <= 1'b1;
           lf_ren_q[b] <= 1'b0;
           lf_addr_q[b] <= fl_pick_slot[b][SLOT_W-1:1];
-          lf_din_q[b] <= FLAG_MASK;
-          lf_bm_q[b] <= FLAG_MASK;
+          lf_wkind_q[b] <= W_FLAG;
         end else if (lf_sc[b]) begin
           lf_men_q[b] <= 1'b1;
           lf_wen_q[b] <= 1'b0;
@@ -196,6 +207,18 @@ module orc_tile_arb
           lf_ren_q[b] <= 1'b0;
         end
       end
+    end
+  end
+
+  // data and mask at the leaf banks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lf_din[b] = {2'b00, (lf_wkind_q[b] == W_FLAG), (lf_wkind_q[b] == W_CLAIM), lf_din_q[b]};
+      case (lf_wkind_q[b])
+        W_CLAIM: lf_bm[b] = CLAIM_MASK;
+        W_FLAG:  lf_bm[b] = FLAG_MASK;
+        default: lf_bm[b] = '1;
+      endcase
     end
   end
 
@@ -233,8 +256,8 @@ module orc_tile_arb
       .wen  (lf_wen_q[b]),
       .ren  (lf_ren_q[b]),
       .addr (lf_addr_q[b]),
-      .din  (lf_din_q[b]),
-      .bm   (lf_bm_q[b]),
+      .din  (lf_din[b]),
+      .bm   (lf_bm[b]),
       .dout (lf_dout[b])
     );
   end

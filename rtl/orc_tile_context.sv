@@ -124,7 +124,15 @@ module orc_tile_context
   logic [LEVELS-1:0][7:0]   occ_q;
   logic [LEVELS-1:0][NODE_W-1:0] base_q;
 
-  // pop candidate: deepest frame with children left, its lowest child
+  // pop candidate, in two steps: the deepest frame with children left, then
+  // its lowest child and that child's entry. The stack changes only when a
+  // pick result comes back, and the next result comes at least four cycles
+  // later, so the candidate, two cycles behind the stack, is always current
+  // when it is used.
+  logic                     top_v_q;
+  logic [3:0]               top_lvl_q;
+  logic                     top_v;
+  logic [3:0]               top_lvl;
   logic                     pop_v_q;
   logic [3:0]               pop_lvl_q;
   logic [2:0]               pop_c_q;
@@ -139,14 +147,19 @@ module orc_tile_context
   logic [3:0]               pop_rank;
 
   always_comb begin
-    pop_v = 1'b0;
-    pop_lvl = '0;
+    top_v = 1'b0;
+    top_lvl = '0;
     for (int l = 0; l < LEVELS; l++) begin
       if (pend_q[l] != 8'd0) begin
-        pop_v = 1'b1;
-        pop_lvl = 4'(l);
+        top_v = 1'b1;
+        top_lvl = 4'(l);
       end
     end
+  end
+
+  always_comb begin
+    pop_v = top_v_q;
+    pop_lvl = top_lvl_q;
     pop_pend = pend_q[pop_lvl];
     pop_c = '0;
     for (int c = 7; c >= 0; c--) begin
@@ -190,11 +203,15 @@ module orc_tile_context
       pend_q <= '0;
       occ_q <= '0;
       base_q <= '0;
+      top_v_q <= 1'b0;
+      top_lvl_q <= '0;
       pop_v_q <= 1'b0;
       pop_lvl_q <= '0;
       pop_c_q <= '0;
       pop_entry_q <= '0;
     end else begin
+      top_v_q <= top_v;
+      top_lvl_q <= top_lvl;
       pop_v_q <= pop_v;
       pop_lvl_q <= pop_lvl;
       pop_c_q <= pop_c;

@@ -227,14 +227,17 @@ module orc_tile_descend
     end
 
     // children of a level-L node: size 2^(15-L), the lower one at the
-    // node's origin and the upper one at origin + size
+    // node's origin o and the upper one at o + size. The node read always
+    // overlaps the box (the root covers the code range, and every other
+    // node was taken because it overlaps), so o <= hi and o + 2 size - 1 >= lo
+    // hold, and each half needs only its other bound.
     assign sbit = 16'h8000 >> lvl;
     assign smask = 16'h7FFF >> lvl;
 
     always_comb begin
       for (int a = 0; a < 3; a++) begin
-        ovl_lo[a] = (org[a] <= hi[a]) && ((org[a] | smask) >= lo[a]);
-        ovl_hi[a] = ((org[a] | sbit) <= hi[a]) && ((org[a] | sbit | smask) >= lo[a]);
+        ovl_lo[a] = (org[a] | smask) >= lo[a];
+        ovl_hi[a] = (org[a] | sbit) <= hi[a];
       end
       for (int c = 0; c < 8; c++) begin
         b_ovl[b][c] = (c[0] ? ovl_hi[0] : ovl_lo[0]) && (c[1] ? ovl_hi[1] : ovl_lo[1]) && (c[2] ? ovl_hi[2] : ovl_lo[2]);
@@ -274,6 +277,10 @@ module orc_tile_descend
 
     // A node of level 16 is a leaf.
     a_leaf_level16 : assert property (@(posedge clk) disable iff (!rst_n) (s3_v_q[b] && (lvl == 5'd16)) |-> b_leaf[b]);
+    // The node read overlaps the box, so the reduced test is the full one.
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      a_node_overlaps : assert property (@(posedge clk) disable iff (!rst_n) (s3_v_q[b] && !b_leaf[b]) |-> ((org[a] <= hi[a]) && ((org[a] | sbit | smask) >= lo[a])));
+    end
   end
 
   // ------------------------------------------------------------------

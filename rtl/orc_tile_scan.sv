@@ -8,6 +8,7 @@
 //   cycle c    issue (leaf bank request and grant)
 //   cycle c+1  address at the bank
 //   cycle c+2  macro output
+//   cycle c+2  the centre of the token's query is registered
 //   cycle c+3  leaf word registered (orc_tile_arb); distance stage 1: three
 //              17-bit differences and their magnitudes; |d| > r on any axis
 //              means out, else the 9-bit magnitudes go on
@@ -276,18 +277,21 @@ module orc_tile_scan
 
   assign d1_word = rd_lf_q[tslot_q[3][0]];
   assign d1_p = axes(d1_word[CODE_W-1:0]);
-  logic [CODE_W-1:0]                d1_centre;
+  // the centre of the token's query, selected a stage ahead (a context's
+  // centre holds while its query is in flight)
+  logic [CODE_W-1:0]                t2_centre;
+  logic [CODE_W-1:0]                t3_centre_q;
 
   always_comb begin
-    d1_centre = '0;
+    t2_centre = '0;
     for (int i = 0; i < NCTX; i++) begin
-      if (tctx_q[3] == CTX_W'(i)) begin
-        d1_centre = c_centre[i];
+      if (tctx_q[2] == CTX_W'(i)) begin
+        t2_centre = c_centre[i];
       end
     end
   end
 
-  assign d1_c = axes(d1_centre);
+  assign d1_c = axes(t3_centre_q);
 
   always_comb begin
     d1_out = 1'b0;
@@ -434,6 +438,7 @@ module orc_tile_scan
         tctx_q[s] <= '0;
         tslot_q[s] <= '0;
       end
+      t3_centre_q <= '0;
       t4_code_q <= '0;
       t4_claimed_q <= 1'b0;
       t4_expanded_q <= 1'b0;
@@ -505,26 +510,22 @@ module orc_tile_scan
         tctx_q[s] <= tctx_q[s-1];
         tslot_q[s] <= tslot_q[s-1];
       end
-      if (tv_q[3]) begin
-        t4_code_q <= d1_word[CODE_W-1:0];
-        t4_claimed_q <= d1_word[SLOT_CLAIMED];
-        t4_expanded_q <= d1_word[SLOT_EXPANDED];
-        t4_mag_q <= d1_mag;
-        t4_out_q <= d1_out;
-      end
-      if (tv_q[4]) begin
-        t5_code_q <= t4_code_q;
-        t5_claimed_q <= t4_claimed_q;
-        t5_expanded_q <= t4_expanded_q;
-        t5_sq_q <= d2_sq;
-        t5_out_q <= t4_out_q;
-      end
-      if (tv_q[5]) begin
-        t6_code_q <= t5_code_q;
-        t6_claimed_q <= t5_claimed_q;
-        t6_expanded_q <= t5_expanded_q;
-        t6_in_q <= d3_in;
-      end
+      // data stages load every cycle; the token tags say what is valid
+      t3_centre_q <= t2_centre;
+      t4_code_q <= d1_word[CODE_W-1:0];
+      t4_claimed_q <= d1_word[SLOT_CLAIMED];
+      t4_expanded_q <= d1_word[SLOT_EXPANDED];
+      t4_mag_q <= d1_mag;
+      t4_out_q <= d1_out;
+      t5_code_q <= t4_code_q;
+      t5_claimed_q <= t4_claimed_q;
+      t5_expanded_q <= t4_expanded_q;
+      t5_sq_q <= d2_sq;
+      t5_out_q <= t4_out_q;
+      t6_code_q <= t5_code_q;
+      t6_claimed_q <= t5_claimed_q;
+      t6_expanded_q <= t5_expanded_q;
+      t6_in_q <= d3_in;
 
       // claim window
       win_v_q <= {win_v_q[CLAIM_WINDOW-2:0], claim};

@@ -22,8 +22,10 @@
 //       slot[next[c]] = p; next[c] += 1
 //
 // A write of p back to the slot it was read from changes nothing and is left
-// out, and so is the loop of the last non-empty child, whose slots all hold
-// its points by then. A slot read takes three cycles (see orc_tile_arb).
+// out. The child counts count down as slots are filled, and the loop of a
+// child ends the pass when no later child has slots left, since its own
+// remaining slots then hold its points. A slot read takes three cycles (see
+// orc_tile_arb).
 
 module orc_tile_store
   import orc_pkg::*;
@@ -50,7 +52,7 @@ module orc_tile_store
   output logic [1:0]           lf_req,
   output logic [1:0]           lf_we,
   output logic [1:0][8:0]      lf_addr,
-  output logic [1:0][63:0]     lf_wdata,
+  output logic [1:0][59:0]     lf_wdata,
   input  logic [1:0][63:0]     rd_lf_q
 );
 
@@ -88,10 +90,12 @@ module orc_tile_store
   logic [2:0]               cpipe_q;
   logic [7:0][COUNT_W-1:0]  ccnt_q;
 
-  // planning and child writes
+  // planning and child writes: the next slot of each child, the running
+  // start of the children, the rank of the next non-empty child
   logic [7:0][COUNT_W-1:0]  nxt_q;
-  logic [7:0][COUNT_W-1:0]  end_q;
+  logic [COUNT_W-1:0]       run_q;
   logic [2:0]               wc_q;
+  logic [2:0]               wrank_q;
 
   // permutation pass
   logic [2:0]               c_q;
@@ -120,11 +124,10 @@ module orc_tile_store
   logic [CODE_W-1:0]        rcode;
   assign rcode = rd_lf_q[rslot_q[2][0]][CODE_W-1:0];
 
-  // child counts: non-empty mask, number, prefix sums
+  // child counts (during the permutation: the slots each child has left):
+  // non-empty mask, number of non-empty children, children left after c
   logic [7:0]               nonempty;
   logic [3:0]               kcount;
-  logic [7:0][COUNT_W-1:0]  cstart;
-  logic [COUNT_W-1:0]       run;
   logic [COUNT_W:0]         fit_end;
   logic [7:0]               later_nonempty;
 
@@ -134,27 +137,11 @@ module orc_tile_store
       nonempty[c] = (ccnt_q[c] != '0);
       kcount = kcount + {3'd0, nonempty[c]};
     end
-    run = {1'b0, lo_q};
-    for (int c = 0; c < 8; c++) begin
-      cstart[c] = run;
-      run = run + ccnt_q[c];
-    end
     fit_end = {1'b0, nfree_q} + {{(COUNT_W-3){1'b0}}, kcount};
     for (int c = 0; c < 8; c++) begin
       later_nonempty[c] = 1'b0;
       for (int d = c + 1; d < 8; d++) begin
         later_nonempty[c] = later_nonempty[c] | nonempty[d];
-      end
-    end
-  end
-
-  // rank of child wc among the non-empty children
-  logic [2:0]               wrank;
-  always_comb begin
-    wrank = '0;
-    for (int c = 0; c < 8; c++) begin
-      if (c < int'(wc_q) && nonempty[c]) begin
-        wrank = wrank + 3'd1;
       end
     end
   end
@@ -177,17 +164,17 @@ module orc_tile_store
 
   assign leaf_word = {1'b1, 10'd0, cnt_q, lo_q};
   assign node_word = {14'd0, nfree_q[NODE_W-1:0], nonempty};
-  assign child_entry = nfree_q[NODE_W-1:0] + {{(NODE_W-3){1'b0}}, wrank};
-  assign child_word = {6'd0, lvl_q + LVL_W'(1), ccnt_q[wc_q], cstart[wc_q][SLOT_W-1:0]};
+  assign child_entry = nfree_q[NODE_W-1:0] + {{(NODE_W-3){1'b0}}, wrank_q};
+  assign child_word = {6'd0, lvl_q + LVL_W'(1), ccnt_q[wc_q], run_q[SLOT_W-1:0]};
 
   // one leaf request and one node request a cycle at most
   logic                     store_wr;
-  assign store_wr = bld_valid && (count_q != COUNT_W'(TILE_SLOTS)) && !bld_start;
+  assign store_wr = bld_valid && (bld_start || (count_q != COUNT_W'(TILE_SLOTS)));
 
   logic                     lreq;
   logic                     lwe;
   logic [SLOT_W-1:0]        lslot;
-  logic [63:0]              lwdata;
+  logic [59:0]              lwdata;
   logic                     nreq;
   logic                     nwe;
   logic [NODE_W-1:0]        nentry;
@@ -212,8 +199,8 @@ module orc_tile_store
     if (store_wr) begin
       lreq = 1'b1;
       lwe = 1'b1;
-      lslot = count_q[SLOT_W-1:0];
-      lwdata = {16'd0, bld_point};
+      lslot = bld_start ? '0 : count_q[SLOT_W-1:0];
+      lwdata = {12'd0, bld_point};
     end
     case (st_q)
       B_ROOT: begin
@@ -281,7 +268,7 @@ module orc_tile_store
       lreq = 1'b1;
       lwe = 1'b1;
       lslot = pw_slot_q;
-      lwdata = {16'd0, p_q};
+      lwdata = {12'd0, p_q};
     end
   end
 
@@ -318,7 +305,8 @@ module orc_tile_store
       cpipe_q <= '0;
       ccnt_q <= '0;
       nxt_q <= '0;
-      end_q <= '0;
+      run_q <= '0;
+      wrank_q <= '0;
       wc_q <= '0;
       c_q <= '0;
       p_q <= '0;
@@ -336,7 +324,7 @@ module orc_tile_store
       rslot_q[2] <= rslot_q[1];
       pw_q <= 1'b0;
       if (bld_start) begin
-        count_q <= '0;
+        count_q <= store_wr ? COUNT_W'(1) : '0;
         done_q <= 1'b0;
         st_q <= B_IDLE;
       end else begin
@@ -398,10 +386,8 @@ module orc_tile_store
           end
           B_PLAN: begin
             wc_q <= '0;
-            for (int c = 0; c < 8; c++) begin
-              nxt_q[c] <= cstart[c];
-              end_q[c] <= cstart[c] + ccnt_q[c];
-            end
+            wrank_q <= '0;
+            run_q <= {1'b0, lo_q};
             if (fit_end > (COUNT_W + 1)'(TILE_NODES)) begin
               e_q <= e_q + COUNT_W'(1);
               st_q <= B_FETCH;
@@ -410,7 +396,14 @@ module orc_tile_store
             end
           end
           B_CHILD: begin
+            // child wc starts at the running start; its work word goes to
+            // the entry of its rank among the non-empty children
             wc_q <= wc_q + 3'd1;
+            nxt_q[wc_q] <= run_q;
+            run_q <= run_q + ccnt_q[wc_q];
+            if (ccnt_q[wc_q] != '0) begin
+              wrank_q <= wrank_q + 3'd1;
+            end
             if (wc_q == 3'd7) begin
               nfree_q <= fit_end[COUNT_W-1:0];
               c_q <= '0;
@@ -418,8 +411,8 @@ module orc_tile_store
             end
           end
           B_NEXTC: begin
-            // the next child with slots left, unless it is the last one
-            if (nxt_c == end_q[c_q]) begin
+            // the next child with slots left, unless no later child has any
+            if (ccnt_q[c_q] == '0) begin
               if (c_q == 3'd7) begin
                 e_q <= e_q + COUNT_W'(1);
                 st_q <= B_FETCH;
@@ -444,6 +437,7 @@ module orc_tile_store
             end else if (d_r == c_q) begin
               // the point read belongs here: into the hole of child c
               nxt_q[c_q] <= nxt_c + COUNT_W'(1);
+              ccnt_q[c_q] <= ccnt_q[c_q] - COUNT_W'(1);
               if (moved_q) begin
                 pw_q <= 1'b1;
                 pw_slot_q <= nxt_c[SLOT_W-1:0];
@@ -453,6 +447,7 @@ module orc_tile_store
             end else begin
               // read slot[next[d]] now, write the point read there next cycle
               nxt_q[d_r] <= nxt_dr + COUNT_W'(1);
+              ccnt_q[d_r] <= ccnt_q[d_r] - COUNT_W'(1);
               pw_q <= 1'b1;
               pw_slot_q <= nxt_dr[SLOT_W-1:0];
               p_q <= rcode;
