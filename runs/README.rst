@@ -1,0 +1,14 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+in ns at the slow corner, hold before any hold repair where no clock tree
+was built, and area is the placed cell and SRAM area in um2.
+
+==================================  ==============  ======  ======  ======  ========  ===  =======
+Run                                 Stage reached   WNS     TNS     Hold    Overflow  DRC  Area
+==================================  ==============  ======  ======  ======  ========  ===  =======
+orc_tile-01-grid-and-chains         placement       -0.379  -0.379  -0.645  -         -    994,285
+orc_tile-02-place                   placement       +0.079  0.000   -0.650  0.098     -    990,852
+==================================  ==============  ======  ======  ======  ========  ===  =======
