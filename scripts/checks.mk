@@ -1,0 +1,53 @@
+# ============================================================================
+# checks.mk : the project's own checks beyond sign-off
+# ============================================================================
+# Included by the Makefile. FOUR_STATE_SIM comes from the tool settings.
+
+CHECKS_BUILD      ?= build/checks
+CHECKS_THREADS    ?= 4
+CONTEXTS_LIMIT    ?= 500000
+XCHECK_NETLIST    ?=
+SCAN_TILE_NETLIST ?= build/orc_tile/scan.v
+SCAN_TOP_NETLIST  ?= build/orc_top/scan.v
+
+.PHONY: checks contexts xcheck scan-shift scan-shift-tile scan-shift-top scan-sample
+
+checks: contexts xcheck scan-shift
+
+# ----------------------------------------------------------------------------
+# Reference frame at 2 and 6 query contexts
+# ----------------------------------------------------------------------------
+contexts:
+	@status=0; \
+	THREADS=$(CHECKS_THREADS) scripts/contexts.sh $(CHECKS_BUILD)/contexts 2 $(CONTEXTS_LIMIT) || status=1; \
+	THREADS=$(CHECKS_THREADS) scripts/contexts.sh $(CHECKS_BUILD)/contexts 6 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Unknown control outputs, on the RTL and on a netlist when one is given
+# ----------------------------------------------------------------------------
+xcheck:
+	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck.sh $(CHECKS_BUILD)/xcheck rtl \
+	  rtl/orc_pkg.sv $(filter-out rtl/orc_pkg.sv,$(wildcard rtl/*.sv))
+ifneq ($(strip $(XCHECK_NETLIST)),)
+	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck.sh $(CHECKS_BUILD)/xcheck netlist $(XCHECK_NETLIST)
+endif
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the stitched netlists
+# ----------------------------------------------------------------------------
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	@THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_BUILD)/scan/tile orc_tile 4 $(SCAN_TILE_NETLIST)
+
+scan-shift-top:
+	@THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_BUILD)/scan/top orc_top 20 \
+	  $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+
+# The bench itself, on a two-chain netlist written here
+scan-sample:
+	@mkdir -p $(CHECKS_BUILD)/scan/sample
+	@python3 scripts/scan_sample.py $(CHECKS_BUILD)/scan/sample/sample.v
+	@THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_BUILD)/scan/sample orc_scan_sample 2 \
+	  $(CHECKS_BUILD)/scan/sample/sample.v
