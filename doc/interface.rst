@@ -126,7 +126,7 @@ Once high, ``rp_ack`` stays high until ``rp_req`` is low, also across a
 core reset, and only a register-port reset takes it low earlier.
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` must stay unchanged while
 ``rp_req`` is high, and a new request may start once ``rp_ack`` is low.
-An access takes about 3 ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``.
+An access takes about 4 ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``.
 
 4.2 Register map
 ----------------
