@@ -27,6 +27,7 @@ THREADS           ?= 4
 # Settings
 # ----------------------------------------------------------------------------
 TOP_PLACE_DENSITY ?= 0.6
+TOP_INTAKE_WIDTH  ?= 250
 TOP_IMAGE_WIDTH   ?= 2400
 
 # Standard-cell area of one tile with its scan flops, from the tile's
@@ -38,26 +39,27 @@ TILE_CELL_AREA    ?= $(or $(shell awk '$$1 == "cell_area_scan_um2" {print $$2}' 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# A kit macro is taken from the platform first, as sign-off takes it.
+# SRAM views come from the kit's own folder. The platform's copy of the
+# 256x64 Liberty gives the output load limit in farads, which reads as zero.
 TOP_SRAMS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TILE_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-top_view    = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
 
 TOP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                 $(foreach sram,$(TOP_SRAMS) $(TILE_SRAMS),$(call top_view,$(sram),lef,.lef)) \
+                 $(foreach sram,$(TOP_SRAMS) $(TILE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
                  $(TILE_LEF)
 TOP_LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(foreach sram,$(TOP_SRAMS),$(call top_view,$(sram),lib,_slow_1p08V_125C.lib)) \
+                 $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
                  $(TILE_LIB_SLOW)
 TOP_LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                 $(foreach sram,$(TOP_SRAMS),$(call top_view,$(sram),lib,_fast_1p32V_m55C.lib)) \
+                 $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
                  $(TILE_LIB_FAST)
 
 TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
           TOP_DESIGN=$(TOP_DESIGN) TILE_DESIGN=$(TILE_DESIGN) TOP_BUILD=$(TOP_BUILD) \
           TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           TOP_LEFS="$(TOP_LEFS)" TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
-          KIT_SETTINGS=$(KIT_SETTINGS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) TILE_CELL_AREA=$(TILE_CELL_AREA)
+          KIT_SETTINGS=$(KIT_SETTINGS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+          INTAKE_WIDTH=$(TOP_INTAKE_WIDTH) TILE_CELL_AREA=$(TILE_CELL_AREA)
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -117,7 +119,7 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
 
 $(TOP_BUILD)/place.key: top-key-force $(TOP_BUILD)/grid.odb $(TOP_SDC)
 	$(call top_key,$(TOP_BUILD)/grid.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
-	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/place.tcl,$(TOP_PLACE_DENSITY))
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/place.tcl,$(TOP_PLACE_DENSITY) $(TOP_INTAKE_WIDTH))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	$(call top_run,flow/top/place.tcl,place)

@@ -14,7 +14,7 @@ from openroad import Design, Tech
 # ----------------------------------------------------------------------------
 CHANNEL_MAX     = 25.0     # plain channel between the tile columns, um
 HALO            = 20.0     # keep-out around every SRAM and tile, um
-SRAM_GAP        = 40.0     # between two SRAMs side by side, um
+SRAM_GAP        = 60.0     # between two SRAMs side by side, um
 ASPECT          = 1.5      # die width over height
 UTILIZATION     = 0.52     # starting utilization the outline is sized for
 SITE            = "CoreSite"

@@ -15,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Band zones
 # ----------------------------------------------------------------------------
-# The band lies between the tile rows; the intake keeps west of frontier
-# bank 0 and the labeler east of the middle of frontier bank 1.
+# The band lies between the tile rows. The intake keeps to the west pins, and
+# the labeler to the rows between the box banks, east of frontier bank 1.
 proc macro_boxes {master_pattern} {
   set boxes {}
   foreach inst [$::block getInsts] {
@@ -39,31 +39,93 @@ foreach entry [macro_boxes $::env(TILE_DESIGN)] {
   }
 }
 lassign [macro_boxes RM_IHPSG13_2P_*] frontier0 frontier1
-set intake_x1 [[lindex $frontier0 1] xMin]
+set intake_x1 [expr {[$die xMin] + round($::env(INTAKE_WIDTH) * $dbu)}]
 set labeler_x0 [[lindex $frontier1 1] xCenter]
 
-# Cells of a module stay in their zone, which other cells may share.
+# Cells of a module stay in their zone, which other cells may share. A guide
+# that would hold a module's registers without its logic pulls the two apart,
+# so a netlist whose gates carry no module path gets no guide.
 proc guide {module x0 y0 x1 y1} {
+  set members {}
+  set gates 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp "^${module}\[./\]" [$inst getName]] && [$master isCore]} {
+      lappend members $inst
+      if {![regexp {^sg13g2_(s?df|s?lgcp)} [$master getName]]} {
+        incr gates
+      }
+    }
+  }
+  if {$gates == 0} {
+    puts "guide: $module skipped, its gates carry no module path"
+    return
+  }
   set region [odb::dbRegion_create $::block $module]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $module]
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {[regexp "^${module}\[./\]" [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
+  foreach inst $members {
+    $group addInst $inst
   }
-  if {$count == 0} {
-    error "guide: no cells of $module"
-  }
-  puts "guide: $count cells of $module in [expr {$x0 / $::dbu}] [expr {$y0 / $::dbu}]\
-        [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}]"
+  puts "guide: [llength $members] cells of $module in [expr {$x0 / $::dbu}]\
+        [expr {$y0 / $::dbu}] [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}]"
 }
 
 guide u_intake  [$die xMin] $band_y0 $intake_x1     $band_y1
 guide u_labeler $labeler_x0 $band_y0 [$die xMax]    $band_y1
+
+# Buffers that global placement adds join no group and are kept out of the
+# zones, far from their nets. A buffer or inverter joins a group when every
+# cell on its nets, but blocks and other such buffers, is of that group. The
+# buffers of the timing repair are left where the repair put them.
+proc buffer_group {inst} {
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      set master [$neighbour getMaster]
+      set group [$neighbour getGroup]
+      if {$neighbour eq $inst || ![$master isCore]} {
+        continue
+      }
+      if {$group eq "NULL"} {
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+          continue
+        }
+        return NULL
+      }
+      if {[lsearch -exact $groups $group] < 0} {
+        lappend groups $group
+      }
+    }
+  }
+  return [expr {[llength $groups] == 1 ? [lindex $groups 0] : "NULL"}]
+}
+
+proc adopt_buffers {} {
+  set adopted 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set group [buffer_group $inst]
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr adopted
+        set found 1
+      }
+    }
+  }
+  puts "guide: $adopted buffers joined a group"
+}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -72,6 +134,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 repair_design
+adopt_buffers
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
