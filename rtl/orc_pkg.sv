@@ -7,7 +7,7 @@ package orc_pkg;
   // ----------------------------------------------------------------
   // Sizing
   // ----------------------------------------------------------------
-  localparam int QUERY_CONTEXTS = 4;
+  localparam int QUERY_CONTEXTS = 2;
   localparam int BUCKET         = 8;
   localparam int RESULT_DEPTH   = 8;
   localparam int TILES          = 4;
