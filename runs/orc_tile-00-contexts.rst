@@ -4,7 +4,7 @@ orc_tile run 00: query contexts at first synthesis
 
 The number of query contexts in a tile is the sizing parameter of the
 design, accepted from 2 to 6 and set at the first synthesis to bring the
-tile nearest its estimate of 17,000 cells. The tile RTL of ``af30d7d`` was
+tile nearest its estimate of 17,000 cells. The tile RTL of ``81c4a14`` was
 synthesized at 2, 4 and 6 contexts with the tile's functional constraints
 and the project's synthesis script, each from a copy of the package with
 the value changed (3 threads each, side by side).
