@@ -19,6 +19,12 @@ PNR     := laypnr
 PNR_RUN  = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Four-state simulator, called with -f FILES --top TOP.
+FOUR_STATE_SIM := poppy sim
+
+# ----------------------------------------------------------------------------
 # Open tools
 # ----------------------------------------------------------------------------
 # Floorplan, macro and pin scripts run in OpenROAD's Python, and pictures in
