@@ -162,3 +162,11 @@ clean-tile:
 # Top level
 # ----------------------------------------------------------------------------
 include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The scan shift runs on the placed tile, whose chains are stitched.
+SCAN_TILE_NETLIST := $(TILE_DIR)/7_place.v
+
+include scripts/checks.mk
