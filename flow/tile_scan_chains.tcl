@@ -36,33 +36,49 @@ foreach inst $first_stages {
 # ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
-# The core is cut into as many columns as chains, each holding the same
-# number of flops. A column is walked in a serpentine of 20 um bands from its
-# south-east corner, the end nearest the pin group. The chain takes every
-# second flop of the walk on the way out and the others on the way back, so
-# it starts and ends near the pins and its scan_out wire stays short.
+# The flops are cut into as many wedges as chains, of equal count, by their
+# bearing from the middle of the scan pins. Each wedge is walked outwards in
+# 20 um rings, turning at each ring. The chain takes every second flop of
+# the walk on the way out and the others on the way back, so it starts and
+# ends beside its pins.
 set dbu [$block getDbUnitsPerMicron]
-set band [expr {20 * $dbu}]
+set ring [expr {20 * $dbu}]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 0] }]]
-set per_chain [expr {int(ceil([llength $by_x] / double($chains)))}]
+set apex_x 0.0
+set apex_y 0.0
+set pins 0
+foreach term [$block getBTerms] {
+  if {![string match scan_in* [$term getName]] && ![string match scan_out* [$term getName]]} continue
+  lassign [centre [$term getBBox]] x y
+  set apex_x [expr {$apex_x + $x}]
+  set apex_y [expr {$apex_y + $y}]
+  incr pins
+}
+set apex_x [expr {$apex_x / $pins}]
+set apex_y [expr {$apex_y / $pins}]
+
+set placed {}
+foreach inst $flops {
+  lassign [centre [$inst getBBox]] x y
+  set bearing [expr {atan2($y - $apex_y, $x - $apex_x)}]
+  set reach [expr {int(hypot($x - $apex_x, $y - $apex_y) / $ring)}]
+  lappend placed [list $inst $bearing $reach]
+}
+set placed [lsort -real -index 1 $placed]
+set per_chain [expr {int(ceil([llength $placed] / double($chains)))}]
 
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set column [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set keyed {}
-  foreach entry $column {
-    lassign [centre [lindex $entry 0]] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? $x : -$x}]
-    lappend keyed [list [lindex $entry 0] $row $along]
-  }
-  set walk [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }]
+  set wedge [lrange $placed [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set keyed [lmap entry $wedge {
+    lassign $entry inst bearing reach
+    list $inst $reach [expr {$reach % 2 ? -$bearing : $bearing}]
+  }]
+  set walk [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $entry 0 }]
   set out {}
   set back {}
   foreach {first second} $walk {

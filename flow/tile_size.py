@@ -11,6 +11,7 @@ from openroad import Design, Tech
 UTILIZATION = 0.52
 ASPECT = 940.0 / 1727.0
 HALO = 20.0
+STRAP_PITCH = 75.6
 MARGIN_SITES = 21
 MARGIN_ROWS = 3
 
@@ -62,12 +63,14 @@ site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == 
 site_w = site.getWidth() / dbu
 row_h = site.getHeight() / dbu
 
-# The widest banks stand side by side along the outer edge, so the core is
-# never narrower than they are with their halos. A narrower result keeps the
+# The widest banks stand side by side along the outer edge, with a strip of
+# rows beside the last one at least a TopMetal1 strap pitch wide. The rows
+# then reach the top of the core, whose outline the database keeps only as
+# the rows' bounding box. A core that would be narrower keeps the
 # utilization and gives up some of the aspect ratio.
 widest = max(m.getWidth() for m in macros)
 outer_row = [m for m in macros if m.getWidth() == widest]
-least_w = sum(m.getWidth() / dbu for m in outer_row) + 2 * HALO * (len(outer_row) - 1)
+least_w = sum(m.getWidth() / dbu for m in outer_row) + 2 * HALO * len(outer_row) + STRAP_PITCH
 
 core_target = (scan_area + macro_area) / UTILIZATION
 sites = math.ceil(max(math.sqrt(core_target / ASPECT), least_w) / site_w)

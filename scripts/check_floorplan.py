@@ -44,10 +44,18 @@ def is_flop(master):
     )
 
 
+def core_area(block):
+    """The core as the bounding box of the rows and the banks, since a DEF
+    keeps no core outline and rows are cut under the banks."""
+    boxes = [r.getBBox() for r in block.getRows()] + [i.getBBox() for i in block.getInsts() if i.getMaster().isBlock()]
+    return (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+
+
 def utilization(block):
-    core = block.getCoreArea()
+    x_min, y_min, x_max, y_max = core_area(block)
     area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts())
-    return 100.0 * area / (core.dx() * core.dy())
+    return 100.0 * area / ((x_max - x_min) * (y_max - y_min))
 
 
 # ----------------------------------------------------------------------------
@@ -61,7 +69,7 @@ check("start_utilization", UTILIZATION[0] <= start_util <= UTILIZATION[1],
 tech, block = load(env["PLACED_DEF"])
 dbu = block.getDbUnitsPerMicron()
 halo = int(HALO * dbu)
-core = block.getCoreArea()
+core_x_min, core_y_min, core_x_max, core_y_max = core_area(block)
 die = block.getDieArea()
 placed_util = utilization(block)
 check("placed_utilization", placed_util <= PLACED_UTILIZATION_MAX,
@@ -74,9 +82,9 @@ banks = [i for i in block.getInsts() if i.getMaster().isBlock()]
 leaf = [i for i in banks if sum(t.getName().startswith("A_DOUT[") for t in i.getMaster().getMTerms()) == 64]
 node = [i for i in banks if sum(t.getName().startswith("A_DOUT[") for t in i.getMaster().getMTerms()) == 32]
 check("bank_count", len(leaf) == 2 and len(node) == 2, "%d leaf and %d node banks" % (len(leaf), len(node)))
-check("leaf_banks", all(i.getOrient() == "R0" and i.getBBox().yMax() == core.yMax() for i in leaf),
+check("leaf_banks", all(i.getOrient() == "R0" and i.getBBox().yMax() == core_y_max for i in leaf),
       "R0 along the north edge: " + ", ".join("%s %s" % (i.getName(), i.getOrient()) for i in leaf))
-check("node_banks", all(i.getOrient() == "MX" and i.getBBox().yMin() == core.yMin() for i in node),
+check("node_banks", all(i.getOrient() == "MX" and i.getBBox().yMin() == core_y_min for i in node),
       "MX along the south edge: " + ", ".join("%s %s" % (i.getName(), i.getOrient()) for i in node))
 check("banks_fixed", all(i.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for i in banks),
       "placement status " + ", ".join(sorted({i.getPlacementStatus() for i in banks})))
@@ -113,8 +121,8 @@ blockages = [b.getBBox() for b in block.getBlockages()]
 uncovered = []
 for bank in banks:
     keep = bank.getBBox()
-    want = (max(keep.xMin() - halo, core.xMin()), max(keep.yMin() - halo, core.yMin()),
-            min(keep.xMax() + halo, core.xMax()), min(keep.yMax() + halo, core.yMax()))
+    want = (max(keep.xMin() - halo, core_x_min), max(keep.yMin() - halo, core_y_min),
+            min(keep.xMax() + halo, core_x_max), min(keep.yMax() + halo, core_y_max))
     if not any(b.xMin() <= want[0] and b.yMin() <= want[1] and b.xMax() >= want[2] and b.yMax() >= want[3]
                for b in blockages):
         uncovered.append(bank.getName())
@@ -124,7 +132,7 @@ check("halo_blockages", not uncovered, "banks without a blockage over their halo
 # Pins
 # ----------------------------------------------------------------------------
 signal_pins = [t for t in block.getBTerms() if t.getSigType() not in ("POWER", "GROUND")]
-node_east = max((i.getBBox().xMax() for i in node), default=core.xMin())
+node_east = max((i.getBBox().xMax() for i in node), default=core_x_min)
 wrong_side = []
 wrong_layer = []
 for term in signal_pins:
