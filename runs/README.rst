@@ -13,4 +13,6 @@ orc_tile-01-grid-and-chains         placement       -0.379  -0.379  -0.645  -   
 orc_tile-02-place                   placement       +0.079  0.000   -0.650  0.098     -    990,852
 orc_tile-03-unit-bands (bands)      placement       -1.362  -5.846  -0.416  -         -    970,672
 orc_tile-03-unit-bands (flat)       placement       -0.041  -0.041  -0.632  0.099     -    956,694
+orc_tile-04-two-contexts (columns)  placement       -0.099  -0.099  -0.632  0.099     -    821,470
+orc_tile-04-two-contexts (wedges)   placement       +0.409  0.000   -0.624  0.099     -    821,494
 ==================================  ==============  ======  ======  ======  ========  ===  =======

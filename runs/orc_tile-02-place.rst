@@ -82,7 +82,19 @@ keeps on arithmetic stages for the kit update. The next two are logic: the
 contexts' pop of a pending child, and the descent's next entry into the
 contexts (0.75 and 0.80 ns).
 
-3 Not checked
+3 Checks
+========
+
+The floorplan and scan check passed on this placement. Run on a copy of it
+with leaf bank 0 mirrored (``FS`` in the DEF), it failed the leaf bank
+check and exited with 1:
+
+.. code-block:: text
+
+   FAIL leaf_banks  R0 along the north edge: u_arb.g_bank\[0\].u_leaf.u_macro MX, ...
+   1 checks failed
+
+4 Not checked
 =============
 
 No clock tree, hold repair, routing, fast corner, extraction or IR drop was
