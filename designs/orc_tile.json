@@ -1,0 +1,84 @@
+{
+  "top": "orc_tile",
+  "files": [
+    "rtl/orc_pkg.sv",
+    "rtl/orc_clock_gate.sv",
+    "rtl/orc_reset_sync.sv",
+    "rtl/orc_sram_512x32.sv",
+    "rtl/orc_sram_512x64.sv",
+    "rtl/orc_tile.sv",
+    "rtl/orc_tile_arb.sv",
+    "rtl/orc_tile_context.sv",
+    "rtl/orc_tile_descend.sv",
+    "rtl/orc_tile_scan.sv",
+    "rtl/orc_tile_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "orc_tb",
+    "files": [
+      "rtl/orc_frontier.sv",
+      "rtl/orc_intake.sv",
+      "rtl/orc_labeler.sv",
+      "rtl/orc_merge.sv",
+      "rtl/orc_query.sv",
+      "rtl/orc_regs.sv",
+      "rtl/orc_sequencer.sv",
+      "rtl/orc_sram_256x64.sv",
+      "rtl/orc_sram_2p512x32.sv",
+      "rtl/orc_sync.sv",
+      "rtl/orc_top.sv",
+      "tb/orc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=directed +cases=big_cluster,overflow_tile",
+      "+test=directed +cases=two_boxes,box_limit_256,box_limit_257",
+      "+test=directed +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points",
+      "+test=backpressure +cases=big_cluster,two_boxes +seed=1",
+      "+test=backpressure +cases=overflow_tile,faces_r511 +seed=2",
+      "+test=reset_core +cases=two_boxes,overflow_tile +seed=3",
+      "+test=reset_port +cases=overflow_tile +seed=4",
+      "+test=reset_transfer +seed=5 +verilator+rand+reset+2",
+      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile +seed=6"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/orc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/orc_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
