@@ -28,7 +28,7 @@ THREADS           ?= 4
 # ----------------------------------------------------------------------------
 TOP_PLACE_DENSITY ?= 0.6
 TOP_INTAKE_WIDTH  ?= 250
-TOP_IMAGE_WIDTH   ?= 2400
+TOP_IMAGE_WIDTH   ?= 1400
 
 # Standard-cell area of one tile with its scan flops, from the tile's
 # floorplan report once it exists, else the estimate of the plan

@@ -40,7 +40,7 @@ foreach entry [macro_boxes $::env(TILE_DESIGN)] {
 }
 lassign [macro_boxes RM_IHPSG13_2P_*] frontier0 frontier1
 set intake_x1 [expr {[$die xMin] + round($::env(INTAKE_WIDTH) * $dbu)}]
-set labeler_x0 [[lindex $frontier1 1] xCenter]
+set labeler_x0 [[lindex $frontier1 1] xMax]
 
 # Cells of a module stay in their zone, which other cells may share. A guide
 # that would hold a module's registers without its logic pulls the two apart,
