@@ -159,6 +159,26 @@ clean-tile:
 	rm -rf $(TILE_DIR)
 
 # ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+# Constraints and taps of each level, on the placed tile and on the top's
+# netlist.
+.PHONY: early-tile early-top
+
+early-tile: place-tile
+	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/7_place.def
+
+early-top: synth-top
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+
+ci: check-floorplan-tile early-tile early-top
+
+# ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 include flow/top.mk
