@@ -52,7 +52,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/synth_stages
 
 # ----------------------------------------------------------------------------
 # Results

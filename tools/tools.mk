@@ -19,6 +19,12 @@ PNR     := laypnr
 PNR_RUN  = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Called with WORK TOP NETLIST STAGES "LIBS" -- RTL_FILES.
+EQUIV_RUN := python3 tools/equiv.py
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 # Four-state simulator, called with -f FILES --top TOP.
