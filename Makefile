@@ -79,7 +79,7 @@ TOP_SYNTH_ENV = DESIGN=$(TOP) SDC_FILE=$(TOP_SYNTH_SDC) BLACKBOXES=$(TILE) \
                 MACRO_SLOW_LIBS="$(foreach m,$(TOP_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(TILE_VIEW_LIBS)"
 
 .PHONY: synth-top synth-tile floorplan-tile scan-tile pdn-tile pins-tile place-global-tile \
-        chains-tile place-tile image-tile check-floorplan-tile clean-tile
+        chains-tile place-tile image-tile check-floorplan-tile equiv-tile clean-tile
 
 synth-tile:
 	$(call stage,$(TILE_DIR),synth,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(KIT_SETTINGS) tools/tools.mk,\
@@ -155,6 +155,14 @@ check-floorplan-tile: place-tile
 	$(TILE_ENV) START_DEF=$(TILE_DIR)/2_scan.def PLACED_DEF=$(TILE_DIR)/7_place.def \
 	  $(OPENROAD_PY) scripts/check_floorplan.py
 
+equiv-tile: place-tile
+	$(call stage,$(TILE_DIR),equiv,$(TILE_DIR)/7_place.v $(TILE_DIR)/synth_stages/ladder.txt $(TILE_RTL) \
+	  tools/equiv.py tools/tools.mk,,\
+	  $(TILE_DIR)/equiv/report.json,\
+	  $(EQUIV_RUN) $(TILE_DIR)/equiv $(TILE) $(TILE_DIR)/7_place.v $(TILE_DIR)/synth_stages \
+	    "$(SLOW_LIB) $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" -- $(TILE_RTL))
+	@tail -1 $(TILE_DIR)/equiv/eqcheck.log
+
 clean-tile:
 	rm -rf $(TILE_DIR)
 
@@ -176,7 +184,7 @@ early-top: synth-top
 # ----------------------------------------------------------------------------
 .PHONY: ci
 
-ci: check-floorplan-tile early-tile early-top
+ci: check-floorplan-tile equiv-tile early-tile early-top
 
 # ----------------------------------------------------------------------------
 # Top level
