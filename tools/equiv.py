@@ -66,7 +66,7 @@ constants: {{scan_en: 0, scan_mode: 0}}
 control_rule: off
 budget_wall_s: 1800
 report_json: report.json
-log_file: eqcheck.log
+log_file: equiv.log
 """.format(top=top, libs=quoted)
 open(os.path.join(work, "job.yaml"), "w").write(job)
 
