@@ -161,7 +161,7 @@ equiv-tile: place-tile
 	  $(TILE_DIR)/equiv/report.json,\
 	  $(EQUIV_RUN) $(TILE_DIR)/equiv $(TILE) $(TILE_DIR)/7_place.v $(TILE_DIR)/synth_stages \
 	    "$(SLOW_LIB) $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" -- $(TILE_RTL))
-	@tail -1 $(TILE_DIR)/equiv/eqcheck.log
+	@tail -1 $(TILE_DIR)/equiv/equiv.log
 
 clean-tile:
 	rm -rf $(TILE_DIR)
