@@ -13,8 +13,13 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) {
+# The slow corner, unless a stage names the Liberty of another.
+if {[info exists ::env(CORNER_LIBS)]} {
+  set libs $::env(CORNER_LIBS)
+} else {
+  set libs [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
+}
+foreach lib $libs {
   read_liberty $lib
 }
 

@@ -1,0 +1,15 @@
+# ============================================================================
+# tile_abstract.tcl : abstract and timing view of the placed tile
+# ============================================================================
+# One corner a session, since a session with several gives every view the
+# slow corner's clock-to-output.
+
+source $::env(FLOW_DIR)/tile_setup.tcl
+
+estimate_parasitics -placement
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(OUT_LIB)
+
+# The tile blocks every layer it routes on over its whole outline.
+if {[info exists ::env(OUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+}
