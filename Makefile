@@ -79,7 +79,7 @@ TOP_SYNTH_ENV = DESIGN=$(TOP) SDC_FILE=$(TOP_SYNTH_SDC) BLACKBOXES=$(TILE) \
                 MACRO_SLOW_LIBS="$(foreach m,$(TOP_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(TILE_VIEW_LIBS)"
 
 .PHONY: synth-top synth-tile floorplan-tile scan-tile pdn-tile pins-tile place-global-tile \
-        chains-tile place-tile image-tile check-floorplan-tile equiv-tile clean-tile
+        chains-tile place-tile image-tile check-floorplan-tile equiv-tile abstract-tile clean-tile
 
 synth-tile:
 	$(call stage,$(TILE_DIR),synth,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(KIT_SETTINGS) tools/tools.mk,\
@@ -154,6 +154,22 @@ image-tile: place-tile
 check-floorplan-tile: place-tile
 	$(TILE_ENV) START_DEF=$(TILE_DIR)/2_scan.def PLACED_DEF=$(TILE_DIR)/7_place.def \
 	  $(OPENROAD_PY) scripts/check_floorplan.py
+
+# The views are timed on the placed tile's estimated wires and ideal clock,
+# from the functional constraints without their driving cells, which name the
+# slow library.
+TILE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+abstract-tile: place-tile
+	$(call stage,$(TILE_DIR),abstract,$(TILE_DIR)/7_place.def $(TILE_SETUP) $(FLOW_DIR)/tile_abstract.tcl,,\
+	  $(TILE_DIR)/$(TILE)_fast.lib,\
+	  grep -v '^set_driving_cell' $(TILE_SDC) > $(TILE_DIR)/$(TILE).views.sdc && \
+	  export $(TILE_ENV) SDC_FILE=$(TILE_DIR)/$(TILE).views.sdc IN_DEF=$(TILE_DIR)/7_place.def && \
+	  VIEW_LIBRARY=$(TILE)_slow OUT_LIB=$(TILE_DIR)/$(TILE)_slow.lib OUT_LEF=$(TILE_DIR)/$(TILE).lef \
+	    $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl && \
+	  VIEW_LIBRARY=$(TILE)_fast OUT_LIB=$(TILE_DIR)/$(TILE)_fast.lib CORNER_LIBS="$(TILE_FAST_LIBS)" \
+	    $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl)
 
 equiv-tile: place-tile
 	$(call stage,$(TILE_DIR),equiv,$(TILE_DIR)/7_place.v $(TILE_DIR)/synth_stages/ladder.txt $(TILE_RTL) \
