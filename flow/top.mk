@@ -119,7 +119,8 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
 
 $(TOP_BUILD)/place.key: top-key-force $(TOP_BUILD)/grid.odb $(TOP_SDC)
 	$(call top_key,$(TOP_BUILD)/grid.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
-	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/place.tcl,$(TOP_PLACE_DENSITY) $(TOP_INTAKE_WIDTH))
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/place.tcl flow/top/chains.tcl,$(TOP_PLACE_DENSITY) \
+	  $(TOP_INTAKE_WIDTH))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	$(call top_run,flow/top/place.tcl,place)

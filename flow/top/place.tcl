@@ -131,14 +131,18 @@ proc adopt_buffers {} {
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source [file dirname [info script]]/chains.tcl
 
+# The test controls are held by case analysis in this mode, so their nets are
+# buffered only with -case_ports.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 adopt_buffers
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+repair_design -case_ports
 detailed_placement
 check_placement
 
@@ -156,5 +160,6 @@ report_checks -path_delay max -group_path_count 20 -corner slow -format full_clo
   -fields {slew cap input_pins fanout} -digits 3 > $reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
+write_verilog $::env(TOP_BUILD)/place.v
 write_def $::env(TOP_BUILD)/place.def
 write_db $::env(TOP_BUILD)/place.odb
