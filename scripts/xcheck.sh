@@ -40,6 +40,7 @@ mkdir -p "$out"
 # Run
 (cd "$repo" && $FOUR_STATE_SIM -f "$out/files.f" --top orc_xcheck_tb ${XCHECK_ARGS:-}) >"$out/run.log" 2>&1
 status=$?
-grep -E "^(unknown|xcheck:|XCHECK)" "$out/run.log" | head -n 12
+grep "^unknown" "$out/run.log" | head -n 4
+grep -E "^(xcheck:|XCHECK)" "$out/run.log"
 [ $status -eq 0 ] && grep -q "^XCHECK PASS$" "$out/run.log" || fail "exit $status, see $out/run.log"
 echo "xcheck $name: pass"

@@ -62,6 +62,7 @@ module orc_scan_tb;
   int                length [CHAINS];
   int                wrong  [CHAINS];
   int                longest;
+  int                flops;
   int                failures;
   logic [CHAINS-1:0] seen;
   logic [CHAINS-1:0] sent [$];
@@ -94,6 +95,7 @@ module orc_scan_tb;
 
     // result per chain
     failures = 0;
+    flops    = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (length[c] <= 0) begin
         failures++;
@@ -101,12 +103,13 @@ module orc_scan_tb;
                  $sformatf("no 1 out within %0d shifts", LIMIT));
       end else begin
         failures += (wrong[c] != 0);
+        flops    += length[c];
         $display("chain %2d  length %5d  %0d of %0d bits wrong", c, length[c], wrong[c],
                  2 * longest + EXTRA - length[c]);
       end
     end
     if (failures == 0) begin
-      $display("SCAN PASS %0d chains", CHAINS);
+      $display("SCAN PASS %0d chains, %0d flops", CHAINS, flops);
     end else begin
       $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
       $fatal(1, "scan shift failed");
