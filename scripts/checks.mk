@@ -7,8 +7,8 @@ CHECKS_BUILD      ?= build/checks
 CHECKS_THREADS    ?= 4
 CONTEXTS_LIMIT    ?= 500000
 XCHECK_NETLIST    ?=
-SCAN_TILE_NETLIST ?= build/orc_tile/scan.v
-SCAN_TOP_NETLIST  ?= build/orc_top/scan.v
+SCAN_TILE_NETLIST ?= build/orc_tile/7_place.v
+SCAN_TOP_NETLIST  ?= build/orc_top/place.v
 
 .PHONY: checks contexts xcheck scan-shift scan-shift-tile scan-shift-top scan-sample
 
