@@ -80,7 +80,7 @@ define top_run
 	  { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-top scan-top grid-top place-top image-top top-key-force
+.PHONY: floorplan-top scan-top grid-top place-top image-top check-top top-key-force
 top-key-force:
 
 # ----------------------------------------------------------------------------
@@ -132,3 +132,14 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
 	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check-top: $(TOP_BUILD)/place.odb
+	@test -n "$(OPENROAD_PY)" || { echo "top.mk: OPENROAD_PY is not set"; exit 1; }
+	@TOP_LEFS="$(TOP_LEFS)" TILE_DESIGN=$(TILE_DESIGN) TILE_SRAMS="$(TILE_SRAMS)" \
+	  TILE_CELL_AREA=$(TILE_CELL_AREA) START_DEF=$(TOP_BUILD)/grid.def \
+	  PLACED_DEF=$(TOP_BUILD)/place.def $(OPENROAD_PY) flow/top/check.py 2>&1 | \
+	  grep -E '^(ok|FAIL|check)' | tee $(TOP_BUILD)/reports/check.rpt; \
+	  grep -q '^check: pass' $(TOP_BUILD)/reports/check.rpt

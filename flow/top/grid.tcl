@@ -62,6 +62,26 @@ define_pdn_grid -name tile -macro -cells $::env(TILE_DESIGN) -grid_over_boundary
 add_pdn_connect -grid tile -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Rails, SRAM stripes and the channel pair that end at the die edge get pins
+# too; the supply pins are drawn again from their TopMetal2 shapes alone.
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $pin
+  }
+  foreach shape $shapes {
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin {*}$shape
+    $pin setPlacementStatus FIRM
+  }
+}
 write_def $::env(TOP_BUILD)/grid.def
 
 check_power_grid -net VDD
