@@ -5,8 +5,16 @@
 source [file dirname [info script]]/load.tcl
 read_timing_libraries
 read_db $::env(TOP_BUILD)/grid.odb
+
+# A warning from the constraints, such as a name that matches nothing, stops
+# the stage.
+utl::teeStringBegin
 read_sdc $::env(TOP_SDC)
+if {[regexp {WARNING STA} [utl::teeStringEnd]]} {
+  error "the constraints read with warnings"
+}
 load_wire_values
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -132,6 +140,35 @@ proc adopt_buffers {} {
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source [file dirname [info script]]/chains.tcl
+
+# With every scan input driven, no endpoint, clock pin or output may be left
+# untimed. rst_n and rp_rst_n are bounded by set_max_delay, not input delays.
+# A tile input that its model gives no check, such as rst_n, counts as timed
+# when a set_max_delay reaches it.
+with_output_to_variable gaps {
+  check_setup -verbose -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
+}
+set untimed {}
+foreach line [split $gaps "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match *:* $pin] || [string match "There are*" $pin]} {
+    continue
+  }
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] && [get_property [get_cells -of_objects $pins] ref_name] eq $::env(TILE_DESIGN)} {
+    with_output_to_variable bound {
+      report_checks -path_delay max -to $pins -format end
+    }
+    if {[string match "*group path delay*" $bound]} {
+      continue
+    }
+  }
+  lappend untimed $pin
+}
+if {[llength $untimed] || [regexp {loop|generated} $gaps]} {
+  puts $gaps
+  error "the constraints leave paths untimed: [lrange $untimed 0 7]"
+}
 
 # The test controls are held by case analysis in this mode, so their nets are
 # buffered only with -case_ports.
