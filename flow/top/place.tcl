@@ -50,7 +50,7 @@ lassign [macro_boxes RM_IHPSG13_2P_*] frontier0 frontier1
 set intake_x1 [expr {[$die xMin] + round($::env(INTAKE_WIDTH) * $dbu)}]
 set labeler_x0 [[lindex $frontier1 1] xMax]
 
-# Cells of a module stay in their zone, which other cells may share. A guide
+# Cells of a module stay in their zone. A guide
 # that would hold a module's registers without its logic pulls the two apart,
 # so a netlist whose gates carry no module path gets no guide.
 proc guide {module x0 y0 x1 y1} {
