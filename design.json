@@ -68,7 +68,7 @@
       "+test=reset_core +cases=two_boxes,overflow_tile +seed=3",
       "+test=reset_port +cases=overflow_tile +seed=4",
       "+test=reset_transfer +seed=5 +verilator+rand+reset+2",
-      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile +seed=6"
+      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile,dropped_points +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

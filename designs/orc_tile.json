@@ -40,6 +40,8 @@
       "rtl/orc_sram_2p512x32.sv",
       "rtl/orc_sync.sv",
       "rtl/orc_top.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
       "tb/orc_tb.sv"
     ],
     "inc": [],
@@ -57,7 +59,7 @@
       "+test=reset_core +cases=two_boxes,overflow_tile +seed=3",
       "+test=reset_port +cases=overflow_tile +seed=4",
       "+test=reset_transfer +seed=5 +verilator+rand+reset+2",
-      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile +seed=6"
+      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile,dropped_points +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -520,6 +520,7 @@ module orc_tb;
     lb_held        = rst_n && lb_valid === 1'b1 && !lb_ready;
     lb_held_data   = lb_data;
     lb_held_resets = core_resets;
+    drive_ready();
 
     if (started && cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("watchdog: no transfer for %0d cycles", STALL_LIMIT));
@@ -545,7 +546,8 @@ module orc_tb;
   int lb_hold = 0;
   bit stalls_on = 1'b0;
 
-  always @(posedge clk) begin
+  // Called by the monitor after it has taken this edge's record, so the plan sees the frame as it stands.
+  function automatic void drive_ready();
     if (stalls_on && armed && lb_valid === 1'b1) begin
       if (!stall_middle_done && lb_data[63:62] == REC_LABEL && label_records >= label_expected / 2) begin
         stall_middle_done = 1'b1;
@@ -555,10 +557,11 @@ module orc_tb;
         stall_box_done = 1'b1;
         lb_hold = 4000;
       end
-      if (!stall_end_done && lb_data[63:62] == REC_END) begin
-        stall_end_done = 1'b1;
-        lb_hold = 2000;
-      end
+    end
+    if (stalls_on && armed && !stall_end_done && label_records == label_expected &&
+        tail_index == tail_model.size() - 1) begin
+      stall_end_done = 1'b1;
+      lb_hold = 2000;
     end
     if (lb_hold > 0) begin
       lb_ready <= 1'b0;
@@ -570,7 +573,7 @@ module orc_tb;
         default:   lb_ready <= 1'b0;
       endcase
     end
-  end
+  endfunction
 
   // ----------------------------------------------------------------
   // Point stream driver
@@ -958,6 +961,7 @@ module orc_tb;
   // ----------------------------------------------------------------
   task automatic test_backpressure();
     int first_frame;
+    int errors_before;
     read_case_list();
     power_on_reset(200.0);
     foreach (case_list[i]) begin
@@ -979,6 +983,11 @@ module orc_tb;
       wait_frames(first_frame + 1, 1000000);
       stalls_on = 1'b0;
       lb_mode = LB_HIGH;
+      errors_before = errors;
+      if (!stall_middle_done || !stall_end_done || (tail_model.size() > 1 && !stall_box_done))
+        fail($sformatf("stalls missed: clustering %0d, output %0d, end record %0d", stall_middle_done,
+                       stall_box_done, stall_end_done));
+      report($sformatf("stalls in %s", case_list[i]), errors_before, "load and build, clustering, output, end");
       check_frame_registers(case_list[i], 1'b1);
     end
   endtask
@@ -1004,8 +1013,9 @@ module orc_tb;
     logic [63:0] end_record;
 
     read_case_list();
-    if (case_list.size() != 4) begin
-      fail("registers: +cases= names a radius pair, a MIN_POINTS 1 case and a case over 1,000 points");
+    if (case_list.size() != 5) begin
+      fail({"registers: +cases= names a radius pair, a MIN_POINTS 1 case, a case over 1,000 points and one ",
+            "over 6,143 points"});
       finish_run();
     end
     power_on_reset(200.0);
@@ -1119,6 +1129,28 @@ module orc_tb;
     wait_frames(first_frame + 1, 1000000);
     check_frame_registers(case_list[3], 1'b1);
     report("load and build phases", errors_before, case_list[3]);
+
+    // dropped points past the 13-bit count; the end record saturates at 2,047 in any case
+    errors_before = errors;
+    load_case(case_list[4]);
+    if (frame_points.size() < FRAME_POINTS + 2048) begin
+      fail($sformatf("case %s drops under 2,048 points", case_list[4]));
+    end else begin
+      logic [63:0] last_point;
+      int          excess;
+      excess     = frame_points.size() - 1 - FRAME_POINTS;
+      last_point = frame_points.pop_back();
+      while (frame_points.size() < FRAME_POINTS + 8191 + 8)
+        frame_points.push_back(frame_points[FRAME_POINTS + random_below(excess)]);
+      frame_points.push_back(last_point);
+    end
+    configure(frame_radius, frame_min_points);
+    first_frame = frames_done;
+    arm_frame(0);
+    send_frame(0);
+    wait_frames(first_frame + 1, 1000000);
+    check_frame_registers(case_list[4], 1'b1);
+    report("dropped point count saturates", errors_before, $sformatf("%0d points sent", frame_points.size()));
 
     // scratch after traffic
     errors_before = errors;
