@@ -12,8 +12,9 @@
 //   orc_tile_arb      ports of the two node banks and the two leaf banks
 //
 // A query is taken by the lowest-numbered idle context, which loads the
-// centre, label and the clamped box (centre -/+ r with one extra bit, clamped
-// to 0 and 65,535 on each axis) formed here from the input registers.
+// centre and label, and a cycle later the clamped box (centre -/+ r with one
+// extra bit, clamped to 0 and 65,535 on each axis) formed and registered
+// here from the input registers.
 // scan_out is tied low; scan is inserted later.
 
 module orc_tile
@@ -120,10 +121,23 @@ module orc_tile
   assign op_sweep = qry_valid_q && (qry_op_q == OP_SWEEP);
 
   // ------------------------------------------------------------------
-  // Query box: centre -/+ r with one extra bit, clamped to 0 and 65,535
+  // Query box: centre -/+ r with one extra bit, clamped to 0 and 65,535,
+  // registered; the context that takes a query loads it a cycle later
   // ------------------------------------------------------------------
   logic [2:0][15:0]             q_lo;
   logic [2:0][15:0]             q_hi;
+  logic [2:0][15:0]             q_lo_q;
+  logic [2:0][15:0]             q_hi_q;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      q_lo_q <= '0;
+      q_hi_q <= '0;
+    end else begin
+      q_lo_q <= q_lo;
+      q_hi_q <= q_hi;
+    end
+  end
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
@@ -155,14 +169,11 @@ module orc_tile
   logic [NCTX-1:0]              pk_take;
   logic [NCTX-1:0]              pk_child;
   logic [NCTX-1:0][2:0]         pk_c;
-  logic [NCTX-1:0][NODE_W-1:0]  pk_entry;
-  logic [NCTX-1:0][7:0]         pk_pend;
+  logic [NCTX-1:0][2:0]         pk_rank;
+  logic [NCTX-1:0][7:0]         pk_cand;
   logic [NCTX-1:0][7:0]         pk_occ;
   logic [NCTX-1:0][NODE_W-1:0]  pk_base;
-  logic [NCTX-1:0][2:0][15:0]   c_lo;
-  logic [NCTX-1:0][2:0][15:0]   c_hi;
-  logic [NCTX-1:0][2:0][15:0]   c_origin;
-  logic [NCTX-1:0][4:0]         c_level;
+  logic [NCTX-1:0][7:0]         c_overlap;
   logic [NCTX-1:0]              c_pop_valid;
   logic [NCTX-1:0][CODE_W-1:0]  c_centre;
   logic [NCTX-1:0][LABEL_W-1:0] c_label;
@@ -189,8 +200,8 @@ module orc_tile
       .q_label     (qry_label_q),
       .q_owner     (qry_owner_q),
       .q_slot      (qry_slot_q),
-      .q_lo        (q_lo),
-      .q_hi        (q_hi),
+      .q_lo        (q_lo_q),
+      .q_hi        (q_hi_q),
       .busy        (c_busy[i]),
       .fl_req      (c_fl_req[i]),
       .fl_slot     (c_fl_slot[i]),
@@ -202,14 +213,11 @@ module orc_tile
       .pk_take     (pk_take[i]),
       .pk_child    (pk_child[i]),
       .pk_c        (pk_c[i]),
-      .pk_entry    (pk_entry[i]),
-      .pk_pend     (pk_pend[i]),
+      .pk_rank     (pk_rank[i]),
+      .pk_cand     (pk_cand[i]),
       .pk_occ      (pk_occ[i]),
       .pk_base     (pk_base[i]),
-      .lo          (c_lo[i]),
-      .hi          (c_hi[i]),
-      .origin      (c_origin[i]),
-      .level       (c_level[i]),
+      .overlap     (c_overlap[i]),
       .pop_valid   (c_pop_valid[i]),
       .centre      (c_centre[i]),
       .label       (c_label[i]),
@@ -280,16 +288,13 @@ module orc_tile
     .c_entry     (c_ds_entry),
     .c_gnt       (c_ds_gnt),
     .c_blocked   (c_ds_blocked),
-    .c_lo        (c_lo),
-    .c_hi        (c_hi),
-    .c_origin    (c_origin),
-    .c_level     (c_level),
+    .c_overlap   (c_overlap),
     .c_pop_valid (c_pop_valid),
     .pk_take     (pk_take),
     .pk_child    (pk_child),
     .pk_c        (pk_c),
-    .pk_entry    (pk_entry),
-    .pk_pend     (pk_pend),
+    .pk_rank     (pk_rank),
+    .pk_cand     (pk_cand),
     .pk_occ      (pk_occ),
     .pk_base     (pk_base),
     .nd_req      (ds_nd_req),
@@ -310,6 +315,7 @@ module orc_tile
   logic [SLOT_W-1:0]            sc_slot;
   logic                         sc_gnt;
   logic                         cl_req;
+  logic                         cl_hold;
   logic [SLOT_W-1:0]            cl_slot;
   logic [LABEL_W-1:0]           cl_label;
   logic                         cl_gnt;
@@ -346,6 +352,7 @@ module orc_tile
     .sc_slot     (sc_slot),
     .sc_gnt      (sc_gnt),
     .cl_req      (cl_req),
+    .cl_hold     (cl_hold),
     .cl_slot     (cl_slot),
     .cl_label    (cl_label),
     .rd_lf_q     (rd_lf_q),
@@ -376,6 +383,7 @@ module orc_tile
     .st_lf_addr  (st_lf_addr),
     .st_lf_wdata (st_lf_wdata),
     .cl_req      (cl_req),
+    .cl_hold     (cl_hold),
     .cl_slot     (cl_slot),
     .cl_label    (cl_label),
     .cl_gnt      (cl_gnt),

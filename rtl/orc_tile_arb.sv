@@ -14,9 +14,14 @@
 // Node banks: the store unit (build) or the descent pipeline (queries), in
 // that priority; the two never meet, since a build runs with no query in
 // flight. Leaf banks: the store unit (store and build), then claim writes,
-// then expanded-flag writes of the contexts, then the scanner's reads.
+// then expanded-flag writes of the contexts, then the scanner's reads. The
+// store unit works only while no query, seed or sweep is in flight (the
+// top's flow control), so the others' grants do not look at it; a check
+// below holds the two apart.
 // Claim writes are therefore never held back in functional operation, which
-// the scanner's forwarding window relies on.
+// the scanner's forwarding window relies on. Flag writes and scanner reads
+// give way to a possible claim (cl_hold, known from registers a cycle
+// ahead), so that their grants do not wait on the claim decision.
 
 module orc_tile_arb
   import orc_pkg::*;
@@ -44,6 +49,7 @@ module orc_tile_arb
   input  logic [1:0][59:0]        st_lf_wdata,
   // claim writes of the scanner (label and claimed flag)
   input  logic                    cl_req,
+  input  logic                    cl_hold,
   input  logic [SLOT_W-1:0]       cl_slot,
   input  logic [LABEL_W-1:0]      cl_label,
   output logic                    cl_gnt,
@@ -121,9 +127,11 @@ module orc_tile_arb
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      lf_cl[b] = cl_req && (cl_slot[0] == b[0]) && !st_lf_req[b];
-      lf_fl[b] = fl_any[b] && !st_lf_req[b] && !lf_cl[b];
-      lf_sc[b] = sc_req && (sc_slot[0] == b[0]) && !st_lf_req[b] && !lf_cl[b] && !lf_fl[b];
+      lf_cl[b] = cl_req && (cl_slot[0] == b[0]);
+      lf_fl[b] = fl_any[b] && !(cl_hold && (cl_slot[0] == b[0]));
+      // flag writes and the scanner's read wait on a possible claim of the
+      // bank (cl_hold, from registers) rather than on the claim itself
+      lf_sc[b] = sc_req && (sc_slot[0] == b[0]) && !(cl_hold && (cl_slot[0] == b[0])) && !lf_fl[b];
     end
   end
 
@@ -158,13 +166,13 @@ module orc_tile_arb
       lf_wkind_q[1] <= W_WORD;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        // node bank b
+        // node bank b: only the store unit writes, so the data follows it
+        nd_din_q[b] <= st_nd_wdata[b];
         if (st_nd_req[b]) begin
           nd_men_q[b] <= 1'b1;
           nd_wen_q[b] <= st_nd_we[b];
           nd_ren_q[b] <= !st_nd_we[b];
           nd_addr_q[b] <= st_nd_addr[b];
-          nd_din_q[b] <= st_nd_wdata[b];
         end else if (ds_nd_req[b]) begin
           nd_men_q[b] <= 1'b1;
           nd_wen_q[b] <= 1'b0;
@@ -265,8 +273,13 @@ module orc_tile_arb
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
+  // A claim write is never held back (the forwarding window counts on it),
+  // and comes only where a claim was possible.
+  a_claim_hold : assert property (@(posedge clk) disable iff (!rst_n) cl_req |-> cl_hold);
   // A claim write is never held back (the forwarding window counts on it).
   a_claim_granted : assert property (@(posedge clk) disable iff (!rst_n) cl_req |-> cl_gnt);
+  // The store unit and the others never want a leaf bank in the same cycle.
+  a_leaf_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(|st_lf_req && (cl_req || cl_hold || (|fl_req) || sc_req)));
   // The build and the descent never want one node bank in the same cycle.
   a_node_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(|(st_nd_req & ds_nd_req)));
 

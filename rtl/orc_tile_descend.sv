@@ -10,12 +10,16 @@
 //   cycle 0  the entry's address is registered at the node bank
 //   cycle 1  the node word is registered at the macro edge
 //   cycle 2  overlap test of the eight child cells with the box, pick of the
-//            lowest occupied overlapping child and its entry (first child
-//            plus the number of occupied children before it); the other
-//            occupied overlapping children go onto the context's stack
+//            lowest occupied overlapping child and its rank (the number of
+//            occupied children before it; its entry is the first child plus
+//            the rank, added by the context in cycle 3); the occupied
+//            overlapping children go onto the context's stack, where the
+//            ones after the picked child are still to visit
 //
 // A child cell of level L+1 with origin o and size s = 2^(15-L) overlaps the
-// box when o <= hi and o + s - 1 >= lo on every axis.
+// box when o <= hi and o + s - 1 >= lo on every axis; each context keeps the
+// overlap mask of the children of its node in flight (orc_tile_context), so
+// the pick unit only takes it by the context of the word.
 //
 // A leaf word with points goes to the scanner's bucket queue; so does an end
 // marker (the last flag) when the descent of the context ends with this
@@ -38,18 +42,15 @@ module orc_tile_descend
   input  logic [NCTX-1:0][NODE_W-1:0]   c_entry,
   output logic [NCTX-1:0]               c_gnt,
   output logic [NCTX-1:0]               c_blocked,
-  input  logic [NCTX-1:0][2:0][15:0]    c_lo,
-  input  logic [NCTX-1:0][2:0][15:0]    c_hi,
-  input  logic [NCTX-1:0][2:0][15:0]    c_origin,
-  input  logic [NCTX-1:0][4:0]          c_level,
+  input  logic [NCTX-1:0][7:0]          c_overlap,
   input  logic [NCTX-1:0]               c_pop_valid,
 
   // pick results, per context
   output logic [NCTX-1:0]               pk_take,
   output logic [NCTX-1:0]               pk_child,
   output logic [NCTX-1:0][2:0]          pk_c,
-  output logic [NCTX-1:0][NODE_W-1:0]   pk_entry,
-  output logic [NCTX-1:0][7:0]          pk_pend,
+  output logic [NCTX-1:0][2:0]          pk_rank,
+  output logic [NCTX-1:0][7:0]          pk_cand,
   output logic [NCTX-1:0][7:0]          pk_occ,
   output logic [NCTX-1:0][NODE_W-1:0]   pk_base,
 
@@ -186,61 +187,28 @@ module orc_tile_descend
   logic [1:0][COUNT_W-1:0]  b_cnt;
   logic [1:0][7:0]          b_occ;
   logic [1:0][NODE_W-1:0]   b_base;
-  logic [1:0][7:0]          b_ovl;
   logic [1:0][7:0]          b_cand;
   logic [1:0]               b_child;
   logic [1:0][2:0]          b_c;
-  logic [1:0][7:0]          b_pend;
-  logic [1:0][NODE_W-1:0]   b_entry;
+  logic [1:0][2:0]          b_rank;
   logic [1:0]               b_popv;
 
   for (genvar b = 0; b < 2; b++) begin : g_pick
     logic [31:0]          w;
-    logic [2:0][15:0]     lo;
-    logic [2:0][15:0]     hi;
-    logic [2:0][15:0]     org;
-    logic [4:0]           lvl;
-    logic [15:0]          smask;
-    logic [15:0]          sbit;
-    logic [2:0]           ovl_lo;
-    logic [2:0]           ovl_hi;
-    logic [7:0][NODE_W-1:0] centry;
+    logic [7:0]           ovl;
+    logic [7:0][2:0]      crank;
 
     assign w = rd_nd_q[b];
 
-    // the context of the word: its box, the node's cell and level
+    // the overlap mask of the children and the pop flag of the word's context
     always_comb begin
-      lo = '0;
-      hi = '0;
-      org = '0;
-      lvl = '0;
+      ovl = '0;
       b_popv[b] = 1'b0;
       for (int i = 0; i < NCTX; i++) begin
         if (s3_ctx_q[b] == CTX_W'(i)) begin
-          lo = c_lo[i];
-          hi = c_hi[i];
-          org = c_origin[i];
-          lvl = c_level[i];
+          ovl = c_overlap[i];
           b_popv[b] = c_pop_valid[i];
         end
-      end
-    end
-
-    // children of a level-L node: size 2^(15-L), the lower one at the
-    // node's origin o and the upper one at o + size. The node read always
-    // overlaps the box (the root covers the code range, and every other
-    // node was taken because it overlaps), so o <= hi and o + 2 size - 1 >= lo
-    // hold, and each half needs only its other bound.
-    assign sbit = 16'h8000 >> lvl;
-    assign smask = 16'h7FFF >> lvl;
-
-    always_comb begin
-      for (int a = 0; a < 3; a++) begin
-        ovl_lo[a] = (org[a] | smask) >= lo[a];
-        ovl_hi[a] = (org[a] | sbit) <= hi[a];
-      end
-      for (int c = 0; c < 8; c++) begin
-        b_ovl[b][c] = (c[0] ? ovl_hi[0] : ovl_lo[0]) && (c[1] ? ovl_hi[1] : ovl_lo[1]) && (c[2] ? ovl_hi[2] : ovl_lo[2]);
       end
     end
 
@@ -249,18 +217,17 @@ module orc_tile_descend
     assign b_cnt[b] = w[NODE_COUNT_LSB +: COUNT_W];
     assign b_occ[b] = w[7:0];
     assign b_base[b] = w[NODE_CHILD_LSB +: NODE_W];
-    assign b_cand[b] = b_leaf[b] ? 8'd0 : (b_occ[b] & b_ovl[b]);
+    assign b_cand[b] = b_leaf[b] ? 8'd0 : (b_occ[b] & ovl);
     assign b_child[b] = (b_cand[b] != 8'd0);
 
-    // entry of every child: first child plus the occupied children before it
+    // rank of every child among the occupied ones: its entry is the first
+    // child plus its rank, which the context adds in the next cycle
     always_comb begin
       for (int c = 0; c < 8; c++) begin
-        logic [3:0] rank;
-        rank = '0;
+        crank[c] = '0;
         for (int d = 0; d < c; d++) begin
-          rank = rank + {3'd0, b_occ[b][d]};
+          crank[c] = crank[c] + {2'd0, b_occ[b][d]};
         end
-        centry[c] = b_base[b] + {{(NODE_W-4){1'b0}}, rank};
       end
     end
 
@@ -271,15 +238,7 @@ module orc_tile_descend
           b_c[b] = 3'(c);
         end
       end
-      b_pend[b] = b_cand[b] & ~(8'd1 << b_c[b]);
-      b_entry[b] = centry[b_c[b]];
-    end
-
-    // A node of level 16 is a leaf.
-    a_leaf_level16 : assert property (@(posedge clk) disable iff (!rst_n) (s3_v_q[b] && (lvl == 5'd16)) |-> b_leaf[b]);
-    // The node read overlaps the box, so the reduced test is the full one.
-    for (genvar a = 0; a < 3; a++) begin : g_axis
-      a_node_overlaps : assert property (@(posedge clk) disable iff (!rst_n) (s3_v_q[b] && !b_leaf[b]) |-> ((org[a] <= hi[a]) && ((org[a] | sbit | smask) >= lo[a])));
+      b_rank[b] = crank[b_c[b]];
     end
   end
 
@@ -290,8 +249,8 @@ module orc_tile_descend
     pk_take = '0;
     pk_child = '0;
     pk_c = '0;
-    pk_entry = '0;
-    pk_pend = '0;
+    pk_rank = '0;
+    pk_cand = '0;
     pk_occ = '0;
     pk_base = '0;
     for (int i = 0; i < NCTX; i++) begin
@@ -300,8 +259,8 @@ module orc_tile_descend
           pk_take[i] = 1'b1;
           pk_child[i] = b_child[b];
           pk_c[i] = b_c[b];
-          pk_entry[i] = b_entry[b];
-          pk_pend[i] = b_pend[b];
+          pk_rank[i] = b_rank[b];
+          pk_cand[i] = b_cand[b];
           pk_occ[i] = b_occ[b];
           pk_base[i] = b_base[b];
         end

@@ -9,10 +9,14 @@
 //   cycle c+1  address at the bank
 //   cycle c+2  macro output
 //   cycle c+2  the centre of the token's query is registered
-//   cycle c+3  leaf word registered (orc_tile_arb); distance stage 1: three
-//              17-bit differences and their magnitudes; |d| > r on any axis
-//              means out, else the 9-bit magnitudes go on
-//   cycle c+4  distance stage 2: squares of the three 9-bit magnitudes
+//   cycle c+3  leaf word registered (orc_tile_arb); distance stage 1: the
+//              low 10 bits of the three differences d = p - c, with their
+//              borrows, and the high 6 bits of p and c
+//   cycle c+4  distance stage 2: the high bits of each 17-bit d, and
+//              d > r or d < -r on any axis means out; beside that test, the
+//              squares of the low 10 bits of each d, taken with their sign,
+//              which for |d| <= r <= 511 are the squares of the 9-bit
+//              magnitudes
 //   cycle c+5  distance stage 3: sum of the squares against r^2
 //   cycle c+6  claim stage: claim, claim write request, result record
 //
@@ -77,6 +81,7 @@ module orc_tile_scan
   output logic [SLOT_W-1:0]             sc_slot,
   input  logic                          sc_gnt,
   output logic                          cl_req,
+  output logic                          cl_hold,
   output logic [SLOT_W-1:0]             cl_slot,
   output logic [LABEL_W-1:0]            cl_label,
   input  logic [1:0][63:0]              rd_lf_q,
@@ -143,8 +148,10 @@ module orc_tile_scan
   logic [CODE_W-1:0]                t4_code_q;
   logic                             t4_claimed_q;
   logic                             t4_expanded_q;
-  logic [2:0][8:0]                  t4_mag_q;
-  logic                             t4_out_q;
+  logic [2:0][9:0]                  t4_dl_q;
+  logic [2:0]                       t4_borrow_q;
+  logic [2:0][5:0]                  t4_ph_q;
+  logic [2:0][5:0]                  t4_ch_q;
   logic [CODE_W-1:0]                t5_code_q;
   logic                             t5_claimed_q;
   logic                             t5_expanded_q;
@@ -158,6 +165,7 @@ module orc_tile_scan
   // ------------------------------------------------------------------
   // Modes
   // ------------------------------------------------------------------
+  logic [COUNT_W-1:0]               cnt_q;
   logic                             sw_act_q;
   logic [COUNT_W-1:0]               sw_ptr_q;
   logic                             sd_iss_q;
@@ -231,7 +239,7 @@ module orc_tile_scan
           bq_pop = sc_gnt && hd_final;
         end
       end else if (sw_act_q) begin
-        if (sw_ptr_q == count) begin
+        if (sw_ptr_q == cnt_q) begin
           iss_v = 1'b1;
           iss_k = TK_SWDONE;
         end else begin
@@ -242,7 +250,7 @@ module orc_tile_scan
           iss_slot = sw_ptr_q[SLOT_W-1:0];
         end
       end else if (sd_iss_q) begin
-        if (sd_iptr_q == count) begin
+        if (sd_iptr_q == cnt_q) begin
           iss_v = 1'b1;
           iss_k = TK_NOSEED;
         end else begin
@@ -272,8 +280,8 @@ module orc_tile_scan
   logic [63:0]                      d1_word;
   logic [2:0][15:0]                 d1_p;
   logic [2:0][15:0]                 d1_c;
-  logic [2:0][8:0]                  d1_mag;
-  logic                             d1_out;
+  logic [2:0][9:0]                  d1_dl;
+  logic [2:0]                       d1_borrow;
 
   assign d1_word = rd_lf_q[tslot_q[3][0]];
   assign d1_p = axes(d1_word[CODE_W-1:0]);
@@ -294,29 +302,38 @@ module orc_tile_scan
   assign d1_c = axes(t3_centre_q);
 
   always_comb begin
-    d1_out = 1'b0;
     for (int a = 0; a < 3; a++) begin
-      logic [16:0] dpc;
-      logic [15:0] dcp;
-      logic [15:0] mag;
-      dpc = {1'b0, d1_p[a]} - {1'b0, d1_c[a]};
-      dcp = d1_c[a] - d1_p[a];
-      mag = dpc[16] ? dcp : dpc[15:0];
-      d1_mag[a] = mag[8:0];
-      if (mag > {7'd0, radius}) begin
-        d1_out = 1'b1;
-      end
+      logic [10:0] low;
+      low = {1'b0, d1_p[a][9:0]} - {1'b0, d1_c[a][9:0]};
+      d1_dl[a] = low[9:0];
+      d1_borrow[a] = low[10];
     end
   end
 
   // ------------------------------------------------------------------
-  // Distance stage 2 (cycle c+4): squares
+  // Distance stage 2 (cycle c+4): out test and squares
   // ------------------------------------------------------------------
   logic [2:0][17:0]                 d2_sq;
+  logic [2:0][19:0]                 d2_prod;
+  logic                             d2_out;
+  logic signed [16:0]               d2_r;
+
+  assign d2_r = $signed({8'd0, radius});
 
   always_comb begin
+    d2_out = 1'b0;
     for (int a = 0; a < 3; a++) begin
-      d2_sq[a] = 18'(t4_mag_q[a]) * 18'(t4_mag_q[a]);
+      logic signed [9:0]  d10;
+      logic [6:0]         high;
+      logic signed [16:0] d17;
+      d10 = $signed(t4_dl_q[a]);
+      d2_prod[a] = d10 * d10;
+      d2_sq[a] = d2_prod[a][17:0];
+      high = {1'b0, t4_ph_q[a]} - {1'b0, t4_ch_q[a]} - {6'd0, t4_borrow_q[a]};
+      d17 = $signed({high, t4_dl_q[a]});
+      if ((d17 > d2_r) || (d17 < -d2_r)) begin
+        d2_out = 1'b1;
+      end
     end
   end
 
@@ -399,6 +416,9 @@ module orc_tile_scan
   end
 
   assign cl_req = claim;
+  // a claim may come at the claim stage: from registers alone, so that the
+  // scanner's own read of that bank can wait on it without the window compare
+  assign cl_hold = tv_q[NST] && (((tk_q[NST] == TK_PT) && t6_in_q) || (tk_q[NST] == TK_SEED)) && !t6_claimed_q;
   assign cl_slot = tslot_q[NST];
 
   // point and slot of a record: none for done and no-seed records
@@ -442,8 +462,10 @@ module orc_tile_scan
       t4_code_q <= '0;
       t4_claimed_q <= 1'b0;
       t4_expanded_q <= 1'b0;
-      t4_mag_q <= '0;
-      t4_out_q <= 1'b0;
+      t4_dl_q <= '0;
+      t4_borrow_q <= '0;
+      t4_ph_q <= '0;
+      t4_ch_q <= '0;
       t5_code_q <= '0;
       t5_claimed_q <= 1'b0;
       t5_expanded_q <= 1'b0;
@@ -453,6 +475,7 @@ module orc_tile_scan
       t6_claimed_q <= 1'b0;
       t6_expanded_q <= 1'b0;
       t6_in_q <= 1'b0;
+      cnt_q <= '0;
       sw_act_q <= 1'b0;
       sw_ptr_q <= '0;
       sd_iss_q <= 1'b0;
@@ -515,13 +538,17 @@ module orc_tile_scan
       t4_code_q <= d1_word[CODE_W-1:0];
       t4_claimed_q <= d1_word[SLOT_CLAIMED];
       t4_expanded_q <= d1_word[SLOT_EXPANDED];
-      t4_mag_q <= d1_mag;
-      t4_out_q <= d1_out;
+      t4_dl_q <= d1_dl;
+      t4_borrow_q <= d1_borrow;
+      for (int a = 0; a < 3; a++) begin
+        t4_ph_q[a] <= d1_p[a][15:10];
+        t4_ch_q[a] <= d1_c[a][15:10];
+      end
       t5_code_q <= t4_code_q;
       t5_claimed_q <= t4_claimed_q;
       t5_expanded_q <= t4_expanded_q;
       t5_sq_q <= d2_sq;
-      t5_out_q <= t4_out_q;
+      t5_out_q <= d2_out;
       t6_code_q <= t5_code_q;
       t6_claimed_q <= t5_claimed_q;
       t6_expanded_q <= t5_expanded_q;
@@ -530,6 +557,9 @@ module orc_tile_scan
       // claim window
       win_v_q <= {win_v_q[CLAIM_WINDOW-2:0], claim};
       win_slot_q <= {win_slot_q[CLAIM_WINDOW-2:0], tslot_q[NST]};
+
+      // a copy of the point count (it holds from the build on)
+      cnt_q <= count;
 
       // sweep
       if (op_sweep) begin
@@ -599,6 +629,10 @@ module orc_tile_scan
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
+  // bits 19:18 of a product matter only when |d| > 511, which is out
+  logic                             unused_ok;
+  assign unused_ok = ^{d2_prod[0][19:18], d2_prod[1][19:18], d2_prod[2][19:18]};
+
   a_fifo_room : assert property (@(posedge clk) disable iff (!rst_n) f_push |-> (f_used_q != (FP_W + 1)'(FIFO_DEPTH)) || f_pop);
   a_bq_room : assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, bq_used_q} + (BQ_W + 1)'(bq_push[0]) + (BQ_W + 1)'(bq_push[1])) <= (BQ_W + 1)'(BQ_DEPTH));
   a_credit_max : assert property (@(posedge clk) disable iff (!rst_n) credit_q <= CREDIT_W'(RESULT_DEPTH));

@@ -76,6 +76,7 @@ module orc_tile_store
 
   bstate_t                  st_q;
   logic [COUNT_W-1:0]       count_q;
+  logic                     full_q;
   logic                     done_q;
 
   // entry being built
@@ -84,6 +85,7 @@ module orc_tile_store
   logic [SLOT_W-1:0]        lo_q;
   logic [COUNT_W-1:0]       cnt_q;
   logic [LVL_W-1:0]         lvl_q;
+  logic                     isleaf_q;
 
   // counting pass
   logic [COUNT_W-1:0]       ci_q;
@@ -146,6 +148,16 @@ module orc_tile_store
     end
   end
 
+  // every child count one up (counting pass) or one down (permutation pass),
+  // formed in parallel from the registers, so that the child of the word
+  // read only selects which count takes its new value
+  logic [7:0][COUNT_W-1:0]  ccnt_step;
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      ccnt_step[c] = (st_q == B_COUNT) ? (ccnt_q[c] + COUNT_W'(1)) : (ccnt_q[c] - COUNT_W'(1));
+    end
+  end
+
   // permutation: child of the point just read
   logic [2:0]               d_r;
   logic [COUNT_W-1:0]       nxt_c;
@@ -169,7 +181,7 @@ module orc_tile_store
 
   // one leaf request and one node request a cycle at most
   logic                     store_wr;
-  assign store_wr = bld_valid && (bld_start || (count_q != COUNT_W'(TILE_SLOTS)));
+  assign store_wr = bld_valid && (bld_start || !full_q);
 
   logic                     lreq;
   logic                     lwe;
@@ -214,7 +226,7 @@ module orc_tile_store
         nentry = e_q[NODE_W-1:0];
       end
       B_DECIDE: begin
-        if ((cnt_q <= COUNT_W'(BUCKET)) || (lvl_q == LVL_W'(LEVELS))) begin
+        if (isleaf_q) begin
           nreq = 1'b1;
           nwe = 1'b1;
           nentry = e_q[NODE_W-1:0];
@@ -295,12 +307,14 @@ module orc_tile_store
     if (!rst_n) begin
       st_q <= B_IDLE;
       count_q <= '0;
+      full_q <= 1'b0;
       done_q <= 1'b0;
       e_q <= '0;
       nfree_q <= '0;
       lo_q <= '0;
       cnt_q <= '0;
       lvl_q <= '0;
+      isleaf_q <= 1'b0;
       ci_q <= '0;
       cpipe_q <= '0;
       ccnt_q <= '0;
@@ -325,11 +339,13 @@ module orc_tile_store
       pw_q <= 1'b0;
       if (bld_start) begin
         count_q <= store_wr ? COUNT_W'(1) : '0;
+        full_q <= 1'b0;
         done_q <= 1'b0;
         st_q <= B_IDLE;
       end else begin
         if (store_wr) begin
           count_q <= count_q + COUNT_W'(1);
+          full_q <= (count_q == COUNT_W'(TILE_SLOTS - 1));
         end
         case (st_q)
           B_IDLE: begin
@@ -356,6 +372,7 @@ module orc_tile_store
               lvl_q <= rnode[25:21];
               cnt_q <= rnode[20:10];
               lo_q <= rnode[9:0];
+              isleaf_q <= (rnode[20:10] <= COUNT_W'(BUCKET)) || (rnode[25:21] == LVL_W'(LEVELS));
               st_q <= B_DECIDE;
             end else begin
               wait_q <= wait_q - 2'd1;
@@ -365,7 +382,7 @@ module orc_tile_store
             ccnt_q <= '0;
             ci_q <= '0;
             cpipe_q <= '0;
-            if ((cnt_q <= COUNT_W'(BUCKET)) || (lvl_q == LVL_W'(LEVELS))) begin
+            if (isleaf_q) begin
               e_q <= e_q + COUNT_W'(1);
               st_q <= B_FETCH;
             end else begin
@@ -377,8 +394,10 @@ module orc_tile_store
             if (ci_q != cnt_q) begin
               ci_q <= ci_q + COUNT_W'(1);
             end
-            if (cpipe_q[2]) begin
-              ccnt_q[d_r] <= ccnt_q[d_r] + COUNT_W'(1);
+            for (int c = 0; c < 8; c++) begin
+              if (cpipe_q[2] && (d_r == 3'(c))) begin
+                ccnt_q[c] <= ccnt_step[c];
+              end
             end
             if ((ci_q == cnt_q) && (cpipe_q[1:0] == 2'b00) && !cpipe_q[2]) begin
               st_q <= B_PLAN;
@@ -437,7 +456,11 @@ module orc_tile_store
             end else if (d_r == c_q) begin
               // the point read belongs here: into the hole of child c
               nxt_q[c_q] <= nxt_c + COUNT_W'(1);
-              ccnt_q[c_q] <= ccnt_q[c_q] - COUNT_W'(1);
+              for (int c = 0; c < 8; c++) begin
+                if (c_q == 3'(c)) begin
+                  ccnt_q[c] <= ccnt_step[c];
+                end
+              end
               if (moved_q) begin
                 pw_q <= 1'b1;
                 pw_slot_q <= nxt_c[SLOT_W-1:0];
@@ -447,7 +470,11 @@ module orc_tile_store
             end else begin
               // read slot[next[d]] now, write the point read there next cycle
               nxt_q[d_r] <= nxt_dr + COUNT_W'(1);
-              ccnt_q[d_r] <= ccnt_q[d_r] - COUNT_W'(1);
+              for (int c = 0; c < 8; c++) begin
+                if (d_r == 3'(c)) begin
+                  ccnt_q[c] <= ccnt_step[c];
+                end
+              end
               pw_q <= 1'b1;
               pw_slot_q <= nxt_dr[SLOT_W-1:0];
               p_q <= rcode;
@@ -468,7 +495,7 @@ module orc_tile_store
   end
 
   assign count = count_q;
-  assign full = (count_q == COUNT_W'(TILE_SLOTS));
+  assign full = full_q;
   assign build_done = done_q;
 
 endmodule
