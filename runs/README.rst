@@ -15,4 +15,5 @@ orc_tile-03-unit-bands (bands)      placement       -1.362  -5.846  -0.416  -   
 orc_tile-03-unit-bands (flat)       placement       -0.041  -0.041  -0.632  0.099     -    956,694
 orc_tile-04-two-contexts (columns)  placement       -0.099  -0.099  -0.632  0.099     -    821,470
 orc_tile-04-two-contexts (wedges)   placement       +0.409  0.000   -0.624  0.099     -    821,494
+orc_tile-05-timing-rtl              placement       +0.790  0.000   -0.620  0.099     -    833,814
 ==================================  ==============  ======  ======  ======  ========  ===  =======
