@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk : floorplan, power grid and placement of orc_top
+# top.mk : layout of orc_top from floorplan to GDS
 # ============================================================================
 # Included by the Makefile after tools/tools.mk, which gives the commands
 # (PNR_RUN, OPENROAD_PY, OPENROAD_RUN). A stage runs again only when the
@@ -30,6 +30,23 @@ TOP_PLACE_DENSITY ?= 0.6
 TOP_INTAKE_WIDTH  ?= 250
 TOP_IMAGE_WIDTH   ?= 1400
 
+# Clock tree: the kit's fanout limit of 8 binds leaf clusters
+TOP_CTS_CLUSTER_SIZE  ?= 8
+TOP_CTS_BUF_DISTANCE  ?= 160
+TOP_CTS_ROOT_BUFFER   ?= sg13g2_buf_16
+
+# Repair after the tree; hold keeps a margin for the SRAM inputs
+TOP_SETUP_MARGIN      ?= 0.05
+TOP_HOLD_MARGIN       ?= 0.1
+
+# Routing: capacity kept back on each layer at global route
+TOP_GR_ADJUST_METAL2  ?= 0.65
+TOP_GR_ADJUST_METAL3  ?= 0.5
+TOP_GR_ADJUST_UPPER   ?= 0.15
+TOP_DIODE_CELL        ?= sg13g2_antennanp
+TOP_ANTENNA_MARGIN    ?= 10
+TOP_FILL_CELLS        ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # Standard-cell area of one tile with its scan flops, from the tile's
 # floorplan report once it exists, else the estimate of the plan
 TILE_SIZE_REPORT  ?= $(TILE_BUILD)/reports/floorplan_size.rpt
@@ -59,7 +76,25 @@ TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
           TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           TOP_LEFS="$(TOP_LEFS)" TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
           KIT_SETTINGS=$(KIT_SETTINGS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-          INTAKE_WIDTH=$(TOP_INTAKE_WIDTH) TILE_CELL_AREA=$(TILE_CELL_AREA)
+          INTAKE_WIDTH=$(TOP_INTAKE_WIDTH) TILE_CELL_AREA=$(TILE_CELL_AREA) \
+          CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) \
+          CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+          HOLD_MARGIN=$(TOP_HOLD_MARGIN) GR_ADJUST_METAL2=$(TOP_GR_ADJUST_METAL2) \
+          GR_ADJUST_METAL3=$(TOP_GR_ADJUST_METAL3) GR_ADJUST_UPPER=$(TOP_GR_ADJUST_UPPER) \
+          DIODE_CELL=$(TOP_DIODE_CELL) ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
+          FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# ----------------------------------------------------------------------------
+# Layouts of the cells
+# ----------------------------------------------------------------------------
+# The tile's own GDS joins once the tile flow has routed it; until then the
+# tile stays an empty cell of its outline.
+TILE_GDS        ?= $(TILE_BUILD)/final.gds
+TOP_GDS_FILES   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+                   $(wildcard $(TILE_GDS))
+TOP_GDS_ABSTRACT := $(if $(wildcard $(TILE_GDS)),,$(TILE_DESIGN))
+GDS_RUN         ?= klayout -zz -r
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -80,7 +115,8 @@ define top_run
 	  { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-top scan-top grid-top place-top image-top check-top top-key-force
+.PHONY: floorplan-top scan-top grid-top place-top image-top check-top top-key-force \
+        cts-top repair-top groute-top route-top final-top gds-top image-route-top
 top-key-force:
 
 # ----------------------------------------------------------------------------
@@ -91,6 +127,13 @@ scan-top: $(TOP_BUILD)/scan.odb
 grid-top: $(TOP_BUILD)/grid.odb
 place-top: $(TOP_BUILD)/place.odb
 image-top: $(TOP_BUILD)/place.png
+cts-top: $(TOP_BUILD)/cts.odb
+repair-top: $(TOP_BUILD)/repair.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
+image-route-top: $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/floorplan.key: top-key-force $(TOP_NETLIST) $(TOP_LEFS)
 	$(call top_key,$(TOP_NETLIST) $(TOP_LEFS) flow/top/floorplan.py,$(TILE_CELL_AREA))
@@ -132,6 +175,61 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
 	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
+
+$(TOP_BUILD)/cts.key: top-key-force $(TOP_BUILD)/place.odb $(TOP_SDC)
+	$(call top_key,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/cts.tcl,$(TOP_CTS_CLUSTER_SIZE) \
+	  $(TOP_CTS_BUF_DISTANCE) $(TOP_CTS_ROOT_BUFFER))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
+	$(call top_run,flow/top/cts.tcl,cts)
+
+$(TOP_BUILD)/repair.key: top-key-force $(TOP_BUILD)/cts.odb
+	$(call top_key,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.key
+	$(call top_run,flow/top/repair.tcl,repair)
+
+$(TOP_BUILD)/groute.key: top-key-force $(TOP_BUILD)/repair.odb
+	$(call top_key,$(TOP_BUILD)/repair.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/groute.tcl,$(TOP_DIODE_CELL) \
+	  $(TOP_GR_ADJUST_METAL2) $(TOP_GR_ADJUST_METAL3) $(TOP_GR_ADJUST_UPPER))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
+	$(call top_run,flow/top/groute.tcl,groute)
+
+$(TOP_BUILD)/route.key: top-key-force $(TOP_BUILD)/groute.odb
+	$(call top_key,$(TOP_BUILD)/groute.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/route.tcl,$(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
+	$(call top_run,flow/top/route.tcl,route)
+
+$(TOP_BUILD)/final.key: top-key-force $(TOP_BUILD)/route.odb
+	$(call top_key,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/final.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
+	$(call top_run,flow/top/final.tcl,final)
+
+$(TOP_BUILD)/gds.key: top-key-force $(TOP_BUILD)/final.def
+	$(call top_key,$(TOP_BUILD)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) flow/top/gds.py,$(TOP_GDS_ABSTRACT))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	@echo "top: gds"
+	@TOP_LEFS="$(TOP_LEFS)" GDS_CELL_FILES="$(TOP_GDS_FILES)" GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  GDS_DEF=$(TOP_BUILD)/final.def GDS_ABSTRACT_CELLS="$(TOP_GDS_ABSTRACT)" GDS_OUT=$@ \
+	  $(GDS_RUN) flow/top/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/image.tcl
+	@echo "top: routed image"
+	@test -n "$(OPENROAD_RUN)" || { echo "top.mk: OPENROAD_RUN is not set"; exit 1; }
+	@TOP_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_PNG=$@ IMAGE_ROUTING=1 \
+	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/top/image.tcl > $(TOP_BUILD)/logs/image_route.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/image_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
