@@ -25,6 +25,28 @@ name = "shift"
 sdc  = ["constraints/orc_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top registers its side of every tile port, so a tile port gets 80% of
+# the period outside (the top's wire) and keeps 1.74 ns for its own register,
+# buffer and wire to the pin group. Scan ports get 40% of the shift clock.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.96]
+output_ns = [0.0, 6.96]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 # The kit folder's Liberty files are named, because the flow platform's copies
