@@ -51,3 +51,20 @@ scan-sample:
 	@python3 scripts/scan_sample.py $(CHECKS_BUILD)/scan/sample/sample.v
 	@THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_BUILD)/scan/sample orc_scan_sample 2 \
 	  $(CHECKS_BUILD)/scan/sample/sample.v
+
+# ----------------------------------------------------------------------------
+# Continuous integration, function side
+# ----------------------------------------------------------------------------
+# The layout side of ci is in the Makefile. These add the model's tests, the
+# bench on the RTL with the lock and design checks, the unknown-output check,
+# the query-context check and the scan shift of the tile placed by ci.
+.PHONY: ci-model ci-bench
+
+ci: ci-model ci-bench xcheck contexts scan-shift-tile
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-bench:
+	signoff run signoff/orc_top.toml --only lock,design,bench -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-bench
+	signoff run signoff/orc_tile.toml --only lock,design -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-tile-design
