@@ -8,12 +8,12 @@ import os
 
 from openroad import Design, Tech
 
-UTILIZATION = 0.52
+UTILIZATION = 0.524
 ASPECT = 940.0 / 1727.0
 HALO = 20.0
 STRAP_PITCH = 75.6
-MARGIN_SITES = 21
-MARGIN_ROWS = 3
+MARGIN_X = 0.48
+MARGIN_Y = 0.42
 
 env = os.environ
 tech = Tech()
@@ -59,30 +59,39 @@ for inst in block.getInsts():
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The top counts the tile's die, so the die, not the core, is sized for the
+# starting utilization. The core keeps one site of margin across and one
+# Metal1 track along the rows: the cells' n-wells reach 0.24 um past their
+# sides and 0.39 um above their row, the outer rails 0.22 um past the rows
+# and the signal pins 0.36 um into the die, and the core stays on the
+# tracks' grid of 0.48 x 0.42 um.
 site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == "CoreSite")
 site_w = site.getWidth() / dbu
 row_h = site.getHeight() / dbu
 
-# The widest banks stand side by side along the outer edge, with a strip of
-# rows beside the last one at least a TopMetal1 strap pitch wide. The rows
-# then reach the top of the core, whose outline the database keeps only as
-# the rows' bounding box. A core that would be narrower keeps the
-# utilization and gives up some of the aspect ratio.
+# The widest banks stand side by side along the outer edge, the first at the
+# core's west edge and the others two halos apart, with a strip of rows
+# beside the last one at least a TopMetal1 strap pitch wide. The rows then
+# reach the top of the core, whose outline the database keeps only as the
+# rows' bounding box. A die that would be narrower keeps the utilization and
+# gives up some of the aspect ratio.
 widest = max(m.getWidth() for m in macros)
 outer_row = [m for m in macros if m.getWidth() == widest]
-least_w = sum(m.getWidth() / dbu for m in outer_row) + 2 * HALO * len(outer_row) + STRAP_PITCH
+least_w = sum(m.getWidth() / dbu for m in outer_row) + HALO * (2 * len(outer_row) - 1) + STRAP_PITCH
 
-core_target = (scan_area + macro_area) / UTILIZATION
-sites = math.ceil(max(math.sqrt(core_target / ASPECT), least_w) / site_w)
-rows = round(core_target / (sites * site_w) / row_h)
+die_target = (scan_area + macro_area) / UTILIZATION
+die_w = max(math.sqrt(die_target / ASPECT), least_w + 2 * MARGIN_X)
+sites = math.ceil((die_w - 2 * MARGIN_X) / site_w)
 core_w = sites * site_w
+die_w = core_w + 2 * MARGIN_X
+rows = round((die_target / die_w - 2 * MARGIN_Y) / row_h)
 core_h = rows * row_h
-margin_x = MARGIN_SITES * site_w
-margin_y = MARGIN_ROWS * row_h
+die_h = core_h + 2 * MARGIN_Y
 
-die = (0.0, 0.0, core_w + 2 * margin_x, core_h + 2 * margin_y)
-core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
-utilization = (scan_area + macro_area) / (core_w * core_h)
+die = (0.0, 0.0, die_w, die_h)
+core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_w, MARGIN_Y + core_h)
+utilization = (scan_area + macro_area) / (die_w * die_h)
+core_utilization = (scan_area + macro_area) / (core_w * core_h)
 
 with open(env["SIZE_TCL"], "w") as out:
     out.write("set die_area  {%.2f %.2f %.2f %.2f}\n" % die)
@@ -96,9 +105,10 @@ with open(env["SIZE_REPORT"], "w") as out:
         ("cell_area_scan_um2", "%.0f" % scan_area),
         ("macro_area_um2", "%.0f" % macro_area),
         ("core_um", "%.2f x %.2f" % (core_w, core_h)),
-        ("die_um", "%.2f x %.2f" % (die[2], die[3])),
+        ("die_um", "%.2f x %.2f" % (die_w, die_h)),
         ("utilization_pct", "%.1f" % (100 * utilization)),
+        ("core_utilization_pct", "%.1f" % (100 * core_utilization)),
     ]
     for name, value in rows_out:
-        out.write("%-20s %s\n" % (name, value))
+        out.write("%-22s %s\n" % (name, value))
 print(open(env["SIZE_REPORT"]).read())
