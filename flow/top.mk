@@ -38,6 +38,7 @@ TOP_CTS_ROOT_BUFFER   ?= sg13g2_buf_16
 # Repair after the tree; hold keeps a margin for the SRAM inputs
 TOP_SETUP_MARGIN      ?= 0.05
 TOP_HOLD_MARGIN       ?= 0.1
+TOP_TIE_SEPARATION    ?= 2
 
 # Routing: capacity kept back on each layer at global route
 TOP_GR_ADJUST_METAL2  ?= 0.65
@@ -79,7 +80,7 @@ TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
           INTAKE_WIDTH=$(TOP_INTAKE_WIDTH) TILE_CELL_AREA=$(TILE_CELL_AREA) \
           CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_BUF_DISTANCE=$(TOP_CTS_BUF_DISTANCE) \
           CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-          HOLD_MARGIN=$(TOP_HOLD_MARGIN) GR_ADJUST_METAL2=$(TOP_GR_ADJUST_METAL2) \
+          HOLD_MARGIN=$(TOP_HOLD_MARGIN) TIE_SEPARATION=$(TOP_TIE_SEPARATION) GR_ADJUST_METAL2=$(TOP_GR_ADJUST_METAL2) \
           GR_ADJUST_METAL3=$(TOP_GR_ADJUST_METAL3) GR_ADJUST_UPPER=$(TOP_GR_ADJUST_UPPER) \
           DIODE_CELL=$(TOP_DIODE_CELL) ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
           FILL_CELLS="$(TOP_FILL_CELLS)"
@@ -186,7 +187,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 
 $(TOP_BUILD)/repair.key: top-key-force $(TOP_BUILD)/cts.odb
 	$(call top_key,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
-	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
+	  $(TOP_TIE_SEPARATION))
 
 $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.key
 	$(call top_run,flow/top/repair.tcl,repair)

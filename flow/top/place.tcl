@@ -170,8 +170,11 @@ if {[llength $untimed] || [regexp {loop|generated} $gaps]} {
   error "the constraints leave paths untimed: [lrange $untimed 0 7]"
 }
 
-# The test controls are held by case analysis in this mode, so their nets are
-# buffered only with -case_ports.
+# Every switching port gets a buffer of its own, so that repairs inside leave
+# the port's load and drive as the budgets assume. The test controls are held
+# by case analysis in this mode, so their nets are buffered only with
+# -case_ports.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 adopt_buffers
