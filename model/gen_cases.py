@@ -339,6 +339,61 @@ def dropped_points():
     return radius, 4, points
 
 
+def sweep_tails():
+    rng = random.Random(12)
+    radius = 200
+    centre = (-3072, 7168, 2048)
+
+    # A dense core of 560 points within 15 of a coarse-cell corner whose eight
+    # cells hash to all four tiles, and 60 points on a sphere of 96 about it.
+    # Each of the 620 lies within the radius of every other, so the first
+    # query overfills the frontier.
+    core = ball(rng, centre, 15, 560)
+    shell = []
+    tails = []
+    count = 60
+    for index in range(count):
+        height = 1 - 2 * (index + 0.5) / count
+        ring = math.sqrt(1 - height * height)
+        angle = index * math.pi * (3 - math.sqrt(5))
+        unit = (ring * math.cos(angle), ring * math.sin(angle), height)
+        shell.append(tuple(round(c + 96 * u) for c, u in zip(centre, unit)))
+        tails.append(tuple(round(c + 286 * u) for c, u in zip(centre, unit)))
+
+    # Each tail lies within the radius of its own shell point alone, so a tail
+    # whose shell point lost its frontier push is found only by the sweep.
+    for index, tail in enumerate(tails):
+        near = [other for other in core + shell if model.within(tail, other, radius)]
+        assert near == [shell[index]], index
+
+    points = core + shell + tails
+    rng.shuffle(points)
+    return radius, 4, points
+
+
+def node_limit():
+    rng = random.Random(13)
+    radius = 2
+    spacing = Spacing(40)
+    cells = cells_of_home(0, range(20, 44))
+    points = []
+
+    # Groups of nine, 2 apart, all homed to tile 0, enough of them that the
+    # build runs out of node entries and leaves crowded nodes as buckets.
+    while len(points) < 1020:
+        centre = cell_point(rng, rng.choice(cells), margin=8)
+        if not spacing.clear(centre):
+            continue
+        spacing.add(centre)
+        for dx in (-2, 0, 2):
+            for dy in (-2, 0, 2):
+                if len(points) < 1020:
+                    points.append((centre[0] + dx, centre[1] + dy, centre[2]))
+
+    rng.shuffle(points)
+    return radius, 2, points
+
+
 CASES = {
     "workload":       workload,
     "big_cluster":    big_cluster,
@@ -351,6 +406,8 @@ CASES = {
     "dup_points":     dup_points,
     "one_point":      one_point,
     "dropped_points": dropped_points,
+    "sweep_tails":    sweep_tails,
+    "node_limit":     node_limit,
 }
 
 
