@@ -4,7 +4,11 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are
 in ns at the slow corner, hold before any hold repair where no clock tree
-was built, and area is the placed cell and SRAM area in um2.
+was built, and area is the placed cell and SRAM area in um2. A routed run
+gives sign-off's slacks on extracted wires, with hold at its worst corner.
+Overflow is that of global placement for the tile, and the gcell edges over
+the adjusted capacity of global routing for the top. DRC counts the
+router's markers.
 
 ==================================  ==============  ======  ======  ======  ========  ===  =======
 Run                                 Stage reached   WNS     TNS     Hold    Overflow  DRC  Area
@@ -16,4 +20,8 @@ orc_tile-03-unit-bands (flat)       placement       -0.041  -0.041  -0.632  0.09
 orc_tile-04-two-contexts (columns)  placement       -0.099  -0.099  -0.632  0.099     -    821,470
 orc_tile-04-two-contexts (wedges)   placement       +0.409  0.000   -0.624  0.099     -    821,494
 orc_tile-05-timing-rtl              placement       +0.790  0.000   -0.620  0.099     -    833,814
+orc_top-01-place                    placement       +0.680  0.000   -0.666  15        -    -
+orc_top-02-chains                   placement       +0.610  0.000   -0.642  44        -    -
+orc_top-03-tile-abstract            placement       +1.122  0.000   -0.602  58        -    -
+orc_top-04-route                    routed GDS      +0.741  0.000   -0.592  58        0    927,892
 ==================================  ==============  ======  ======  ======  ========  ===  =======
