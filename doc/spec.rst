@@ -7,8 +7,8 @@ tracker. A frame of up to 4,096 points with signed 16-bit x, y and z is
 stored in octrees, and the points are joined into clusters when they lie
 within a radius of each other, breadth-first and with exact squared
 distances. Every point leaves with a label, and every cluster of at least
-MIN_POINTS points leaves with a bounding box. The design is closed on
-IHP SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
+MIN_POINTS points leaves with a bounding box. The design targets IHP
+SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
 through the late kit update by an ECO. The ports, records, registers and
 resets seen from outside are specified in *Navarrete-ORC interface*, which
 this document cites by section.
@@ -20,21 +20,28 @@ The design has two levels. The top, ``orc_top``, holds the point intake,
 the clustering sequencer with its frontier, the labeler with the box
 table, the register port and four instances of one hardened search tile,
 ``orc_tile``. A tile keeps the points that the hash gives it and answers
-radius queries with its query contexts. Table 1 gives the planned size.
+radius queries with its query contexts. Table 1 gives the own cells of one
+instance as planned and as synthesized.
 
-=========  =========  =======================  ==================================
-Level      Instances  Own cells (estimate)     SRAMs in each instance
-=========  =========  =======================  ==================================
-orc_tile   4          17,000                   2 node banks, 2 leaf banks
-orc_top    1          14,000                   2 frontier banks, 2 box banks
-Total                 82,000 placed,           20
-                      31,000 unique
-=========  =========  =======================  ==================================
+=========  =========  ======  =========  =============================
+Level      Instances  Plan    Synthesis  SRAMs in each instance
+=========  =========  ======  =========  =============================
+orc_tile   4          17,000  17,154     2 node banks, 2 leaf banks
+orc_top    1          14,000  \-         2 frontier banks, 2 box banks
+=========  =========  ======  =========  =============================
+
+The plan adds up to 82,000 placed cells, 31,000 unique, and 20 SRAMs. The
+tile's count is that of run orc_tile-05-timing-rtl. The top's own count
+has no run record yet.
 
 The number of query contexts in a tile, ``QUERY_CONTEXTS``, sets most of
-the size of the tile. It is planned at 4 and accepted from 2 to 6, and the
-first synthesis fixes it at the value that brings the tile nearest
-17,000 cells. The other sizes are in ``orc_pkg``.
+the size of the tile. It was planned at 4, may be set from 2 to 6, and is
+set to 2 in ``orc_pkg``. At first synthesis the tile came to 16,911 cells
+at 2 contexts, 23,681 at 4 and 29,732 at 6 (run orc_tile-00-contexts), so
+2 contexts bring it nearest the estimate of 17,000 cells. Each context
+costs about 3,000 cells and 670 flops. The reference frame meets both of
+its throughput limits at 2 contexts (section 11). The other sizes are in
+``orc_pkg``.
 
 Each unit is one module in one file. SRAMs, clock gates and synchronizers
 stand behind the wrappers ``orc_sram_*``, ``orc_clock_gate``, ``orc_sync``
@@ -45,18 +52,20 @@ Level  Unit                Function
 =====  ==================  ==============================================================
 top    orc_intake          point skid buffer, Morton code, hash, fill counts, spill,
                            writes on ``bld_``
-top    orc_sequencer       frame phases, seeds, sweeps, cluster close, end record
+top    orc_sequencer       frame phases, seeds, sweeps, cluster close, frame cycle count
 top    orc_frontier        frontier queue on the two frontier banks, drop flag
 top    orc_query           query box, tile mask, broadcast on ``qry_``, query credits
 top    orc_merge           one result FIFO a tile, round-robin merge of ``res_``
-top    orc_labeler         label records, box of the open cluster, box table,
-                           output skid buffer on ``lb_``
+top    orc_labeler         label records, box of the open cluster, box table, end record,
+                           output buffer on ``lb_``
 top    orc_regs            register port on ``rp_clk``, crossing, register file, status
 tile   orc_tile_store      slot writes, build, node writes
-tile   orc_tile_context    one query each (``QUERY_CONTEXTS`` instances), descent stack
+tile   orc_tile_context    one query each (``QUERY_CONTEXTS`` instances), overlap mask,
+                           descent stack
 tile   orc_tile_descend    descent pipeline shared by the contexts
-tile   orc_tile_scan       bucket queue, distance unit, claim, result records
-tile   orc_tile_arb        node and leaf bank ports, seeds and sweeps
+tile   orc_tile_scan       bucket queue, distance unit, claim, seeds, sweeps, record
+                           buffer
+tile   orc_tile_arb        node and leaf bank ports
 =====  ==================  ==============================================================
 
 2 Operation
@@ -69,22 +78,27 @@ end record of the previous one has been accepted.
 2.1 Load
 --------
 
-The first point of a frame starts it. When that point is accepted, the
-top copies RADIUS and MIN_POINTS into its frame registers and pulses
-``bld_start`` to all four tiles, ahead of the first ``bld_valid``. The
-frame registers drive ``cfg_radius`` and ``cfg_radius_sq`` (r²) to the tiles
-for the whole frame.
+The first point of a frame starts it. In the cycle after that point is
+accepted, the top copies RADIUS and MIN_POINTS into its frame registers.
+The intake then pulses ``bld_start`` to all four tiles, ahead of the first
+``bld_valid``. The frame registers drive ``cfg_radius`` and
+``cfg_radius_sq`` (r²) to the tiles for the whole frame.
 
 The intake takes one point a cycle. For each of the first 4,096 points
 of a frame it forms the Morton code (*Navarrete-ORC interface*, section
 6.1), picks the home tile by the hash of section 8, and writes the code
-to that tile with one ``bld_valid``. A home tile that already holds 1,024
+to that tile with one ``bld_valid``. The intake keeps its own count of
+the points sent to each tile. A home tile that already holds 1,024
 points hands the point to the tile with the fewest points, and the spill
 is recorded in the overflow flag and the spill map as that section
 states. Because four tiles hold 4,096 points in all, a full frame
-normally sets an overflow flag but loses no point. Points after the 4,096th are
-accepted at the port, dropped and counted. The count saturates at 2,047
-in the end record and at 8,191 in LAST_DROPPED.
+normally sets an overflow flag but loses no point. Points after the
+4,096th are accepted at the port, dropped and counted. The count
+saturates at 2,047 in the end record and at 8,191 in LAST_DROPPED.
+
+The first point of a frame waits one cycle in the code stage while
+``bld_start`` goes out ahead of it. The skid buffer can fill in that
+cycle, so ``pt_ready`` can be low for one cycle early in each frame.
 
 2.2 Build
 ---------
@@ -109,16 +123,16 @@ centre and the label of the cluster, and ``qry_owner`` is set only at the
 tile that holds the centre. It goes to the tile mask of section 8 of
 *Navarrete-ORC interface*, and only when each tile of the mask has a free
 query credit. A tile has ``QUERY_CONTEXTS`` credits and returns one with
-each done record. Each point record of a query gives a label record with
-the label of the cluster and the signed coordinates of the point,
-updates the count and box of the cluster, and is pushed onto the
+each done record of a query. Each point record of a query gives a label
+record with the label of the cluster and the signed coordinates of the
+point, updates the count and box of the cluster, and is pushed onto the
 frontier with its owner tile (the tile that returned it) and slot. A
 push onto a full frontier (512 entries) is dropped and sets the drop
 flag. The dropped point stays claimed and unexpanded in its tile.
 
-A cluster can close when the frontier is empty, no query is in flight,
-and no result or record is in progress. If the drop flag is clear, the
-cluster closes. If it is set, a sweep runs first, as follows.
+A cluster can close when the frontier is empty, every query credit is
+back, and no result or record is in progress. If the drop flag is clear,
+the cluster closes. If it is set, a sweep runs first, as follows.
 
 - The drop flag is cleared when the sweep starts, and a sweep operation
   goes to all four tiles.
@@ -141,7 +155,9 @@ counted as dropped. The sequencer then asks for the next seed.
 
 After the last cluster the labeler reads box table entries 0 to boxes-1,
 sends a box low and a box high record for each, and sends the end
-record. ``pt_ready`` rises again once the end record has been accepted.
+record. ``pt_ready`` rises in the cycle after the end record is
+accepted. The last-frame registers and FRAMES load one cycle after the
+end record is accepted, and the phase returns to idle at the same time.
 The record formats and their order are given in *Navarrete-ORC
 interface*, section 3.
 
@@ -165,9 +181,19 @@ child's points into one range in child order, and the k children are
 written as the next free entries. The permutation is fixed exactly in
 *Navarrete-ORC interface*, section 7, so that the slot order after the
 build is the same in the RTL and in the model. A child is first written
-as a leaf word holding its slot range, and is rewritten as an internal
-word when its own turn comes and it is split. The build cannot run out of
-the 1,024 entries, and a crowded tile gets larger buckets instead.
+as a work word holding its level (bits 25:21), point count (20:10) and
+first slot (9:0), with bit 31 clear, and is rewritten as a leaf or
+internal word when its own turn comes. The build ends when every entry
+written has had its turn, so no work word is left. The build cannot run
+out of the 1,024 entries, and a crowded tile gets larger buckets instead.
+
+The build makes at most one leaf bank access a cycle. The counting pass
+reads one slot a cycle. In the permutation pass each slot read takes
+three cycles to return its point, and the next read depends on that
+point, so each move takes three cycles, with the write of the point in
+hand in the cycle after the next read. A full tile of 1,024 points
+builds in about 34,800 cycles in the reference frame, against the
+24,038 cycles that the model's estimate assumes.
 
 Table 3 gives the three words. Slot i is in leaf bank i[0] at address
 i[9:1], and entry i is in node bank i[0] at address i[9:1].
@@ -194,90 +220,128 @@ the expanded flag is written alone.
 4.1 Descent
 -----------
 
-A context holds one query. It forms the clamped box of section 8 of
-*Navarrete-ORC interface* from the centre and ``cfg_radius`` and
-descends from entry 0 through every occupied child whose cell overlaps
-the box. A child cell of level L+1 with origin o and size s = 2^(15-L)
-overlaps the box when o <= hi and o + s - 1 >= lo on every axis.
+A query is taken by the lowest-numbered idle context, which loads the
+centre, label and slot. A cycle later it loads the clamped box of section
+8 of *Navarrete-ORC interface*, which the tile forms from its input
+registers and ``cfg_radius``. A context with ``qry_owner`` set first
+writes the expanded flag of the centre's slot. The context then descends
+from entry 0 through every occupied child whose cell overlaps the box. A
+child cell of level L+1 with origin o and size s = 2^(15-L) overlaps the
+box when o <= hi and o + s - 1 >= lo on every axis. The context forms
+this overlap mask for the eight children of its node while the node is
+being read, and registers it before the word returns.
 
-The descent pipeline has one read port and one overlap-and-pick unit on
-each of the two node banks. A context issues to the bank of its next
-entry (bit 0 of the entry). When two contexts want one bank in the same
-cycle, the bank serves them round-robin. Table 4 gives one level.
+The descent pipeline has one read port and one pick unit on each of the
+two node banks. A context issues to the bank of its next entry (bit 0 of
+the entry). When two contexts want one bank in the same cycle, the bank
+serves them round-robin. Table 4 gives one level.
 
 =====  ======================================================================
 Cycle  Action
 =====  ======================================================================
 0      The entry address of the context is registered at its node bank.
 1      The node word is registered at the macro edge.
-2      For an internal node, the eight child cells are tested against the
-       box, the lowest occupied and overlapping child not yet visited is
-       picked, and its entry (first child plus the number of occupied
-       children below it) becomes the next address. The other overlapping
-       children stay on the stack. For a leaf, the bucket goes to the
-       bucket queue and the next address comes from the stack.
-3      The context waits for the issue slot of its bank and returns to
-       cycle 0.
+2      For an internal node, the overlap mask of the context is combined
+       with the occupancy mask. The occupied and overlapping children
+       (the candidates) go onto the stack, and the lowest of them is picked
+       with its rank, the number of occupied children below it. For a leaf
+       with points, the bucket goes to the bucket queue. The context
+       registers the result.
+3      The next entry is formed, as the first child plus the rank or as
+       the pop candidate of the stack, and the context requests the issue
+       slot of its bank, then returns to cycle 0.
 =====  ======================================================================
 
-A context without a bank conflict therefore completes a level in at most
-4 cycles. Each bank issues one read a cycle, and six contexts spread
-over two banks stay within that bound. The stack keeps one entry a level
-(the first child entry and the mask of children still to visit), at most
-16 entries a context. When the stack is empty, the context puts an end marker into
-the bucket queue behind its last bucket. The context is free again once
-its done record has been sent.
+A context without a bank conflict therefore completes a level in 4
+cycles, and an assertion in the context checks it. A read is also held
+back while the bucket queue (8 entries) could not take a bucket from
+every read in flight.
+
+The stack holds one frame for each level, 16 in all. A frame holds the
+first child entry, the occupancy mask and the candidates of the node at
+that level on the current path, 26 bits a level. The candidates after the
+child on the path are still to visit, and the origin of the current node
+gives that child, so a pop moves the path and changes no frame. The pop
+candidate (the lowest child left in the deepest frame that has one, and
+its entry) is formed from the stack in two registered steps. It is
+current whenever a pick result returns, because the stack changes only
+with a pick result and the next one comes at least four cycles later.
+When a node has no candidate and no pop candidate is left, the descent
+ends, and the end marker of the context goes into the bucket queue with
+its last bucket. The context is free again once its done record has been
+sent.
 
 4.2 Scan and claim
 ------------------
 
-The scanner takes one slot a cycle from the bucket at the head of the
-bucket queue. Consecutive slots alternate between the two leaf banks.
-Table 5 follows one slot through the pipeline.
+The scanner issues one token a cycle into a fixed pipeline that never
+stalls. A token is a slot of the bucket at the head of the bucket queue,
+a slot of a sweep or a seed search, or a token without a read (the done
+marker of a query, the end of a sweep, the no-seed check). Consecutive
+slots of a bucket alternate between the two leaf banks. Table 5 follows
+one slot through the pipeline, counted from the cycle its address is at
+the bank. The slot was granted its bank in the cycle before.
 
 =====  ======================================================================
 Cycle  Action
 =====  ======================================================================
 0      The slot address is registered at its leaf bank.
-1      The slot word is registered at the macro edge.
-2      The differences to the centre are formed on each axis with one extra
-       bit. A point more than r away on any axis is out.
-3      The three 9-bit magnitudes are squared.
+1      The slot word is registered at the macro edge, and the centre of the
+       token's query is registered from its context.
+2      The low 10 bits of the three differences d = p - c are formed, with
+       their borrows, and the high 6 bits of each coordinate are
+       registered beside them.
+3      The high bits of each 17-bit d are finished, and d > r or d < -r on
+       any axis marks the point out. Beside that test, the signed low 10
+       bits of each d are squared, which equals the square of the 9-bit
+       magnitude whenever d lies within -r to r (r is at most 511).
 4      The squares are summed and compared with r².
-5      Claim stage. The claim is decided, the result record is queued and
-       the claim write is registered at the bank.
+5      Claim stage. The claim is decided, the record is written into the
+       record buffer and the claim write is registered at the bank.
 6      The label and the claimed bit are written through the bit mask.
 =====  ======================================================================
 
 A point is claimed at the claim stage when it lies within the radius, its
-slot word shows it unclaimed, and its slot is not among the claims
-decided since its own read was issued. That comparison includes claims
-already written to the bank, because the read data of a point cannot show
-a claim written after the read. The claim history is a shift register of
-the last six claimed slots. Six covers the five slots that can pass the
-claim stage between the read of a point and its own claim stage, and the
-claim whose write is still under way when the read is issued. A claim write has
-priority at its bank, and a scanner read of that bank in the same cycle
-waits one cycle. The history is cleared by ``bld_start``.
+slot word shows it unclaimed, and no claim of its slot was decided in the
+last six cycles. The comparison is needed because the read data of a
+point cannot show a claim written after the read. A slot read sees every
+claim decided before the cycle in which it was granted, because each such
+claim reaches the macro no later than the read. It reaches the claim
+stage six cycles after its grant, so the claims of the five cycles in
+between are compared from the history. A claim decided in the grant cycle
+itself cannot be of the same slot, because a possible claim holds the
+scanner's read of its bank back, so five cycles of history would do and
+six are kept. The claim history is a shift register of decided claims
+that moves every cycle. It empties itself within six cycles, so
+``bld_start`` does not clear it.
 
-A claimed point leaves as a point record. The end marker of a context
-leaves as its done record, after the last result of its query, and
-returns the query credit at the top. A tile sends a result
-record only while it holds a result credit (section 6.2 of
-*Navarrete-ORC interface*). Without a credit the whole scan pipeline
-stops, which keeps the claim history aligned with it.
+A claim write always takes its bank in the cycle after the claim stage.
+In any cycle in which the point at the claim stage may claim in a bank,
+the scanner's reads and the expanded-flag writes of that bank wait. That
+condition is formed from registers alone, so that their grants do not
+wait on the history compare. The scanner's read also gives way to an
+expanded-flag write of its bank.
+
+A claimed point is written into the record buffer as a point record. The
+done marker of a query becomes its done record, after the last result of
+its query, and returns the query credit at the top. The record buffer
+has 8 entries, and a token is issued only while the buffer has room for
+it and for every token already in flight, so the pipeline never has to
+wait for the buffer. A record leaves the buffer only while the tile holds
+a result credit (section 6.2 of *Navarrete-ORC interface*).
 
 4.3 Other tile operations
 -------------------------
 
-When a query with ``qry_owner`` set is accepted, the tile sets the
-expanded flag of the slot in ``qry_slot``. Seeds and sweeps run only when
-no query is in flight at the tile, and cannot meet a claim. The seed
-pointer starts each frame at slot 0 and only rises. It skips claimed
-slots, claims the first unclaimed slot with ``qry_label`` and returns it
-as the seed. The query of the seed therefore cannot return it again. A
-sweep reads the stored slots in slot order and returns each claimed and
-unexpanded point, then one done record.
+Seeds and sweeps run only when no query is in flight at the tile, and
+cannot meet a claim. The seed pointer starts each frame at slot 0 and
+only rises. A seed search reads the slots from the seed pointer on, one
+a cycle, claims the first unclaimed slot with ``qry_label`` and returns
+it as the seed, and later slots of the search are dropped. The query of
+the seed therefore cannot return it again. A search that reaches slot n
+without an unclaimed slot returns a no-seed record. A sweep reads the
+stored slots in slot order, one a cycle, returns each claimed and
+unexpanded point, and ends with one done record.
 
 5 Memories
 ==========
@@ -291,10 +355,10 @@ Memory         Macro                            Level   Instances  Size (um)    
 =============  ===============================  ======  =========  =============  ============================================
 Node bank      RM_IHPSG13_1P_512x32_c2_bm_bist  tile    4 x 2      416.6 x 191.3  node words, entry i in bank i[0]
 Leaf bank      RM_IHPSG13_1P_512x64_c2_bm_bist  tile    4 x 2      784.5 x 191.3  slot words, slot i in bank i[0]
-Frontier bank  RM_IHPSG13_2P_512x32_c2_bm_bist  top     2          685.5 x 219.8  side by side, one 512-entry queue of
-                                                                                  Morton code, owner tile and slot
-Box bank       RM_IHPSG13_1P_256x64_c2_bm_bist  top     2          784.5 x 118.8  side by side, 256 boxes of minimum,
-                                                                                  maximum, label and count
+Frontier bank  RM_IHPSG13_2P_512x32_c2_bm_bist  top     2          685.5 x 219.8  bits 31:0 and 59:32 of a 512-entry queue
+                                                                                  of Morton code, owner tile and slot
+Box bank       RM_IHPSG13_1P_256x64_c2_bm_bist  top     2          784.5 x 118.8  box low and box high records of 256
+                                                                                  boxes
 Total                                                   20                        2.33 mm²
 =============  ===============================  ======  =========  =============  ============================================
 
@@ -343,9 +407,9 @@ state shows the core running.
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer on their own clock. ``scan_mode`` bypasses the
 synchronizers. Each reset must be held low for at least 4 ``rp_clk``
-cycles (160 ns). The core reset needs the longer time. Every ``clk`` flop,
-including the request synchronizer and the acknowledge register, clears
-when ``rst_n`` falls. Before ``rst_n`` rises, the handshake must also be
+cycles (160 ns). The core reset needs the longer time. Every ``clk``
+flop with a reset, including the request synchronizer and the
+acknowledge register, clears when ``rst_n`` falls. Before ``rst_n`` rises, the handshake must also be
 clean on the ``rp_clk`` side. The front end must have dropped its
 request, so that the request synchronizer of the core leaves reset with
 the request low. The acknowledge synchronizer, which ``rst_n`` does not
@@ -385,9 +449,10 @@ both resets.
 The port behaviour of each reset is given in section 5 of
 *Navarrete-ORC interface*, and what stays inside follows here.
 
-A core reset alone clears every ``clk`` flop of the top and the tiles.
-The fill counts, the build done flags, the seed pointers, the claim
-histories, the frontier and box table pointers, the result credits and
+A core reset alone resets the ``clk`` state of the top and the tiles.
+Registers that hold only data have no reset and are written again before
+they are read. The fill counts, the build done flags, the seed pointers,
+the claim histories, the frontier and box table pointers, the result credits and
 the registers of the core return to their reset values. The tiles are
 then empty, and the frame in progress is lost with its records. SRAM
 contents are kept but are never read before they are written again. The
@@ -407,18 +472,27 @@ the data of a read is discarded.
 7 Scan
 ======
 
-Every flop is a scan flop. The chains are stitched by location at about
-1,000 flops each. No chain mixes ``clk`` and ``rp_clk`` flops, and no
-chain ends on the first flop of a synchronizer. Table 9 gives the 20
-chains of the top.
+Every flop is a scan flop. No chain mixes ``clk`` and ``rp_clk`` flops,
+and no chain ends on the first flop of a synchronizer, whose first stage
+is stitched straight ahead of its second. Table 9 gives the 20 chains of
+the top.
 
 =========  =========  ==================================================
 Chains     Clock      Flops
 =========  =========  ==================================================
-0 to 15    clk        tile t on chains 4t to 4t+3, four chains a tile
+0 to 15    clk        chain 4t+k is chain k of tile t, four a tile
 16 to 18   clk        top ``clk`` flops
 19         rp_clk     top ``rp_clk`` flops (the register-port front end)
 =========  =========  ==================================================
+
+The tile cuts its flops into four wedges of equal count by their bearing
+from its scan pins, and each chain walks its wedge outwards and back, so
+that both of its ends stay beside the pins (run orc_tile-04-two-contexts).
+The top walks its own ``clk`` flops from west to east in 20 um columns
+and deals them in turn to chains 16, 17 and 18, so that each starts at
+the scan inputs on the west edge and ends at the outputs on the east
+edge. In run orc_top-02-chains these chains hold 1,400, 1,399 and 1,400
+flops, and chain 19 holds the 33 ``rp_clk`` flops.
 
 ``scan_in[19:0]`` enter on the west edge and ``scan_out[19:0]`` leave on
 the east edge, at the ends of the band. Both clocks shift at 25 MHz.
@@ -428,15 +502,17 @@ In test, ``scan_mode`` bypasses the reset synchronizers, and both resets
 come straight from their ports.
 
 8 Floorplan
+8 Floorplan
 ===========
 
-8.1 Outline
------------
+8.1 Starting derivation
+-----------------------
 
 The die is a 3:2 landscape rectangle sized for 52% starting utilization,
 counting the standard cells of every level and all SRAMs over the core.
 Every scan flop of the kit has a reset, and the smallest
-(``sg13g2_sdfrbpq_1``) takes 63.5 um². Table 10 gives the area.
+(``sg13g2_sdfrbpq_1``) takes 63.5 um². The plan derived the first outline
+from the area of Table 10.
 
 ====================  ==============  ===============  ===========
 Item                  Count           Area each        Area (mm²)
@@ -449,9 +525,7 @@ Total                                                  4.163
 ====================  ==============  ===============  ===========
 
 At 52% the core needs 4.163 / 0.52 = 8.01 mm², which at 3:2 is
-3,466 x 2,311 um. The core is set at about 3,480 x 2,320 um. These
-figures are estimates, and the first synthesis corrects them.
-
+3,466 x 2,311 um, so the core was first set at about 3,480 x 2,320 um.
 The rows are split so that the tiles and the band each start near 52%.
 A tile holds 0.384 mm² of cells and 0.460 mm² of SRAM, so it needs
 1.623 mm². With a channel of 25 um the tile is (3,480 - 25) / 2 =
@@ -460,7 +534,46 @@ A tile holds 0.384 mm² of cells and 0.460 mm² of SRAM, so it needs
 band needs 1.516 mm², which over 3,480 um is about 440 um. Two tile rows
 and the band make up the 2,320 um height.
 
-8.2 Placement
+8.2 Current outline
+-------------------
+
+The flow now derives the outline from the tile. The die of the tile is
+sized for 52.4% from its own synthesized cells, every flop counted as a
+scan flop, and its SRAMs, and its core keeps one site and one track of
+margin inside the die. The die of the top is two tile widths and the
+channel wide, in whole 0.48 um sites with the channel at most 25 um. The
+3:2 ratio then sets the height in whole 3.78 um rows, and the band takes
+what the two tile rows leave. Table 11 gives the current figures with the
+run that gave each. They are estimates, because the tile's rest on its
+placed database and the top's on an abstract of the tile. The tile runs
+of the table sized the tile's core, not its die, for 52%, and no run
+record of a tile sized by the present rule exists yet.
+
+=========================  ================  ===================  ===========================
+Figure                     Plan (8.1)        Current              Run
+=========================  ================  ===================  ===========================
+Tile die (um)              1,727.5 x 940     1,744.8 x 929.9      orc_tile-05-timing-rtl
+Tile core (um)                               1,724.6 x 907.2      orc_tile-05-timing-rtl
+Tile utilization           52%               52.0% at the start,  orc_tile-05-timing-rtl
+                                             53.3% placed
+Tile abstract under top                      1,744.80 x 918.54    orc_top-03-tile-abstract
+Die (um)                   3,480 x 2,320     3,514.56 x 2,343.60  orc_top-03-tile-abstract
+Channel (um)               25                24.96                orc_top-03-tile-abstract
+Band height (um)           440               506.52               orc_top-03-tile-abstract
+Die utilization            52%               49.4%                orc_top-03-tile-abstract
+Band utilization           52%               48.4%                orc_top-03-tile-abstract
+Placed rows of the top                       55.0%                orc_top-03-tile-abstract
+=========================  ================  ===================  ===========================
+
+The top was placed on an abstract of an earlier tile, 11.4 um lower than
+the tile of run orc_tile-05-timing-rtl. The die width, and with it the
+height, follow from the tile width alone, so the newer tile leaves the
+outline as it is and makes the band 483.8 um high. The top's floorplan
+check fails on die utilization alone (49.4% against 50 to 54%), because
+the tile outline carries its own margins. A die sized from the area of
+every level at 52% would be 3,426 x 2,284 um.
+
+8.3 Placement
 -------------
 
 The tiles stand two by two, NW in R0, NE in MY, SW in MX and SE in R180,
@@ -472,56 +585,71 @@ the band, at the end nearest the north-south centre line. The four pin
 groups therefore lie within about 0.6 mm of the die centre.
 
 Inside the NW tile, the two leaf banks stand side by side along the
-outer edge with their pins toward the band, taking 1,649 um of the
-1,727.5 um width with their halos. The two node banks stand side by side
-along the inner edge, west of the pin group, with their pins facing
-outward (MX). The descent logic lies along the pin edge of the node
-banks, the scanner along that of the leaf banks, and the contexts between
-them. The other tiles are mirror images.
+outer edge in R0, with their pins toward the band, the first at the
+west end of the core and the second two halos further on. The two
+node banks stand side by side along the inner edge from the west end, in
+MX, with their pins toward the logic of the tile. The pin group takes the
+rest of the inner edge, to the east, with one pin every two tracks,
+alternating Metal2 and Metal4. The logic of the tile is placed freely,
+because regions for the descent and the scanner along the bank edges cost
+1.3 ns on the store's leaf address path (run orc_tile-03-unit-bands). The
+other tiles are mirror images.
 
 Along the band, from west to east, lie the intake at the west pins,
 frontier bank 0, the centre region on the centre line (query, merge,
 sequencer and register file, where the tile pins and the channel from
-the south edge arrive), frontier bank 1, and the labeler with the two box
-banks stacked at the east pins. The ``bld_`` paths from the intake and
-the ``lb_`` paths to the east pins cross about 1.5 mm of band, and each
-gets one register stage on the way. Every SRAM keeps a halo of at least
-20 um.
+the south edge arrive), frontier bank 1, and the labeler between the two
+box banks at the east pins. The frontier banks stand mirrored about the
+centre line with their pins down, bank 1 60 um west of the box banks. The
+box banks face each other across the labeler rows. The intake is held to
+the first 250 um of the band and the labeler to the band east of
+frontier bank 1, when the netlist gives the module of every gate. The
+``bld_`` paths from the intake and the ``lb_`` paths to the east pins
+cross about 1.5 mm of band, and each gets one register stage on the way.
+Every SRAM and tile keeps a halo of 20 um.
 
-Table 11 gives the pin sides.
+Table 12 gives the pin sides and layers.
 
-=====================================  =====================  ===========
-Ports                                  Edge                   Clock
-=====================================  =====================  ===========
-``pt_``                                west                   clk
-``lb_``                                east                   clk
-``rp_``, ``clk``, ``rst_n``            south, at the channel  rp_clk, clk
-``scan_en``, ``scan_mode``,            west, at the band      clk, rp_clk
+=====================================  =====================  ===================  ===========
+Ports                                  Edge                   Layer                Clock
+=====================================  =====================  ===================  ===========
+``pt_``                                west                   Metal3               clk
+``lb_``                                east                   Metal3               clk
+``rp_``, ``clk``, ``rst_n``            south, at the channel  Metal2 and Metal4    rp_clk, clk
+``scan_en``, ``scan_mode``,            west, at the band      Metal3               clk, rp_clk
 ``scan_in``
-``scan_out``                           east, at the band      clk, rp_clk
-=====================================  =====================  ===========
+``scan_out``                           east, at the band      Metal3               clk, rp_clk
+=====================================  =====================  ===================  ===========
 
 The 45 signals of the south edge reach the band through the 25 um
 channel, which has about 110 vertical tracks (52 each on Metal2 and
-Metal4 at 0.48 um, 7 on TopMetal1 at 3.28 um). The scan pins stand at
-the band ends of the west and east edges to leave the channel to them.
+Metal4 at 0.48 um, 7 on TopMetal1 at 3.28 um). They alternate between
+Metal2 and Metal4. The scan pins stand at the band ends of the west and
+east edges to leave the channel to them.
 
-8.3 Layers and power
+8.4 Layers and power
 --------------------
 
 A tile routes Metal1 to TopMetal1 and blocks every layer up to TopMetal1
-over itself, so top signals run in the band and the channel. The tile
-grid has Metal5 horizontal and TopMetal1 vertical straps, with Metal5
-crossing the Metal4 supply pins of the SRAMs, and the tile supply pins
-are on TopMetal1. The top adds TopMetal2 horizontal straps across the
-die, joined to the TopMetal1 pins of the tiles, and its supply pins are
-on TopMetal2.
+over its whole outline, so top signals run in the band and the channel.
+The tile grid has Metal1 rails, Metal5 straps along the rows and
+TopMetal1 straps across them. Each Metal5 strap lies on a rail of its own
+net. Over the banks, Metal5 straps at a closer pitch cross the Metal4
+supply pins of the SRAMs. The TopMetal1 straps run to the tile edge and
+are the supply pins of the tile over their whole length.
+
+The top adds TopMetal2 straps along the die, 10 um wide at a 60 um pitch,
+joined to the TopMetal1 pins of the tiles. In the band, TopMetal1 strap
+pairs join the Metal1 rails to TopMetal2, and one pair stands centred in
+the tile channel over the full height, since only it joins the TopMetal2
+straps over the two tile rows to those of the band. The supply pins of
+the top are on TopMetal2 alone.
 
 9 Budgets
 =========
 
 The budgets below follow from the targets at the slow corner (1.08 V,
-125 C) with 5% OCV and a setup uncertainty of 0.26 ns. Table 12 gives
+125 C) with 5% OCV and a setup uncertainty of 0.26 ns. Table 13 gives
 the timing budgets.
 
 ==================  =============================================================
@@ -540,8 +668,11 @@ Label stream        3.9 ns outside leaves 4.54 ns inside. ``lb_valid``,
                     east pins.
 Register port       16 ns of the 40 ns ``rp_clk`` period outside, 23.74 ns inside.
 Scan ports, shift   16 ns (40% of 40 ns) outside, as the register port.
-Tile ports          Registered on both sides. The top wire between the two
-                    registers has most of the cycle.
+Tile ports          Registered on both sides. The tile's constraints leave 80%
+                    of the period (6.96 ns) outside each tile port in functional
+                    mode and 40% in shift, and keep 1.74 ns for the tile's own
+                    register, port buffer and wire.
+Other ports         40% of their clock outside, in both modes.
 Placed timing       Within 5% of the period before routing (WNS no worse than
                     -0.43 ns), with scan flops, clock gates, OCV and uncertainty.
                     Sign-off at 0 ns or better.
@@ -588,25 +719,50 @@ for resized and added cells beside them.
 11 Throughput
 =============
 
-The reference frame builds and clusters within 300,000 cycles at 4 query
-contexts and within 500,000 at 2. The cycles are counted as for
+The reference frame must build and cluster within 300,000 cycles at 4
+query contexts and within 500,000 at 2. The cycles are counted as for
 CYCLES_LO and CYCLES_HI (*Navarrete-ORC interface*, section 4.2). The
 reference frame is the test case ``workload``, a full frame of 4,096
 points at the reset values of RADIUS and MIN_POINTS, with 36 objects,
 10% isolated points and between 8 and 16 neighbours on average for a
 point of an object. Its recipe and the figures that the model measures
 on it are given in *Navarrete-ORC test cases*, section 2. The workload
-run of the testbench sends it twice back to back and prints
-``FIGURE frame_cycles N`` for the longer frame.
+run of the testbench (``+test=workload +case=workload``) sends it twice
+back to back and prints ``FIGURE frame_cycles N`` for the longer frame.
+The query context check builds the same testbench from a copy of the
+package with another value of ``QUERY_CONTEXTS`` and runs the workload
+test on it. Table 14 gives the measured frames with the model's
+estimates.
 
-The model's cycle estimate of the frame leaves about 40% of the limit at
-4 contexts and about half of it at 2. At 4 contexts the leaf scanner sets
-the pace, because an object lies mostly in one tile and its queries are
-served by one distance unit at one point a cycle. At 2 contexts the
-descent becomes the bound. If the workload run exceeds the limit, a
-second distance unit on the other leaf bank is the first remedy.
+========  ========  ==============  ============================================
+Contexts  Measured  Model estimate  Run
+========  ========  ==============  ============================================
+2         283,304   246,304         workload run of the testbench, and the
+                                    query context check
+4         205,279   175,580         query context check at 4
+6         197,963   172,797         query context check
+========  ========  ==============  ============================================
+
+At the value of 2 that the package sets, the frame takes 283,304 cycles.
+That is within the 500,000 cycles allowed at 2 contexts and also within
+the 300,000 allowed at 4, with 5.6% to spare on the latter. A pipeline
+stage added to the descent or the scanner eats into that margin, so it
+must be checked against the workload run. The build takes about 34,800
+of these cycles against the model's 24,038, because each move of the
+permutation pass waits three cycles for its slot read (section 3).
+
+From 2 to 4 contexts the frame shortens by 28%, and from 4 to 6 by 4%
+only. More contexts than 4 gain little. The model finds the frame bound by the
+leaf scanner at 4 contexts, because an object lies mostly in one tile and
+its queries are served by one distance unit at one point a cycle. If the workload run exceeds the limit, a second
+distance unit on the other leaf bank is the first remedy.
 
 12 Status
 =========
 
-The RTL is not frozen yet.
+The RTL is not frozen yet. The tile has been placed. The top has been
+routed to GDS on the abstract and timing views of the placed tile, with
+the tile as an empty cell, and its remaining sign-off misses lie at the
+tile clock pins and tile inputs (run orc_top-04-route). The tile has no
+clock tree or routing on record yet, and no level has had a drop
+analysis, DRC or LVS.
