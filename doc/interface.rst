@@ -58,15 +58,19 @@ points of the same frame are accepted at the port, dropped, and
 counted. A frame of one point (with ``pt_last`` on it) is legal. An
 empty frame cannot be sent.
 
-``pt_ready`` is low from the cycle after ``pt_last`` is accepted until
-the end record of that frame has been sent on ``lb_``, and while
-``rst_n`` or its synchronized release holds the core in reset. The
-first point of the next frame can be accepted in the cycle after the
-end record is accepted.
+``pt_ready`` is low from the cycle after ``pt_last`` is accepted to the
+cycle in which the end record of that frame is accepted on ``lb_``, and
+rises in the cycle after that. The first point of the next frame can be
+accepted then. ``pt_ready`` is also low while ``rst_n`` or its
+synchronized release holds the core in reset, and it can be low for one
+cycle early in each frame.
 
-The radius and MIN_POINTS registers are sampled when the first point of
-a frame is accepted. A write to either during a frame takes effect at
-the next frame.
+A frame uses the values of RADIUS and MIN_POINTS at its first point. A
+write to either whose ``rp_ack`` has risen before the first point of a
+frame is accepted applies to that frame. A write whose ``rp_req`` rises
+after the first point of a frame has been accepted applies to the next
+frame. For a write whose handshake is under way when the first point is
+accepted, the order is free, and it applies to one of the two.
 
 3 Label stream
 ==============
@@ -156,9 +160,9 @@ Address  Name           Access  Width  Reset     Function
 
 The phase field reads 0 when idle, 1 in load, 2 in build, 3 in
 clustering and 4 in output. The overflow and dropped flags belong to
-the frame in progress, or to the last frame when idle. The last-frame
-registers and FRAMES are updated in the cycle the end record is sent.
-The cycle count of a frame runs from the cycle its first point is
+the frame in progress, or to the last frame when idle. A read whose
+``rp_req`` rises after the end record of a frame has been accepted
+returns the last-frame registers and FRAMES of that frame. The cycle count of a frame runs from the cycle its first point is
 accepted to the cycle its end record is accepted, both counted.
 
 5 Resets
@@ -191,8 +195,11 @@ the reset, after it, or both, and a read may return either value.
 ``orc_tile`` is instantiated four times, with no parameter override.
 Each of its ports is registered inside the tile, from a flop to the pin
 and from the pin to a flop. The top registers its side of every tile
-port too, so a top wire between them has most of a cycle. Table 4 lists
-the ports.
+port too, so a top wire between them has most of a cycle. ``bld_valid``,
+``qry_valid``, ``qry_owner`` and ``res_credit`` have a register for each
+tile. ``bld_start``, ``bld_point``, the other ``qry_`` fields and the
+``cfg_`` fields each come from one register that drives all four tiles.
+Table 4 lists the ports.
 
 ==================  =====  =====  ================================================
 Port                Dir    Width  Function
@@ -235,19 +242,25 @@ a point is Morton bits 3(15-L)+2 to 3(15-L).
 ----------------
 
 The top sends at most ``QUERY_CONTEXTS`` queries to a tile that it has
-not seen done records for. Build, seed and sweep operations are sent
-only when no query is in flight at that tile, and a seed or sweep only
-after ``sts_build_done``. A tile sends a result record only while it
-holds a credit. It starts each frame (``bld_start``) and each reset
-with ``RESULT_DEPTH`` credits and gains one for each ``res_credit``
-pulse.
+not seen done records for, so a query always finds a free context. A
+query that finds none is dropped, and an assertion in the tile flags it.
+Build, seed and sweep operations are sent only when no query is in
+flight at that tile, and a seed or sweep only after ``sts_build_done``.
+
+A tile sends a result record only while it holds a credit. It starts
+each frame (``bld_start``) and each reset with ``RESULT_DEPTH`` credits
+and gains one for each ``res_credit`` pulse. A ``res_credit`` pulse in
+the cycle of ``bld_start`` is ignored.
 
 6.3 Operations
 --------------
 
-- **Store.** Each ``bld_valid`` writes one point into slot
-  ``sts_count``, with label 0 and both flags clear, and increments
-  ``sts_count``. The top sends at most 1,024 points a frame.
+- **Store.** Each ``bld_valid`` writes one point into the next slot,
+  from slot 0 at the start of a frame, with label 0 and both flags
+  clear, and ``sts_count`` follows the number stored. A ``bld_valid`` in
+  the cycle of ``bld_start`` stores its point in slot 0 of the new
+  frame. The top sends at most 1,024 points a frame. Once 1,024 points
+  are stored, ``sts_full`` is high and further points are ignored.
 - **Build.** The tile builds its octree (section 7) and raises
   ``sts_build_done``.
 - **Seed.** The tile advances its seed pointer over claimed slots. At
@@ -261,6 +274,9 @@ pulse.
   section 8, claims every unclaimed point within the radius with
   ``qry_label``, returns each as a point record and ends with one done
   record. When two queries test the same point, exactly one claims it.
+
+A point or seed record carries the Morton code and slot of its point. A
+done or no-seed record carries 0 in ``res_point`` and ``res_slot``.
 
 7 Octree build
 ==============
