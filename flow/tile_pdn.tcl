@@ -20,18 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Rails on Metal1, Metal5 straps across the rows and TopMetal1 straps up the
-# tile, which are its supply pins. The TopMetal1 straps run to the die edge,
-# since the rows, and with them the core grid, end below the leaf banks. The rails run parallel to Metal5, so each
-# Metal5 strap lies on a rail of its own net (VSS on even rows, VDD 7 rows
-# higher), and the rails between take their vias from TopMetal1.
+# Rails on Metal1 and TopMetal1 straps up the tile, which are its supply
+# pins, with a via stack at every crossing. The TopMetal1 straps run to the
+# die edge, since the rows, and with them the core grid, end below the leaf
+# banks. The core has no Metal5 straps: they would run parallel to the rails,
+# and joined to the rail beneath they would stand on a wall of vias along
+# the whole die, which no vertical signal on Metal2 or Metal4 could cross.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 2.20 -pitch 52.92 -offset 14.02
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.60 -offset 13.60 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # Bank grids
