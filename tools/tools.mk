@@ -38,6 +38,9 @@ FOUR_STATE_SIM := poppy sim
 OPENROAD_PY  = openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_RUN = openroad -exit -no_splash -threads $(THREADS)
 
+# The routed layout is merged with the cell and SRAM layouts in KLayout.
+GDS_RUN ?= klayout -zz -r
+
 # Outputs carry no version stamp, so that a stage run again on the same
 # inputs writes the same files.
 export EDA_NO_STAMP := 1
