@@ -39,6 +39,39 @@ TILE_ENV = DESIGN=$(TILE) SDC_FILE=$(TILE_SDC) \
 
 TILE_SETUP := $(FLOW_DIR)/tile_setup.tcl $(TILE_SDC) $(KIT_SETTINGS) tools/tools.mk
 
+TILE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+TILE_TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Stages from the clock tree on load the fast corner beside the slow one.
+TILE_LATE_ENV = $(TILE_ENV) FAST_LIBS="$(TILE_FAST_LIBS)" REPORT_DIR=$(TILE_DIR)/reports
+
+# ----------------------------------------------------------------------------
+# Search tile: clock tree, repair, routing and extraction
+# ----------------------------------------------------------------------------
+TILE_CTS_CLUSTER_SIZE ?= 8
+TILE_CTS_BUF_DISTANCE ?= 600
+TILE_CTS_MAX_SKEW     ?= 0.10
+
+TILE_SETUP_MARGIN     ?= 0.10
+TILE_HOLD_MARGIN      ?= 0.10
+
+TILE_GR_ADJUST_METAL2 ?= 0.65
+TILE_GR_ADJUST_METAL3 ?= 0.5
+TILE_GR_ADJUST_UPPER  ?= 0.15
+TILE_DIODE_CELL       ?= sg13g2_antennanp
+TILE_ANTENNA_MARGIN   ?= 10
+TILE_FILL_CELLS       ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# spread of its other rule sets, 12% on capacitance either way.
+TILE_RULES_IN     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TILE_RULES_SPREAD := slow=1.12 typ=1.00 fast=0.88
+
+TILE_GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/gds/$(m).gds)
+
 # ----------------------------------------------------------------------------
 # Stages keyed on content
 # ----------------------------------------------------------------------------
@@ -79,7 +112,9 @@ TOP_SYNTH_ENV = DESIGN=$(TOP) SDC_FILE=$(TOP_SYNTH_SDC) BLACKBOXES=$(TILE) \
                 MACRO_SLOW_LIBS="$(foreach m,$(TOP_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(TILE_VIEW_LIBS)"
 
 .PHONY: synth-top synth-tile floorplan-tile scan-tile pdn-tile pins-tile place-global-tile \
-        chains-tile place-tile image-tile check-floorplan-tile equiv-tile abstract-tile clean-tile
+        chains-tile place-tile image-tile check-floorplan-tile equiv-tile abstract-tile clean-tile \
+        cts-tile repair-tile groute-tile route-tile rules-tile final-tile gds-tile image-route-tile \
+        layout-tile
 
 synth-tile:
 	$(call stage,$(TILE_DIR),synth,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(KIT_SETTINGS) tools/tools.mk,\
@@ -155,21 +190,94 @@ check-floorplan-tile: place-tile
 	$(TILE_ENV) START_DEF=$(TILE_DIR)/2_scan.def PLACED_DEF=$(TILE_DIR)/7_place.def \
 	  $(OPENROAD_PY) scripts/check_floorplan.py
 
-# The views are timed on the placed tile's estimated wires and ideal clock,
-# from the functional constraints without their driving cells, which name the
-# slow library.
-TILE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+cts-tile: place-tile
+	$(call stage,$(TILE_DIR),cts,$(TILE_DIR)/7_place.def $(TILE_SETUP) $(FLOW_DIR)/tile_cts.tcl,\
+	  $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_BUF_DISTANCE) $(TILE_CTS_MAX_SKEW),\
+	  $(TILE_DIR)/8_cts.odb,\
+	  $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports IN_DEF=$(TILE_DIR)/7_place.def \
+	  OUT_DEF=$(TILE_DIR)/8_cts.def OUT_ODB=$(TILE_DIR)/8_cts.odb \
+	  CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) CTS_BUF_DISTANCE=$(TILE_CTS_BUF_DISTANCE) \
+	  CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) $(PNR_RUN) $(FLOW_DIR)/tile_cts.tcl)
+	@cat $(TILE_DIR)/reports/cts.wns.rpt $(TILE_DIR)/reports/cts.banks.rpt
 
-abstract-tile: place-tile
-	$(call stage,$(TILE_DIR),abstract,$(TILE_DIR)/7_place.def $(TILE_SETUP) $(FLOW_DIR)/tile_abstract.tcl,,\
-	  $(TILE_DIR)/$(TILE)_fast.lib,\
+repair-tile: cts-tile
+	$(call stage,$(TILE_DIR),repair,$(TILE_DIR)/8_cts.odb $(TILE_SETUP) $(FLOW_DIR)/tile_repair.tcl,\
+	  $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN),\
+	  $(TILE_DIR)/9_repair.odb,\
+	  $(TILE_LATE_ENV) IN_ODB=$(TILE_DIR)/8_cts.odb OUT_DEF=$(TILE_DIR)/9_repair.def \
+	  OUT_ODB=$(TILE_DIR)/9_repair.odb OUT_NETLIST=$(TILE_DIR)/9_repair.v \
+	  SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) $(PNR_RUN) $(FLOW_DIR)/tile_repair.tcl)
+	@cat $(TILE_DIR)/reports/repair.wns.rpt $(TILE_DIR)/reports/repair.hold.rpt
+
+groute-tile: repair-tile
+	$(call stage,$(TILE_DIR),groute,$(TILE_DIR)/9_repair.odb $(TILE_SETUP) $(FLOW_DIR)/tile_groute.tcl,\
+	  $(TILE_DIODE_CELL) $(TILE_GR_ADJUST_METAL2) $(TILE_GR_ADJUST_METAL3) $(TILE_GR_ADJUST_UPPER) \
+	  $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN),\
+	  $(TILE_DIR)/10_groute.odb,\
+	  $(TILE_LATE_ENV) IN_ODB=$(TILE_DIR)/9_repair.odb OUT_DEF=$(TILE_DIR)/10_groute.def \
+	  OUT_ODB=$(TILE_DIR)/10_groute.odb OUT_GUIDE=$(TILE_DIR)/10_groute.guide \
+	  DIODE_CELL=$(TILE_DIODE_CELL) GR_ADJUST_METAL2=$(TILE_GR_ADJUST_METAL2) \
+	  GR_ADJUST_METAL3=$(TILE_GR_ADJUST_METAL3) GR_ADJUST_UPPER=$(TILE_GR_ADJUST_UPPER) \
+	  SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) $(PNR_RUN) $(FLOW_DIR)/tile_groute.tcl)
+	@cat $(TILE_DIR)/reports/groute.wns.rpt
+
+route-tile: groute-tile
+	$(call stage,$(TILE_DIR),route,$(TILE_DIR)/10_groute.odb $(TILE_SETUP) $(FLOW_DIR)/tile_route.tcl,\
+	  $(TILE_DIODE_CELL) $(TILE_ANTENNA_MARGIN),\
+	  $(TILE_DIR)/11_route.odb,\
+	  $(TILE_LATE_ENV) IN_ODB=$(TILE_DIR)/10_groute.odb OUT_DEF=$(TILE_DIR)/11_route.def \
+	  OUT_ODB=$(TILE_DIR)/11_route.odb DIODE_CELL=$(TILE_DIODE_CELL) \
+	  ANTENNA_MARGIN=$(TILE_ANTENNA_MARGIN) $(PNR_RUN) $(FLOW_DIR)/tile_route.tcl)
+	@grep -h "antenna violations" $(TILE_DIR)/logs/route.log
+
+# Extraction rules of each corner, with the kit setting's capacitance scale.
+rules-tile:
+	$(call stage,$(TILE_DIR),rules,$(TILE_RULES_IN) $(KIT_SETTINGS) $(FLOW_DIR)/tile_rules.py,\
+	  $(TILE_RULES_SPREAD),\
+	  $(TILE_DIR)/extraction_slow.rules,\
+	  KIT_SETTINGS=$(KIT_SETTINGS) RULES_IN=$(TILE_RULES_IN) RULES_SPREAD="$(TILE_RULES_SPREAD)" \
+	  RULES_DIR=$(TILE_DIR) python3 $(FLOW_DIR)/tile_rules.py)
+
+final-tile: route-tile rules-tile
+	$(call stage,$(TILE_DIR),final,$(TILE_DIR)/11_route.odb $(TILE_DIR)/extraction_slow.rules \
+	  $(TILE_DIR)/extraction_fast.rules $(TILE_SETUP) $(FLOW_DIR)/tile_final.tcl,\
+	  $(TILE_FILL_CELLS),\
+	  $(TILE_DIR)/final.def,\
+	  $(TILE_LATE_ENV) IN_ODB=$(TILE_DIR)/11_route.odb OUT_DEF=$(TILE_DIR)/final.def \
+	  OUT_ODB=$(TILE_DIR)/final.odb OUT_NETLIST=$(TILE_DIR)/final.v OUT_SPEF_DIR=$(TILE_DIR) \
+	  RULES_DIR=$(TILE_DIR) FILL_CELLS="$(TILE_FILL_CELLS)" $(PNR_RUN) $(FLOW_DIR)/tile_final.tcl)
+	@cat $(TILE_DIR)/reports/final.wns.rpt
+
+gds-tile: final-tile
+	$(call stage,$(TILE_DIR),gds,$(TILE_DIR)/final.def $(TILE_GDS_FILES) $(FLOW_DIR)/tile_gds.py,,\
+	  $(TILE_DIR)/final.gds,\
+	  GDS_CELL_FILES="$(TILE_GDS_FILES)" GDS_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lef/$(m).lef)" \
+	  GDS_DEF=$(TILE_DIR)/final.def GDS_OUT=$(TILE_DIR)/final.gds $(GDS_RUN) $(FLOW_DIR)/tile_gds.py)
+
+image-route-tile: final-tile
+	$(call stage,$(TILE_DIR),image_route,$(TILE_DIR)/final.def $(FLOW_DIR)/tile_image.tcl,,\
+	  $(TILE_DIR)/final.png,\
+	  $(TILE_ENV) IN_DEF=$(TILE_DIR)/final.def OUT_PNG=$(TILE_DIR)/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(FLOW_DIR)/tile_image.tcl)
+
+# The views are timed on the routed tile's extracted wires, one corner a
+# session, from the functional constraints without their driving cells,
+# which name the slow library.
+abstract-tile: final-tile
+	$(call stage,$(TILE_DIR),abstract,$(TILE_DIR)/final.def $(TILE_DIR)/final_slow.spef \
+	  $(TILE_DIR)/final_fast.spef $(TILE_DIR)/final_typ.spef $(TILE_SETUP) $(FLOW_DIR)/tile_abstract.tcl,,\
+	  $(TILE_DIR)/$(TILE)_typ.lib,\
 	  grep -v '^set_driving_cell' $(TILE_SDC) > $(TILE_DIR)/$(TILE).views.sdc && \
-	  export $(TILE_ENV) SDC_FILE=$(TILE_DIR)/$(TILE).views.sdc IN_DEF=$(TILE_DIR)/7_place.def && \
-	  VIEW_LIBRARY=$(TILE)_slow OUT_LIB=$(TILE_DIR)/$(TILE)_slow.lib OUT_LEF=$(TILE_DIR)/$(TILE).lef \
-	    $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl && \
-	  VIEW_LIBRARY=$(TILE)_fast OUT_LIB=$(TILE_DIR)/$(TILE)_fast.lib CORNER_LIBS="$(TILE_FAST_LIBS)" \
-	    $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl)
+	  export $(TILE_ENV) SDC_FILE=$(TILE_DIR)/$(TILE).views.sdc IN_ODB=$(TILE_DIR)/final.odb && \
+	  VIEW_LIBRARY=$(TILE)_slow OUT_LIB=$(TILE_DIR)/$(TILE)_slow.lib SPEF=$(TILE_DIR)/final_slow.spef \
+	    OUT_LEF=$(TILE_DIR)/$(TILE).lef $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl && \
+	  VIEW_LIBRARY=$(TILE)_fast OUT_LIB=$(TILE_DIR)/$(TILE)_fast.lib SPEF=$(TILE_DIR)/final_fast.spef \
+	    CORNER_LIBS="$(TILE_FAST_LIBS)" $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl && \
+	  VIEW_LIBRARY=$(TILE)_typ OUT_LIB=$(TILE_DIR)/$(TILE)_typ.lib SPEF=$(TILE_DIR)/final_typ.spef \
+	    CORNER_LIBS="$(TILE_TYP_LIBS)" $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl)
+
+layout-tile: gds-tile abstract-tile image-route-tile
 
 equiv-tile: place-tile
 	$(call stage,$(TILE_DIR),equiv,$(TILE_DIR)/7_place.v $(TILE_DIR)/synth_stages/ladder.txt $(TILE_RTL) \

@@ -13,14 +13,25 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# The slow corner, unless a stage names the Liberty of another.
+# The slow corner, unless a stage names the Liberty of another. Stages from
+# the clock tree on load the fast corner beside it, so that hold is repaired
+# at both.
 if {[info exists ::env(CORNER_LIBS)]} {
-  set libs $::env(CORNER_LIBS)
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
+} elseif {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
 } else {
-  set libs [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
-}
-foreach lib $libs {
-  read_liberty $lib
+  foreach lib [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -55,9 +66,11 @@ foreach call $rc_calls {
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-# A stage starts from the database of the stage before it, the floorplan from
-# the netlist.
-if {[info exists ::env(IN_DEF)]} {
+# A stage starts from the database of the stage before it, as DEF where an
+# OpenROAD script comes in between, and the floorplan from the netlist.
+if {[info exists ::env(IN_ODB)]} {
+  read_db $::env(IN_ODB)
+} elseif {[info exists ::env(IN_DEF)]} {
   read_def $::env(IN_DEF)
 } else {
   read_verilog $::env(NETLIST)
@@ -68,13 +81,20 @@ if {[info exists ::env(IN_DEF)]} {
 # Constraints
 # ----------------------------------------------------------------------------
 # A stage stops on any warning from the constraints, such as a name that
-# matches nothing or an exception without paths.
-utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {WARNING STA} $sdc_messages]} {
-  error "the constraints read with warnings"
+# matches nothing or an exception without paths. Stages behind the clock
+# tree set ::clock_tree_built first, so that the port delays count from the
+# tree's mean arrival, and the tree stage reads them again once it is built.
+set sdc_file $::env(SDC_FILE)
+
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set messages [utl::teeStringEnd]
+  if {[regexp {WARNING STA} $messages]} {
+    error "the constraints read with warnings"
+  }
 }
+read_constraints
 
 # Once the chains are stitched, a stage also stops on any endpoint, clock
 # pin or output that the constraints leave untimed. rst_n has no input
