@@ -2,22 +2,21 @@
 Navarrete-ORC design review
 ==========================================
 
-The plan was reviewed before any design work by reviewers who had no
-part in it and were given only the requirements and the plan. Three
-independent passes looked at ordinary operation, at limits, errors and
-mode changes, and at the budgets. The reviews read the plan and the
-kit's SRAM and cell data, worked concrete cases through them by hand,
-and ran nothing. Each finding was fixed in the plan before the
-specification was written. A second reading of the fixed plan found
-R13 to R15. Work that later changes the architecture is reviewed in the
-same way.
+The plan was reviewed in three independent passes before any design
+work, each given only the requirements and the plan. The passes covered
+ordinary operation, limits, errors and mode changes, and the budgets.
+Concrete cases were worked through the plan and the kit's SRAM and cell
+data by hand, and nothing was run. Each finding was fixed in the plan
+before the specification was written. R13 to R15 came from a second
+review of the fixed plan. Work that later changes the architecture is
+reviewed in the same way.
 
 1 Findings
 ==========
 
 Table 1 lists the findings with the failing case, the severity, the fix
 and the test or run that covers it. Bench runs are named by their
-arguments to the testbench.
+arguments to the testbench, as the design description lists them.
 
 .. list-table:: Table 1. Findings of the plan review
    :header-rows: 1
@@ -36,8 +35,10 @@ arguments to the testbench.
      - A cluster closes on an empty frontier with no query in flight,
        and a sweep runs only after a dropped push. Seeds come from a
        rising pointer in each tile.
-     - ``+test=workload`` with the RTL built at 4 and at 2 query
-       contexts, and ``+test=directed +cases=big_cluster``
+     - ``+test=workload +case=workload`` at 2 query contexts, the query
+       context check at 2 and 6, ``+test=directed
+       +cases=big_cluster,overflow_tile`` and ``+test=directed
+       +cases=sweep_tails,node_limit``
    * - R2
      - A full frame almost always overflows a tile, and the old rule
        then sent every query of the frame to all four tiles.
@@ -45,7 +46,8 @@ arguments to the testbench.
      - A 4x4 spill map adds only the receiving tiles to the mask of a
        query. A full frame normally sets an overflow flag and loses no
        point.
-     - ``+test=directed +cases=overflow_tile`` and ``+test=workload``
+     - ``+test=directed +cases=big_cluster,overflow_tile`` and
+       ``+test=workload +case=workload``
    * - R3
      - A tile received only the centre and r², but its overlap test
        needs the box of the centre plus and minus r.
@@ -53,7 +55,7 @@ arguments to the testbench.
      - ``cfg_`` carries r and r², and each tile forms the same clamped
        box as the top.
      - every clustering run, and ``+test=directed
-       +cases=faces_r0,faces_r511``
+       +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points``
    * - R4
      - With two boxed clusters, the box records of cluster 0 leave after
        the label records of cluster 1, against the stated rule that the
@@ -61,7 +63,8 @@ arguments to the testbench.
      - medium
      - Label records leave cluster by cluster, then the box records in
        label order, then the end record.
-     - every bench run, and ``+test=directed +cases=two_boxes``
+     - every bench run, and ``+test=directed
+       +cases=two_boxes,box_limit_256,box_limit_257``
    * - R5
      - With one node read a cycle taken in turn, six contexts get one
        read each every 6 cycles without any bank conflict, which breaks
@@ -70,9 +73,9 @@ arguments to the testbench.
      - Each node bank has its own read port and overlap-and-pick unit, a
        context issues to the bank of its next entry, and a conflict is
        served round-robin.
-     - an assertion that a context without a bank conflict finishes each
-       level within 4 cycles, in every clustering run, with the RTL
-       built at 2, 4 and 6 query contexts
+     - an assertion in the context that a context without a bank
+       conflict completes each level within 4 cycles, in every clustering
+       run
    * - R6
      - The seed was pushed unclaimed, so its own query found it within
        the radius and pushed it again.
@@ -86,7 +89,10 @@ arguments to the testbench.
      - high
      - Boxes beyond the 256th are dropped, counted and flagged in the
        end record.
-     - ``+test=directed +cases=box_limit_256,box_limit_257``
+     - ``+test=directed +cases=two_boxes,box_limit_256,box_limit_257``
+       and ``+test=registers
+       +cases=faces_r511,faces_r0,box_limit_257,overflow_tile,dropped_points
+       +seed=6``
    * - R8
      - Points at x = 32,767 and 32,760 with radius 20 give an upper
        bound that wraps to 0x0013. No child overlaps, and the two points
@@ -94,7 +100,9 @@ arguments to the testbench.
      - high
      - The box is formed with one extra bit and clamped to 0 and 65,535
        on each axis before the tile mask and the overlap test.
-     - ``+test=directed +cases=faces_r0,faces_r511``
+     - ``+test=directed
+       +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points`` and
+       ``+test=backpressure +cases=overflow_tile,faces_r511 +seed=2``
    * - R9
      - ``rp_rst_n`` falls in the cycle the core writes from the held
        address and data, and the core writes a mix of old and cleared
@@ -104,9 +112,11 @@ arguments to the testbench.
      - The held address, write data, write flag and read data are
        cleared by neither reset, and the core copies the request in the
        cycle its synchronized request rises (see also R15).
-     - ``+test=reset_transfer`` (each reset alone and both together in
-       each cycle of a register transfer, then the next access), with
-       ``+test=reset_core`` and ``+test=reset_port``
+     - ``+test=reset_transfer +seed=5 +verilator+rand+reset+2`` (each
+       reset alone and both together in each cycle of a register
+       transfer, then the next access), with ``+test=reset_core
+       +cases=two_boxes,overflow_tile +seed=3`` and ``+test=reset_port
+       +cases=overflow_tile +seed=4``
    * - R10
      - The south edge carried 119 signals against about 111 vertical
        tracks on Metal2, Metal4 and TopMetal1 in the 25 um channel,
@@ -116,8 +126,8 @@ arguments to the testbench.
      - The register port data is 16 bits wide, and the scan pins stand
        at the band ends of the west and east edges, which leaves 45
        south signals.
-     - the floorplan check in CI (pin sides, channel width), and the
-       global route of the top without overflow in the channel
+     - the floorplan check of the top (pin sides, channel width), and
+       the global route of the top without overflow in the channel
    * - R11
      - About 4,000 scan flops a tile at 63.5 um² and 13,000 other cells
        at about 10 um² need about 384,000 um² against 323,000 um²
@@ -127,8 +137,8 @@ arguments to the testbench.
      - The outline is derived from 63.5 um² a flop and about 10 um² for
        other cells. The core of about 3,480 x 2,320 um has tile rows of
        about 940 um and a band of about 440 um, each near 52%.
-     - the utilization check in CI at the first floorplan of each level,
-       and the outline goal added at RTL freeze
+     - the floorplan checks of the tile and the top (utilization), and
+       the outline goal added at RTL freeze
    * - R12
      - A band stage of ``buf_4`` and 300 um of Metal3 loses 8.3 ps to
        the capacitance change against a planned margin of 1.45 ps, and
@@ -138,8 +148,8 @@ arguments to the testbench.
      - The arithmetic stages keep at least 15% of the period as slack. A
        what-if timing run before the first layout is frozen lists the
        paths that the ECO must mend.
-     - the what-if timing run with its record in ``runs/``, and the
-       sign-off run of the ECO
+     - the what-if timing run before the first layout is frozen, and the
+       sign-off run of the ECO, neither of which has run yet
    * - R13
      - A sweep starts with the frontier empty and no query in flight, so
        the close condition holds again in the next cycle. The cluster
@@ -149,7 +159,9 @@ arguments to the testbench.
      - Each tile ends its sweep with a done record. The drop flag is
        cleared when the sweep starts, and the frontier is not popped,
        nor the cluster closed, until all four done records have arrived.
-     - ``+test=directed +cases=big_cluster``
+     - ``+test=directed +cases=big_cluster,overflow_tile``,
+       ``+test=directed +cases=sweep_tails,node_limit`` and
+       ``+test=backpressure +cases=big_cluster,two_boxes +seed=1``
    * - R14
      - A claim of slot 12 is decided in cycle 5 and written in cycle 6.
        A second read of slot 12, issued in cycle 4, shows it unclaimed
@@ -160,7 +172,7 @@ arguments to the testbench.
      - The claim stage compares each point with every claim decided
        since its own read was issued, including claims already written.
      - every clustering run (one label record for each point), and
-       ``+test=directed +cases=big_cluster``
+       ``+test=directed +cases=big_cluster,overflow_tile``
    * - R15
      - The core answers a write and ``rst_n`` falls while the
        acknowledge is still crossing to ``rp_clk``. The front end keeps
@@ -172,4 +184,4 @@ arguments to the testbench.
        at the port before ``rst_n`` falls completes with the values from
        before the reset. For any other access the order is free (before
        the reset, after it or both), and a read may return either value.
-     - ``+test=reset_transfer``
+     - ``+test=reset_transfer +seed=5 +verilator+rand+reset+2``
