@@ -339,31 +339,45 @@ def dropped_points():
     return radius, 4, points
 
 
+def sphere(count):
+    units = []
+    for index in range(count):
+        height = 1 - 2 * (index + 0.5) / count
+        ring = math.sqrt(1 - height * height)
+        angle = index * math.pi * (3 - math.sqrt(5))
+        units.append((ring * math.cos(angle), ring * math.sin(angle), height))
+    return units
+
+
 def sweep_tails():
     rng = random.Random(12)
     radius = 200
     centre = (-3072, 7168, 2048)
 
-    # A dense core of 560 points within 15 of a coarse-cell corner whose eight
-    # cells hash to all four tiles, and 60 points on a sphere of 96 about it.
-    # Each of the 620 lies within the radius of every other, so the first
-    # query overfills the frontier.
-    core = ball(rng, centre, 15, 560)
-    shell = []
-    tails = []
-    count = 60
-    for index in range(count):
-        height = 1 - 2 * (index + 0.5) / count
-        ring = math.sqrt(1 - height * height)
-        angle = index * math.pi * (3 - math.sqrt(5))
-        unit = (ring * math.cos(angle), ring * math.sin(angle), height)
-        shell.append(tuple(round(c + 96 * u) for c, u in zip(centre, unit)))
-        tails.append(tuple(round(c + 286 * u) for c, u in zip(centre, unit)))
+    def at(unit, distance):
+        return tuple(round(c + distance * u) for c, u in zip(centre, unit))
 
-    # Each tail lies within the radius of its own shell point alone, so a tail
-    # whose shell point lost its frontier push is found only by the sweep.
+    # A core of 400 points within 15 of a coarse-cell corner whose eight
+    # cells hash to all four tiles, and a shell of points 180 from it. A
+    # query from the core claims the core and the shell at once and
+    # overfills the frontier, so some shell points lose their push.
+    core = ball(rng, centre, 15, 400)
+
+    # Thirty gate points on the shell, each with a tail 190 further out.
+    # The tails stand more than the radius apart, and the rest of the shell
+    # keeps 16 degrees clear of every gate, so a tail whose gate lost its
+    # push is found only by the sweep.
+    gates = sphere(30)
+    tails = [at(unit, 370) for unit in gates]
+    shell = [at(unit, 180) for unit in gates]
+    clear = math.cos(math.radians(16))
+    for unit in sphere(700):
+        if all(sum(a * b for a, b in zip(unit, gate)) < clear for gate in gates):
+            shell.append(at(unit, 180))
+
     for index, tail in enumerate(tails):
-        near = [other for other in core + shell if model.within(tail, other, radius)]
+        near = [other for other in core + shell + tails
+                if other != tail and model.within(tail, other, radius)]
         assert near == [shell[index]], index
 
     points = core + shell + tails
