@@ -632,11 +632,13 @@ east edges to leave the channel to them.
 
 A tile routes Metal1 to TopMetal1 and blocks every layer up to TopMetal1
 over its whole outline, so top signals run in the band and the channel.
-The tile grid has Metal1 rails, Metal5 straps along the rows and
-TopMetal1 straps across them. Each Metal5 strap lies on a rail of its own
-net. Over the banks, Metal5 straps at a closer pitch cross the Metal4
-supply pins of the SRAMs. The TopMetal1 straps run to the tile edge and
-are the supply pins of the tile over their whole length.
+The tile grid has Metal1 rails and TopMetal1 straps across them, with a
+via stack at every crossing. The core of the tile has no Metal5 straps,
+because Metal5 runs along the rails, and its vias down to every rail
+would wall off Metal2 and Metal4 along the whole tile. Over the banks,
+Metal5 straps cross the Metal4 supply pins of the SRAMs and meet the
+TopMetal1 straps. The TopMetal1 straps run to the tile edge and are the
+supply pins of the tile over their whole length.
 
 The top adds TopMetal2 straps along the die, 10 um wide at a 60 um pitch,
 joined to the TopMetal1 pins of the tiles. In the band, TopMetal1 strap
