@@ -12,7 +12,7 @@ set reports $::env(REPORT_DIR)
 # ----------------------------------------------------------------------------
 # Plain fill only, because the kit's decap cells break its Metal1 spacing.
 filler_placement $::env(FILL_CELLS)
-global_connect
+connect_supplies
 check_placement
 
 # ----------------------------------------------------------------------------

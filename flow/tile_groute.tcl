@@ -29,7 +29,7 @@ foreach term [$block getBTerms] {
 }
 puts "groute: $diodes port diodes"
 
-global_connect
+connect_supplies
 detailed_placement
 check_placement
 

@@ -7,13 +7,7 @@ source $::env(FLOW_DIR)/tile_setup.tcl
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
-# The banks' array supply VDDARRAY! runs on VDD with their periphery.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -110,6 +110,21 @@ proc check_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# The connection rules do not pass through DEF, so the grid stage and every
+# stage that adds cells after it join the supply pins here. The banks' array
+# supply VDDARRAY! runs on VDD with their periphery.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 if {[llength [[ord::get_db_block] getRows]]} {
