@@ -15,11 +15,12 @@ SCAN_TOP_NETLIST  ?= build/orc_top/place.v
 checks: contexts xcheck scan-shift
 
 # ----------------------------------------------------------------------------
-# Reference frame at 2 and 6 query contexts
+# Reference frame at 2, 4 and 6 query contexts, assertions on
 # ----------------------------------------------------------------------------
 contexts:
 	@status=0; \
 	THREADS=$(CHECKS_THREADS) scripts/contexts.sh $(CHECKS_BUILD)/contexts 2 $(CONTEXTS_LIMIT) || status=1; \
+	THREADS=$(CHECKS_THREADS) scripts/contexts.sh $(CHECKS_BUILD)/contexts 4 300000 || status=1; \
 	THREADS=$(CHECKS_THREADS) scripts/contexts.sh $(CHECKS_BUILD)/contexts 6 || status=1; \
 	exit $$status
 

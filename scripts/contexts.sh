@@ -35,7 +35,7 @@ grep -Eq "localparam int QUERY_CONTEXTS *= *$value;" "$out/orc_pkg.sv" || fail "
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$repo/tb/orc_tb.sv"
 } >"$out/files.f"
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module orc_tb \
+verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module orc_tb \
   -Mdir "$out/obj" -o bench -f "$out/files.f" >"$out/build.log" 2>&1 || fail "build failed, see $out/build.log"
 
 # Reference frame
