@@ -48,9 +48,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set reports $::env(TOP_BUILD)/reports
-report_clock_latency -digits 3 > $reports/cts_latency.rpt
-report_clock_skew -setup -digits 3 > $reports/cts_skew.rpt
-report_clock_skew -hold -digits 3 >> $reports/cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 3 > $reports/cts_latency.rpt
+report_clock_skew -setup -include_internal_latency -digits 3 > $reports/cts_skew.rpt
+report_clock_skew -hold -include_internal_latency -digits 3 >> $reports/cts_skew.rpt
 report_wns -digits 3 > $reports/cts_slack.rpt
 report_tns -digits 3 >> $reports/cts_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/cts_slack.rpt

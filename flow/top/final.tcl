@@ -49,6 +49,6 @@ report_checks -path_delay max -group_path_count 10 -corner slow -format full_clo
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
-report_clock_latency -digits 3 > $reports/final_latency.rpt
-report_clock_skew -setup -digits 3 > $reports/final_skew.rpt
-report_clock_skew -hold -digits 3 >> $reports/final_skew.rpt
+report_clock_latency -include_internal_latency -digits 3 > $reports/final_latency.rpt
+report_clock_skew -setup -include_internal_latency -digits 3 > $reports/final_skew.rpt
+report_clock_skew -hold -include_internal_latency -digits 3 >> $reports/final_skew.rpt
