@@ -139,7 +139,7 @@ slack,electrical,clocks,placement,macros,grid,routing,antenna``:
                      hold/func/fast_1p32V_m40C: -0.59187 ns, res_credit_q[2]/Q to u_tile2/res_credit; 275 of 9324 endpoints miss
 
 Every failing item is at a tile's clock pin or a tile input, and rests on
-the placed tile's clock pin. They stand in ``signoff/pending`` until the
+the placed tile's clock pin. They are the top's open items until the
 routed tile's views replace the placed ones.
 
 6 Not checked
