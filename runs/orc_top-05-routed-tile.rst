@@ -49,8 +49,9 @@ rp_clk     33     8        3       0.525 ns      -         0.001 ns
 
 The insertion delay of clk fell from 3.61 ns to 2.04 ns against run 04.
 The tree clocks the SRAMs 1.5 to 1.8 ns ahead of the registers (frontier
-bank 0 at 0.37 ns), which moves time from the SRAM inputs, whose address
-paths have some 5 ns to spare, to the read paths. The clock slew at the
+bank 0 at 0.37 ns), which moves time from the SRAM inputs to the read
+paths. The inputs keep 2.68 ns (``u_frontier.u_bank1.u_macro/B_MEN``) and
+the reads 2.09 ns (``B_DOUT[2]`` into ``u_frontier.read_data_q[34]``). The clock slew at the
 registers is 53 ps at the typical corner.
 
 3 Timing
