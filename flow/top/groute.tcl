@@ -74,6 +74,40 @@ set_global_routing_layer_adjustment Metal3 $::env(GR_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(GR_ADJUST_UPPER)
 global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 
+# ----------------------------------------------------------------------------
+# Tile channel
+# ----------------------------------------------------------------------------
+# The south-edge signals reach the band only through the channel between the
+# tile columns, so its crowded gcells are counted on their own.
+set centre_x [[$block getDieArea] xCenter]
+set channel_x0 [[$block getDieArea] xMin]
+set channel_x1 [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TILE_DESIGN)} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $centre_x} {
+    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+  } else {
+    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+  }
+}
+set crowded 0
+set congestion [open $reports/groute_congestion.rpt]
+foreach line [split [read $congestion] "\n"] {
+  if {[regexp {bbox = \(([-0-9.]+), [-0-9.]+\) - \(([-0-9.]+), [-0-9.]+\)} $line -> x0 x1]
+      && $x1 * $dbu > $channel_x0 && $x0 * $dbu < $channel_x1} {
+    incr crowded
+  }
+}
+close $congestion
+set channel [open $reports/groute_channel.rpt w]
+puts $channel "channel_um [expr {($channel_x1 - $channel_x0) / double($dbu)}]"
+puts $channel "crowded_gcells $crowded"
+close $channel
+puts "groute: $crowded crowded gcells in the tile channel"
+
 estimate_parasitics -global_routing
 report_wns -digits 3 > $reports/groute_slack.rpt
 report_tns -digits 3 >> $reports/groute_slack.rpt
