@@ -76,3 +76,28 @@ ci-bench:
 
 ci-mutants: ci-bench
 	signoff run signoff/orc_top.toml --only mutants -j 6 --out $(CHECKS_BUILD)/signoff-mutants
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on the tile and then the top (each
+# in its default folder, where the top's levels check finds the tile's
+# report), then the own checks on the final netlists. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) layout-tile || status=1; \
+	$(MAKE) gds-top image-route-top || status=1; \
+	signoff run signoff/orc_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks XCHECK_NETLIST="build/orc_top/final.v build/orc_tile/final.v" \
+	  SCAN_TILE_NETLIST=build/orc_tile/final.v SCAN_TOP_NETLIST=build/orc_top/final.v || status=1; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# Flat timing and the targets beside sign-off
+include scripts/signoff.mk
