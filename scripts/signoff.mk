@@ -1,8 +1,9 @@
 # ============================================================================
 # signoff.mk : flat timing and the targets sign-off leaves out
 # ============================================================================
-# Included by the Makefile after tools/tools.mk and flow/top.mk, which give
-# the commands (PNR_RUN, OPENROAD_PY) and the SRAM names.
+# Included at the end of scripts/checks.mk, so after tools/tools.mk and
+# flow/top.mk, which give the commands (PNR_RUN, OPENROAD_PY) and the SRAM
+# names.
 
 SIGNOFF_BUILD    ?= build/checks
 SIGNOFF_THREADS  ?= 4
