@@ -408,6 +408,157 @@ def node_limit():
     return radius, 2, points
 
 
+def from_code(ux, uy, uz):
+    """Signed point of the given code coordinates."""
+    return tuple(model.signed16(value ^ 0x8000) for value in (ux, uy, uz))
+
+
+def box_edges():
+    rng = random.Random(14)
+    radius = 3
+    points = []
+
+    # One structure to a coarse cell of its tile, every third cell on each
+    # axis, so that no box reaches another structure.
+    for tile in range(4):
+        cells = cells_of_home(tile, range(2, 62, 3))
+        rng.shuffle(cells)
+        cells = iter(cells)
+
+        # Lower box bound on x and on y. In a 64-unit cube a point A lies at
+        # the top of the lower 32-unit half and C just across, lower in z, so
+        # that C seeds first. A is then found only through its 32-unit cell,
+        # which ends in the lowest 32 units of the box of C. Nine points in
+        # the far corner split the cube down to those cells.
+        for axis in (0, 1):
+            origin = [(cell << 10) + 64 * rng.randint(2, 12) for cell in next(cells)]
+            lower = [16, 16, 32]
+            upper = [16, 16, 31]
+            lower[axis] = 31
+            upper[axis] = 33
+            group = [lower, upper]
+            group += [[48 + 5 * i, 48 + 5 * j, 56] for i in range(3) for j in range(3)]
+            points += [from_code(*(o + p for o, p in zip(origin, offset))) for offset in group]
+
+        # Out test. Two points 512 apart on one axis share a leaf, and the
+        # squares of the low difference bits alone would take them in.
+        for axis in range(3):
+            for sign in (1, -1):
+                if axis == 2 and sign < 0:
+                    continue
+                cx, cy, cz = next(cells)
+                first = [(cell << 10) + rng.randint(20, 480) for cell in (cx, cy, cz)]
+                if sign < 0:
+                    first[2] = (cz << 10) + 511
+                second = list(first)
+                if sign > 0:
+                    second[axis] += 512
+                else:
+                    # the seed is the point 512 further out, lower at bit 9 of z
+                    first[axis] += 512
+                    second[2] += 1
+                points += [from_code(*first), from_code(*second)]
+
+    rng.shuffle(points)
+    return radius, 2, points
+
+
+def late_entries():
+    rng = random.Random(15)
+    radius = 20
+    points = []
+
+    def tile3_point(low, span):
+        cells = [(cx, cy, cz) for cx in range(low[0], low[0] + span)
+                 for cy in range(low[1], low[1] + span)
+                 for cz in range(low[2], low[2] + span)
+                 if model.home_of_cell(cx, cy, cz) == 3]
+        cell = rng.choice(cells)
+        return from_code(*((value << 10) + rng.randint(64, 960) for value in cell))
+
+    # Tile 3 only. Nine points under every level-2 node, one in each of its
+    # level-3 cells, make 512 level-3 entries, so every level-4 entry is 585
+    # or later and has bit 9 set.
+    hub_cells = {(0, 0, 0, 1, 0, 1), (1, 2, 3, 0, 1, 1), (3, 1, 2, 1, 1, 0), (2, 3, 1, 0, 0, 0)}
+    hub_origins = []
+    children = [(i, j, k) for i in range(2) for j in range(2) for k in range(2)]
+    for a in range(4):
+        for b in range(4):
+            for c in range(4):
+                extra = rng.choice(children)
+                for child in children:
+                    origin = [16 * p + 8 * q for p, q in zip((a, b, c), child)]
+                    if (a, b, c) + child in hub_cells:
+                        hub_origins.append(origin)
+                        continue
+                    points.append(tile3_point(origin, 8))
+                    if child == extra:
+                        points.append(tile3_point(origin, 8))
+
+    # Four level-3 nodes with a hub. The hub H and its points C1 and C2 lie
+    # in the level-4 child below the x and z midlines, the tails A1 and A2
+    # across both, each within the radius of its own C alone. The query of a
+    # C reaches its tail only by popping the level-3 frame. The hub seeds,
+    # so the queries of C1 and C2 overlap and one of them runs in the second
+    # context. Four points in the upper y half keep each node internal.
+    groups = []
+    for origin in hub_origins:
+        cx, cz = origin[0] + 3, origin[2] + 3
+        cy = next(y for y in range(origin[1], origin[1] + 4)
+                  if model.home_of_cell(cx, y, cz) == 3)
+        x, y, z = (cx + 1) << 10, (cy << 10) + 512, (cz + 1) << 10
+        groups.append([from_code(x - 8, y, z - 8),
+                       from_code(x - 1, y - 15, z - 1), from_code(x - 1, y + 15, z - 1),
+                       from_code(x + 12, y - 15, z + 12), from_code(x + 12, y + 15, z + 12)])
+        points += groups[-1]
+        for _ in range(4):
+            points.append(tile3_point((origin[0], origin[1] + 4, origin[2]), 4))
+
+    # The hub must come first in slot order after the build. Where a point of
+    # its group comes first, the two swap places in the input.
+    rng.shuffle(points)
+    for _ in range(8):
+        tile = model.build(model.load(points, radius, 3)).tiles[3]
+        late = [group for group in groups
+                if min(group, key=tile.points.index) != group[0]]
+        if not late:
+            break
+        for group in late:
+            first = min(group, key=tile.points.index)
+            here, there = points.index(group[0]), points.index(first)
+            points[here], points[there] = first, group[0]
+    assert not late
+    assert min(index for index, level in enumerate(tile.node_level) if level == 4) >= 512
+    return radius, 3, points
+
+
+def sweep_expanded():
+    rng = random.Random(16)
+    radius = 200
+
+    # 400 groups of four, each at a corner line where the coarse cells of
+    # the four tiles meet, and all in the lower half on x. Each is seeded in
+    # tile 0 and leaves one claimed and expanded point in every tile.
+    lines = [(cx, cy) for cx in range(0, 31, 2) for cy in range(0, 63, 2)]
+    rng.shuffle(lines)
+    points = []
+    for cx, cy in lines[:50]:
+        x = ((cx + 1) << 10) - 32768
+        y = ((cy + 1) << 10) - 32768
+        for level in range(-32000, 32000, 8000):
+            z = level + rng.randint(0, 7000)
+            step = rng.randint(20, 40)
+            points += [(x - step, y - step, z), (x + step - 1, y - step, z),
+                       (x - step, y + step - 1, z), (x + step - 1, y + step - 1, z)]
+
+    # Then the cluster of big_cluster, 560 points seeded last. Its first
+    # query overfills the frontier, and the sweep that follows finds over
+    # 512 claimed points in every tile, all expanded but the dropped ones.
+    points += ball(rng, (1024, 1024, 1024), 100, 560)
+    rng.shuffle(points)
+    return radius, 5, points
+
+
 CASES = {
     "workload":       workload,
     "big_cluster":    big_cluster,
@@ -422,6 +573,9 @@ CASES = {
     "dropped_points": dropped_points,
     "sweep_tails":    sweep_tails,
     "node_limit":     node_limit,
+    "box_edges":      box_edges,
+    "late_entries":   late_entries,
+    "sweep_expanded": sweep_expanded,
 }
 
 
