@@ -47,6 +47,7 @@ module orc_tb;
   logic [15:0] rp_wdata   = '0;
   logic [15:0] rp_rdata;
   logic [19:0] scan_out;
+  logic        scan_mode  = 1'b0;
 
   // A requester in port reset drops its request at once.
   bit requester_follows_reset = 1'b1;
@@ -71,7 +72,7 @@ module orc_tb;
     .rp_wdata  (rp_wdata),
     .rp_rdata  (rp_rdata),
     .scan_en   (1'b0),
-    .scan_mode (1'b0),
+    .scan_mode (scan_mode),
     .scan_in   (20'd0),
     .scan_out  (scan_out)
   );
@@ -225,6 +226,7 @@ module orc_tb;
   // Stalls planned for the frame
   bit          stall_middle_done = 1'b0;
   bit          stall_box_done = 1'b0;
+  bit          stall_tail_done = 1'b0;
   bit          stall_end_done = 1'b0;
 
   // Frame results
@@ -274,6 +276,7 @@ module orc_tb;
     frame_errors_before = errors;
     stall_middle_done   = 1'b0;
     stall_box_done      = 1'b0;
+    stall_tail_done     = 1'b0;
     stall_end_done      = 1'b0;
     armed               = 1'b1;
   endfunction
@@ -557,6 +560,12 @@ module orc_tb;
         stall_box_done = 1'b1;
         lb_hold = 4000;
       end
+    end
+    // the last two boxes queued in the output buffer, so that the end record waits for room
+    if (stalls_on && armed && !stall_tail_done && label_records == label_expected && tail_model.size() >= 5 &&
+        tail_index == tail_model.size() - 5) begin
+      stall_tail_done = 1'b1;
+      lb_hold = 3000;
     end
     if (stalls_on && armed && !stall_end_done && label_records == label_expected &&
         tail_index == tail_model.size() - 1) begin
@@ -984,10 +993,12 @@ module orc_tb;
       stalls_on = 1'b0;
       lb_mode = LB_HIGH;
       errors_before = errors;
-      if (!stall_middle_done || !stall_end_done || (tail_model.size() > 1 && !stall_box_done))
-        fail($sformatf("stalls missed: clustering %0d, output %0d, end record %0d", stall_middle_done,
-                       stall_box_done, stall_end_done));
-      report($sformatf("stalls in %s", case_list[i]), errors_before, "load and build, clustering, output, end");
+      if (!stall_middle_done || !stall_end_done || (tail_model.size() > 1 && !stall_box_done) ||
+          (tail_model.size() >= 5 && !stall_tail_done))
+        fail($sformatf("stalls missed: clustering %0d, output %0d, last boxes %0d, end record %0d",
+                       stall_middle_done, stall_box_done, stall_tail_done, stall_end_done));
+      report($sformatf("stalls in %s", case_list[i]), errors_before,
+             "load and build, clustering, output, last boxes, end");
       check_frame_registers(case_list[i], 1'b1);
     end
   endtask
@@ -1525,6 +1536,26 @@ module orc_tb;
       wait_frames(first_frame + 1, 100000);
     end
     report("frame after the reset trials", errors_before, "single point");
+
+    // test mode: scan_mode takes both resets straight from their ports
+    errors_before = errors;
+    scan_mode = 1'b1;
+    write_register(REG_SCRATCH, 16'h4b1d);
+    write_register(REG_RADIUS, 16'h0123);
+    pulse_reset(1'b1, 1'b1, RESET_MINIMUM);
+    for (int address = 0; address < 13; address++)
+      expect_register(6'(address), register_reset_value(address), "after a reset in test mode");
+    begin
+      int first_frame;
+      single_point_frame(48'h0001_7fff_8000);
+      first_frame = frames_done;
+      arm_frame(0);
+      send_frame(0);
+      wait_frames(first_frame + 1, 100000);
+    end
+    check_frame_registers("single point in test mode", 1'b1);
+    scan_mode = 1'b0;
+    report("resets in test mode", errors_before, "register reset values and a frame");
   endtask
 
   // ----------------------------------------------------------------
