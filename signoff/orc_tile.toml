@@ -83,3 +83,11 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously, released through the tile's two-flop reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "orc_tile_store"
+text   = ["default: begin"]
+reason = "st_q holds only the thirteen named states: reset and bld_start set B_IDLE and every assignment names a state, so codes 13 to 15 of the four-bit register never occur"

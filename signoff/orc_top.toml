@@ -75,3 +75,36 @@ scheme = "reset"
 from   = ["rst_n", "rp_rst_n"]
 modes  = ["func"]
 reason = "each asserted asynchronously and released through a two-flop synchronizer on its own clock"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "orc_intake"
+text   = ["end else if (!skid_valid_q[1]) begin"]
+reason = "both skid entries valid without a pop cannot occur: code_load is low only in the one inserting cycle of a frame, and the cycle before it popped the frame's first point from a skid that held that point alone, since pt_ready is low from pt_last until the end record and an empty or dispatching code stage loads every cycle"
+
+[[coverage.exclude]]
+module = "orc_labeler"
+text   = ["default: begin"]
+reason = "read_state_q holds only the seven named states: reset sets READ_IDLE and every assignment names a state, so the eighth code of the three-bit register never occurs"
+
+[[coverage.exclude]]
+module = "orc_sequencer"
+text   = ["default: begin"]
+reason = "state_q holds only the ten named states: reset sets SEQ_IDLE and every assignment names a state, so codes 10 to 15 of the four-bit register never occur"
+
+[[coverage.exclude]]
+module = "orc_tile_scan"
+text   = ["end else if (tk_q[NST] == TK_NOSEED) begin"]
+reason = "no point, done or sweep token reaches the claim stage while a seed search is active: orc_sequencer sends OP_SEED to one tile and waits in SEQ_SEED_WAIT for its seed or no-seed record before any query or sweep, and sd_act_q falls at the claim stage of that record"
+
+[[coverage.exclude]]
+module = "orc_tile_store"
+text   = ["count_q <= store_wr ? COUNT_W'(1) : '0;"]
+reason = "the top never sends bld_valid in the cycle of bld_start: orc_intake forms bld_start from its inserting cycle and bld_valid from storing, which needs dispatching, and the two are exclusive states of the code stage (started_q low and high), delayed alike"
+
+[[coverage.exclude]]
+module = "orc_tile_store"
+text   = ["default: begin"]
+reason = "st_q holds only the thirteen named states: reset and bld_start set B_IDLE and every assignment names a state, so codes 13 to 15 of the four-bit register never occur"
