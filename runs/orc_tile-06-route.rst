@@ -180,7 +180,18 @@ edge, before reset has acted. The routed netlist fails exactly as the
 synthesized one does. The mutants that survive lie in the tile's store,
 contexts and scanner. Both stand in signoff/pending.
 
-7 Not checked
+A second whole run with ``--record`` gave the same checks and figures and
+wrote the tile's rows of ``runs/signoff.csv``, so the record check has
+figures to hold later runs to.
+
+7 Continuous integration
+========================
+
+The layout side of ``make ci`` (the tile through placement, the floorplan
+and scan check, equivalence of the placed netlist, and the early sign-off
+of both levels) took 58 s on 8 threads from an empty build folder.
+
+8 Not checked
 =============
 
 The tile was not timed inside the top here, and the kit update's banned
