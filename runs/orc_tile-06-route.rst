@@ -93,8 +93,11 @@ none        700      10      1.04 to 1.12
 ==========  =======  ======  ==================
 
 The tree has 3,685 sinks: the flops, the four clock gates and the four
-banks. The banks' clock pins arrive at 1.32 to 1.34 ns, inside the
-registers' spread, so they hang on the register tree as it stands. The
+banks. With the late derate, the banks' clock pins arrive at 1.32 to
+1.34 ns and the registers at 1.35 to 1.42 ns, so the banks hang on the
+register tree as it stands, 12 to 29 ps ahead of its earliest register,
+which gives their reads that much more time. The stage stops if a bank
+falls outside the registers' spread by more than the skew bound. The
 tree's own skew is 87 ps, and the timer spreads the registers over 218 ps
 with the 5% derates.
 
