@@ -57,10 +57,10 @@ scan-sample:
 # Continuous integration, function side
 # ----------------------------------------------------------------------------
 # The layout side of ci is in the Makefile. These add the model's tests, the
-# bench on the RTL with the lock and design checks, the unknown-output check,
-# the query-context check and the scan shift of the tile placed by ci. The
-# mutants run once the bench passes, on fewer threads so that the layout side
-# can run beside them (make -j2 ci).
+# bench on the RTL with the lock, design and coverage checks, the
+# unknown-output check, the query-context check and the scan shift of the
+# tile placed by ci. The mutants run once the bench passes, on fewer threads
+# so that the layout side can run beside them (make -j2 ci).
 .PHONY: ci-model ci-bench ci-mutants
 
 ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile
@@ -71,7 +71,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-bench:
-	signoff run signoff/orc_top.toml --only lock,design,bench -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-bench
+	signoff run signoff/orc_top.toml --only lock,design,bench,coverage -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-bench
 	signoff run signoff/orc_tile.toml --only lock,design -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-tile-design
 
 ci-mutants: ci-bench
