@@ -762,9 +762,13 @@ distance unit on the other leaf bank is the first remedy.
 12 Status
 =========
 
-The RTL is not frozen yet. The tile has been placed. The top has been
-routed to GDS on the abstract and timing views of the placed tile, with
-the tile as an empty cell, and its remaining sign-off misses lie at the
-tile clock pins and tile inputs (run orc_top-04-route). The tile has no
-clock tree or routing on record yet, and no level has had a drop
-analysis, DRC or LVS.
+The RTL is frozen at commit ``7a4c68c``. The bench passed every run on it,
+the mutant and coverage checks of the top passed (100% of lines and
+branches after the listed exclusions), and the tile passed every layout,
+timing, DRC, LVS and drop check of its whole sign-off run. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
+
+The tile is routed to GDS with its views (run orc_tile-06-route), and the
+top is routed to GDS on those views (run orc_top-05-routed-tile). The open
+items of both levels are listed in ``signoff/pending``.

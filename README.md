@@ -34,7 +34,9 @@ every open item with its figure.
 
 ## Status
 
-The RTL, the specification and the testbench are complete at full size. The
+The RTL is frozen at commit `7a4c68c`; a later RTL change needs a reason
+from a report, a review or a failing test. The RTL, the specification and
+the testbench are complete at full size. The
 bench passes on the RTL in every run, and the mutant check passes. Both
 levels are placed and routed to GDS on their designed floorplans; the top's
 layout checks pass on the routed tile's views. The whole sign-off run of each
