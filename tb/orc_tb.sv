@@ -865,11 +865,37 @@ module orc_tb;
     last_progress = cycle;
   endtask
 
+  task automatic step_clear_of_clocks();
+    while (!clear_of_clocks($realtime))
+      #0.13;
+  endtask
+
+  // From a random start a reset synchronizer can already hold 0, and then no falling edge reaches the flops
+  // that it resets, so those on a gated clock keep their start. Each reset is therefore released until its
+  // synchronizer has risen and asserted again before the next edge of its clock, so no flop is clocked out
+  // of reset. The outputs are judged from the second assertion on.
   task automatic power_on_reset(input real length);
     #0.5;
     rst_n    = 1'b0;
     rp_rst_n = 1'b0;
-    started  = 1'b1;
+
+    // port synchronizer high for part of one rp_clk cycle
+    @(posedge rp_clk);
+    step_clear_of_clocks();
+    rp_rst_n = 1'b1;
+    repeat (2) @(posedge rp_clk);
+    step_clear_of_clocks();
+    rp_rst_n = 1'b0;
+
+    // core synchronizers high for part of one clk cycle
+    @(posedge clk);
+    step_clear_of_clocks();
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    step_clear_of_clocks();
+    rst_n   = 1'b0;
+    started = 1'b1;
+
     #(length);
     rst_n    = 1'b1;
     rp_rst_n = 1'b1;
