@@ -36,9 +36,10 @@ arguments to the testbench, as the design description lists them.
        and a sweep runs only after a dropped push. Seeds come from a
        rising pointer in each tile.
      - ``+test=workload +case=workload`` at 2 query contexts, the query
-       context check at 2 and 6, ``+test=directed
-       +cases=big_cluster,overflow_tile`` and ``+test=directed
-       +cases=sweep_tails,node_limit``
+       context check at 2, 4 and 6, ``+test=directed
+       +cases=big_cluster,overflow_tile``, ``+test=directed
+       +cases=sweep_tails,node_limit`` and ``+test=directed
+       +cases=box_edges,late_entries,sweep_expanded``
    * - R2
      - A full frame almost always overflows a tile, and the old rule
        then sent every query of the frame to all four tiles.
