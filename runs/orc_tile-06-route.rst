@@ -183,6 +183,10 @@ edge, before reset has acted. The routed netlist fails exactly as the
 synthesized one does. The mutants that survive lie in the tile's store,
 contexts and scanner. Both stand in signoff/pending.
 
+The bench's power-on reset now waits for the synchronizers (``3a109de``),
+and gatesim of the routed tile then passed 24 of 24 runs. The mutants stay
+open.
+
 A second whole run with ``--record`` gave the same checks and figures and
 wrote the tile's rows of ``runs/signoff.csv``, so the record check has
 figures to hold later runs to.
