@@ -16,9 +16,11 @@ ECO_TOP_FROZEN  ?= gds-top
 ECO_TILE_START  := $(TILE_DIR)/final.odb
 ECO_TOP_START   := $(TOP_BUILD)/final.odb
 
-.PHONY: eco-tile eco-top eco-check eco-tile-rules eco-tile-replace eco-tile-repair eco-tile-route \
-        eco-tile-final eco-tile-gds eco-tile-abstract eco-tile-changes eco-top-rules eco-top-replace \
-        eco-top-repair eco-top-route eco-top-final eco-top-gds eco-top-changes
+.PHONY: eco-tile eco-top eco-check \
+        eco-tile-rules eco-tile-replace eco-tile-repair eco-tile-route eco-tile-repair-routed \
+        eco-tile-final eco-tile-gds eco-tile-abstract eco-tile-changes \
+        eco-top-rules eco-top-replace eco-top-repair eco-top-route eco-top-repair-routed \
+        eco-top-final eco-top-gds eco-top-changes
 
 # ----------------------------------------------------------------------------
 # Search tile
@@ -68,13 +70,28 @@ eco-tile-route: eco-tile-repair
 	  ANTENNA_MARGIN=$(TILE_ANTENNA_MARGIN) $(PNR_RUN) eco/eco_route.tcl)
 	@grep -h "antenna violations" $(ECO_TILE_DIR)/logs/route.log
 
-eco-tile-final: eco-tile-route eco-tile-rules
-	$(call stage,$(ECO_TILE_DIR),final,$(ECO_TILE_DIR)/3_route.odb $(ECO_TILE_DIR)/extraction_slow.rules \
+eco-tile-repair-routed: eco-tile-route eco-tile-rules
+	$(call stage,$(ECO_TILE_DIR),repair_routed,$(ECO_TILE_DIR)/3_route.odb $(ECO_TILE_DIR)/extraction_slow.rules \
+	  $(ECO_TILE_DIR)/extraction_fast.rules $(ECO_TILE_SETUP) eco/eco_repair_routed.tcl,\
+	  $(TILE_GR_ADJUST_METAL2) $(TILE_GR_ADJUST_METAL3) $(TILE_GR_ADJUST_UPPER) \
+	  $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) Metal1 $(TILE_DIODE_CELL) $(TILE_ANTENNA_MARGIN),\
+	  $(ECO_TILE_DIR)/4_repair_routed.odb,\
+	  $(ECO_TILE_ENV) IN_ODB=$(ECO_TILE_DIR)/3_route.odb OUT_ODB=$(ECO_TILE_DIR)/4_repair_routed.odb \
+	  OUT_DEF=$(ECO_TILE_DIR)/4_repair_routed.def RULES_DIR=$(ECO_TILE_DIR) \
+	  GR_ADJUST_METAL2=$(TILE_GR_ADJUST_METAL2) GR_ADJUST_METAL3=$(TILE_GR_ADJUST_METAL3) \
+	  GR_ADJUST_UPPER=$(TILE_GR_ADJUST_UPPER) SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  ROUTE_BOTTOM_LAYER=Metal1 DIODE_CELL=$(TILE_DIODE_CELL) ANTENNA_MARGIN=$(TILE_ANTENNA_MARGIN) \
+	  $(PNR_RUN) eco/eco_repair_routed.tcl)
+	@cat $(ECO_TILE_DIR)/reports/routed.before.wns.rpt
+	@grep -h "routed repair:" $(ECO_TILE_DIR)/logs/repair_routed.log
+
+eco-tile-final: eco-tile-repair-routed
+	$(call stage,$(ECO_TILE_DIR),final,$(ECO_TILE_DIR)/4_repair_routed.odb $(ECO_TILE_DIR)/extraction_slow.rules \
 	  $(ECO_TILE_DIR)/extraction_fast.rules $(ECO_TILE_DIR)/extraction_typ.rules $(ECO_TILE_SETUP) \
 	  eco/eco_final.tcl,\
 	  $(TILE_FILL_CELLS),\
 	  $(ECO_TILE_DIR)/final.def,\
-	  $(ECO_TILE_ENV) IN_ODB=$(ECO_TILE_DIR)/3_route.odb OUT_ODB=$(ECO_TILE_DIR)/final.odb \
+	  $(ECO_TILE_ENV) IN_ODB=$(ECO_TILE_DIR)/4_repair_routed.odb OUT_ODB=$(ECO_TILE_DIR)/final.odb \
 	  OUT_DEF=$(ECO_TILE_DIR)/final.def OUT_NETLIST=$(ECO_TILE_DIR)/final.v OUT_SPEF_DIR=$(ECO_TILE_DIR) \
 	  RULES_DIR=$(ECO_TILE_DIR) FILL_CELLS="$(TILE_FILL_CELLS)" $(PNR_RUN) eco/eco_final.tcl)
 	@cat $(ECO_TILE_DIR)/reports/final.wns.rpt
@@ -158,13 +175,25 @@ eco-top-route: eco-top-repair
 	  OUT_DEF=$(ECO_TOP_DIR)/3_route.def ROUTE_BOTTOM_LAYER=Metal2 $(PNR_RUN) eco/eco_route.tcl)
 	@grep -h "antenna violations" $(ECO_TOP_DIR)/logs/route.log
 
-eco-top-final: eco-top-route eco-top-rules
-	$(call stage,$(ECO_TOP_DIR),final,$(ECO_TOP_DIR)/3_route.odb $(ECO_TOP_DIR)/extraction_slow.rules \
+eco-top-repair-routed: eco-top-route eco-top-rules
+	$(call stage,$(ECO_TOP_DIR),repair_routed,$(ECO_TOP_DIR)/3_route.odb $(ECO_TOP_DIR)/extraction_slow.rules \
+	  $(ECO_TOP_DIR)/extraction_fast.rules $(ECO_TOP_SETUP) eco/eco_repair_routed.tcl,\
+	  $(TOP_GR_ADJUST_METAL2) $(TOP_GR_ADJUST_METAL3) $(TOP_GR_ADJUST_UPPER) \
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) Metal2 $(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN),\
+	  $(ECO_TOP_DIR)/4_repair_routed.odb,\
+	  $(ECO_TOP_ENV) IN_ODB=$(ECO_TOP_DIR)/3_route.odb OUT_ODB=$(ECO_TOP_DIR)/4_repair_routed.odb \
+	  OUT_DEF=$(ECO_TOP_DIR)/4_repair_routed.def RULES_DIR=$(ECO_TOP_DIR) ROUTE_BOTTOM_LAYER=Metal2 \
+	  $(PNR_RUN) eco/eco_repair_routed.tcl)
+	@cat $(ECO_TOP_DIR)/reports/routed.before.wns.rpt
+	@grep -h "routed repair:" $(ECO_TOP_DIR)/logs/repair_routed.log
+
+eco-top-final: eco-top-repair-routed
+	$(call stage,$(ECO_TOP_DIR),final,$(ECO_TOP_DIR)/4_repair_routed.odb $(ECO_TOP_DIR)/extraction_slow.rules \
 	  $(ECO_TOP_DIR)/extraction_fast.rules $(ECO_TOP_DIR)/extraction_typ.rules $(ECO_TOP_SETUP) \
 	  eco/eco_final.tcl,\
 	  $(TOP_FILL_CELLS),\
 	  $(ECO_TOP_DIR)/final.def,\
-	  $(ECO_TOP_ENV) IN_ODB=$(ECO_TOP_DIR)/3_route.odb OUT_ODB=$(ECO_TOP_DIR)/final.odb \
+	  $(ECO_TOP_ENV) IN_ODB=$(ECO_TOP_DIR)/4_repair_routed.odb OUT_ODB=$(ECO_TOP_DIR)/final.odb \
 	  OUT_DEF=$(ECO_TOP_DIR)/final.def OUT_NETLIST=$(ECO_TOP_DIR)/final.v OUT_SPEF_DIR=$(ECO_TOP_DIR) \
 	  RULES_DIR=$(ECO_TOP_DIR) $(PNR_RUN) eco/eco_final.tcl)
 	@cat $(ECO_TOP_DIR)/reports/final.wns.rpt

@@ -21,6 +21,10 @@ report_slacks repair.before
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+
+# Setup repair rebuilds some cones of logic, and a rebuilt gate can land far
+# from its driver, so limits are repaired again before hold.
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
 # ----------------------------------------------------------------------------
