@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=directed +cases=big_cluster,overflow_tile",
-      "+test=directed +cases=two_boxes,box_limit_256,box_limit_257",
+      "+test=directed +cases=two_boxes,box_limit_256,box_limit_257,stack_pops",
       "+test=directed +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points",
       "+test=directed +cases=sweep_tails,node_limit",
       "+test=directed +cases=box_edges,late_entries,sweep_expanded",

@@ -559,6 +559,108 @@ def sweep_expanded():
     return radius, 5, points
 
 
+def stack_pops():
+    rng = random.Random(17)
+    radius = 20
+    points = []
+
+    def clear_of(point, others, distance):
+        return all(not model.within(point, other, distance) for other in others)
+
+    def crowd(count, anchors, low, high, keep_clear):
+        """Points grown from the anchors, each within the radius of one before it."""
+        grown = list(anchors)
+        while len(grown) < len(anchors) + count:
+            base = rng.choice(grown)
+            point = tuple(value + rng.randint(-radius, radius) for value in base)
+            code = [model.code_coord(value) for value in point]
+            if (all(a <= c <= b for a, c, b in zip(low, code, high)) and model.within(point, base, radius)
+                    and point not in grown and clear_of(point, keep_clear, radius)):
+                grown.append(point)
+        return grown
+
+    # A context's stack frame holds the children still to visit. Each gate G
+    # below reaches its tail T, whose only neighbour it is, only by popping
+    # one frame of its query's stack. G belongs to a crowd whose queries run
+    # in both contexts beside G's and fill the bucket queue, so that the
+    # descent of G's query is held back by varied numbers of cycles and G
+    # runs in either context.
+
+    # Level-4 frame. G and T lie 3 units either side of a corner where the z
+    # midline of a level-4 node meets coarse-cell edges on x and y, and the
+    # two cells share a home tile. The query of G finds T only by popping
+    # the level-4 frame into child 4, after the crowd in child 0.
+    pairs = []
+    for _ in range(24):
+        while True:
+            k, m, n = (rng.randint(1, 14) for _ in range(3))
+            corner = ((4 * k + 1) << 10, (4 * m + 1) << 10, (4 * n + 2) << 10)
+            gate = from_code(*(value - 3 for value in corner))
+            tail = from_code(*(value + 3 for value in corner))
+            if clear_of(gate, points, 8 * radius):
+                break
+        assert model.home_of_cell(4 * k, 4 * m, 4 * n + 1) == model.home_of_cell(4 * k + 1, 4 * m + 1, 4 * n + 2)
+        link = from_code(corner[0] - 3, corner[1] - 3, corner[2] - 20)
+        points += [tail] + crowd(rng.randint(30, 50), [gate, link], [value - 30 for value in corner],
+                                 [value - 1 for value in corner], [tail])
+        pairs.append((gate, tail))
+
+    # Level-9 frame. In a 128-unit node, four gates in child 0 each have a
+    # tail just across the y midline in child 2, and a crowd below the gates
+    # in y joins them. The query of a gate finds its tail only by popping the
+    # level-9 frame after children 0 and 1.
+    for tile in (0, 1, 2, 3, 0, 1, 2, 3):
+        while True:
+            cell = rng.choice(cells_of_home(tile, range(4, 60)))
+            origin = [(value << 10) + 128 * rng.randint(1, 6) for value in cell]
+            if clear_of(from_code(*(value + 64 for value in origin)), points, 12 * radius):
+                break
+        gates, tails, anchors = [], [], []
+        for x, z in ((10, 10), (50, 10), (10, 50), (50, 50)):
+            gates.append(from_code(origin[0] + x, origin[1] + 58, origin[2] + z))
+            tails.append(from_code(origin[0] + x + 2, origin[1] + 70, origin[2] + z + 2))
+            anchors.append(from_code(origin[0] + x, origin[1] + 44, origin[2] + z))
+        points += gates + tails + crowd(rng.randint(80, 120), anchors,
+                                        [o + d for o, d in zip(origin, (0, 30, 0))],
+                                        [o + d for o, d in zip(origin, (72, 49, 63))], tails)
+        pairs += list(zip(gates, tails))
+
+    # Root midline, first context. A seed 3 units below zero on one axis and
+    # its neighbour 3 units above, in a tile of higher index, so that the
+    # seed's query is the first in the neighbour's tile. The upper child of
+    # the root starts 17 units below the top of the seed's box.
+    crossings = []
+    for axis in (0, 1, 2, 0, 1, 2):
+        while True:
+            base = [rng.randint(-30000, 30000) for _ in range(3)]
+            base[axis] = -3
+            seed = tuple(base)
+            base[axis] = 3
+            other = tuple(base)
+            seed_tile = model.home_tile(*(model.code_coord(v) for v in seed))
+            other_tile = model.home_tile(*(model.code_coord(v) for v in other))
+            inside = all(40 < (model.code_coord(seed[a]) & 1023) < 984 for a in range(3) if a != axis)
+            if inside and seed_tile < other_tile and clear_of(seed, points, 8 * radius):
+                break
+        points += [seed, other]
+        crossings.append((seed, other))
+
+    assert len(set(points)) == len(points)
+    rng.shuffle(points)
+
+    # Each tail's only neighbour is its gate, and each crossing is a pair
+    def neighbours(point):
+        return [other for other in points if other != point and model.within(point, other, radius)]
+
+    for gate, tail in pairs:
+        assert neighbours(tail) == [gate]
+    for first, second in crossings:
+        assert neighbours(first) == [second] and neighbours(second) == [first]
+    frame = model.build(model.load(points, radius, 2))
+    assert all(not tile.nodes[0] & model.NODE_LEAF for tile in frame.tiles)
+    return radius, 2, points
+
+
 CASES = {
     "workload":       workload,
     "big_cluster":    big_cluster,
@@ -576,6 +678,7 @@ CASES = {
     "box_edges":      box_edges,
     "late_entries":   late_entries,
     "sweep_expanded": sweep_expanded,
+    "stack_pops":     stack_pops,
 }
 
 
