@@ -246,6 +246,13 @@ not seen done records for, so a query always finds a free context. A
 query that finds none is dropped, and an assertion in the tile flags it.
 Build, seed and sweep operations are sent only when no query is in
 flight at that tile, and a seed or sweep only after ``sts_build_done``.
+Between two seed operations to one tile, that tile must receive and
+complete at least one query. The top meets this, because every seed is
+expanded by a query that reaches its owner tile before the next seed is
+asked for. A seed sent straight after a seed record can meet the scanner
+still draining the earlier search and be answered with a false no-seed
+record (tile bench run ``+test=seeds_back_to_back``, kept out of the
+sign-off runs).
 
 A tile sends a result record only while it holds a credit. It starts
 each frame (``bld_start``) and each reset with ``RESULT_DEPTH`` credits
