@@ -1,6 +1,6 @@
-===============================================
+================================================
 Sign-off run 01: make signoff from a clean clone
-===============================================
+================================================
 
 ``make signoff`` was run once in a fresh clone of commit ``719f7ca``, with
 an empty build folder, 4 threads a stage and 4 cores a sign-off run
