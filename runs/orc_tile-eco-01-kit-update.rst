@@ -169,6 +169,21 @@ slack,electrical,clocks,placement,macros,grid,routing,antenna,frozen -j 4
 The banned-cell check passes on the ECO tile's DEF, netlist and GDS, and
 fails on the frozen DEF with 5,466.
 
+Two more partial runs followed. With ``--only
+equiv,structure,corners,parasitics,sdc,constrained,exceptions`` every
+check passed, equivalence with the synthesized netlist among them (6 of 6
+items, scan held off), and the corners check took the ECO's rules as the
+project's own. With ``--only power,ir`` the tile draws 21.80 mW on the
+workload (21.54 mW frozen) and drops 0.051% on VDD and 0.029% on VSS,
+against 1.5%.
+
+Flat timing of the top with the four ECO tile netlists and each level's
+extracted wires at the new scale (``make flat-timing`` with the ECO
+files) passes at +0.600 ns setup and +0.122 ns hold. The worst path inside
+a tile is the scanner's, ``u_tile2/u_scan.bq_rptr_q[1]`` to
+``sd_iptr_q[10]``, at +0.976 ns. The hold-cell target passes at 3.99% of
+the tile's cell area (``make targets`` with the ECO files).
+
 6 Failures on the way
 =====================
 
@@ -185,10 +200,9 @@ both levels, 10,518 in all.
 7 Not checked
 =============
 
-The whole sign-off of the ECO tile (bench, equivalence, DRC, LVS, power
-and drop among its checks) was not run here, since whole runs of the
-frozen levels held the machine. The equivalence of the ECO netlist with
-the RTL therefore rests on the replacements being equal by construction
-until that run. The ECO ran on the routed tile of 23:55, which the
-repair stage's key no longer matches after the clock-tree stage was
+The whole sign-off of the ECO tile was not run, since whole runs of the
+frozen levels held the machine. DRC, LVS, crossings, the rtl check and
+the testbench on the ECO netlist (gatesim) are therefore open, and stand
+in ``signoff/pending``. The ECO ran on the routed tile of 23:55, which
+the repair stage's key no longer matches after the clock-tree stage was
 written again, so ``make`` would first rebuild the frozen tile.

@@ -80,9 +80,12 @@ Sign-off                           +0.748      +0.403      +0.133
 
 The worst setup path is the merge's, ``u_merge.count_q[0][2]`` to
 ``u_merge.out_entry_q[37]``, as in run 05. The flow's own report, with
-both corners in one session, reads it 0.15 ns worse than sign-off. The
-detailed route took 27 passes to clear 2,408 violations of its first pass,
-30 s in all, and cured the 44 antenna violations of the global routes.
+both corners in one session, reads it 0.15 ns worse than sign-off. After
+repair, 199 gcell edges of the global routes were over the adjusted
+capacity (all with free tracks), and the tightest area, in the band at
+2117, 1080 um, stood at 136% of what detailed routing fills. The detailed
+route took 27 passes to clear 2,408 violations of its first pass, 30 s in
+all, and cured the 44 antenna violations of the global routes.
 
 4 Figures
 =========
@@ -134,10 +137,20 @@ The banned-cell check passes on the top's DEF and netlist, and on its GDS,
 which shows the tile's cells as well. On the frozen top's GDS it fails
 with 5,052 in the top and 5,466 in the tile.
 
+A second partial run with ``--only
+equiv,structure,corners,parasitics,sdc,constrained,exceptions`` passed
+every check, equivalence with the synthesized netlist among them. Flat
+timing of the top with the four ECO tile netlists, each level's wires
+extracted at the new scale, passes at +0.600 ns setup (the merge path
+above) and +0.122 ns hold, and the hold cells of both levels stay under
+10% of their cell area (tile 3.99%, top 2.55%).
+
 6 Not checked
 =============
 
-The whole sign-off of the ECO top was not run, nor flat timing of the two
-ECO levels together, so the tile's paths rest on its views here. The
-levels check will need the ECO tile's whole run in
-``build/signoff/orc_tile_eco``.
+Power and drop of the top could not run: with ``--only power,ir`` both
+stopped on the missing ``build/signoff/orc_tile_eco/report.json``, the
+ECO tile's whole run, which gives the tiles' power. The whole sign-off of
+the ECO top was not run either, so DRC, LVS, crossings, the rtl check, the
+testbench on the ECO netlist and the levels check are open, and stand in
+``signoff/pending``.
