@@ -322,3 +322,8 @@ include flow/top.mk
 SCAN_TILE_NETLIST := $(TILE_DIR)/7_place.v
 
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------------
+include eco/eco.mk

@@ -82,8 +82,9 @@ ci-mutants: ci-bench
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the tile and then the top (each
 # in its default folder, where the top's levels check finds the tile's
-# report), then the own checks on the final netlists. Every step runs, and
-# the target fails if any of them failed.
+# report), the own checks on the final netlists, then the kit-update ECO of
+# both levels with its banned-cell check and its sign-off. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
@@ -96,6 +97,9 @@ signoff:
 	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks XCHECK_NETLIST="build/orc_top/final.v build/orc_tile/final.v" \
 	  SCAN_TILE_NETLIST=build/orc_tile/final.v SCAN_TOP_NETLIST=build/orc_top/final.v || status=1; \
+	$(MAKE) eco-tile eco-top eco-check || status=1; \
+	signoff run signoff/orc_tile_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/orc_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
