@@ -178,7 +178,9 @@ workload (21.54 mW frozen) and drops 0.051% on VDD and 0.029% on VSS,
 against 1.5%.
 
 DRC and LVS passed in a run of their own (``--only drc,lvs``, 28 minutes),
-with the banks as the kit's black boxes and density not checked.
+with the banks as the kit's black boxes and density not checked, and so
+did crossings and the rtl check (``--only crossings,rtl``), where one of
+11,979 compare points (u_scan.t6_in_q) rests on 20,000 random cycles.
 
 Flat timing of the top with the four ECO tile netlists and each level's
 extracted wires at the new scale (``make flat-timing`` with the ECO
@@ -204,8 +206,7 @@ both levels, 10,518 in all.
 =============
 
 The whole sign-off of the ECO tile was not run, since whole runs of the
-frozen levels held the machine. Crossings, the rtl check and the
-testbench on the ECO netlist (gatesim) are therefore open, and stand in
-``signoff/pending``. The ECO ran on the routed tile of 23:55, which
+frozen levels held the machine. The testbench on the ECO netlist
+(gatesim) is therefore open, and stands in ``signoff/pending``. The ECO ran on the routed tile of 23:55, which
 the repair stage's key no longer matches after the clock-tree stage was
 written again, so ``make`` would first rebuild the frozen tile.

@@ -139,7 +139,9 @@ with 5,052 in the top and 5,466 in the tile.
 
 A second partial run with ``--only
 equiv,structure,corners,parasitics,sdc,constrained,exceptions`` passed
-every check, equivalence with the synthesized netlist among them. Flat
+every check, equivalence with the synthesized netlist among them, and
+crossings and the rtl check pass on the ECO netlist too (``--only
+crossings,rtl``). Flat
 timing of the top with the four ECO tile netlists, each level's wires
 extracted at the new scale, passes at +0.600 ns setup (the merge path
 above) and +0.122 ns hold, and the hold cells of both levels stay under
@@ -151,6 +153,5 @@ above) and +0.122 ns hold, and the hold cells of both levels stay under
 Power and drop of the top could not run: with ``--only power,ir`` both
 stopped on the missing ``build/signoff/orc_tile_eco/report.json``, the
 ECO tile's whole run, which gives the tiles' power. The whole sign-off of
-the ECO top was not run either, so DRC, LVS, crossings, the rtl check, the
-testbench on the ECO netlist and the levels check are open, and stand in
-``signoff/pending``.
+the ECO top was not run either, so DRC, LVS, the testbench on the ECO
+netlist and the levels check are open, and stand in ``signoff/pending``.

@@ -111,6 +111,17 @@ modes  = ["func"]
 reason = "asserted asynchronously, released through the tile's two-flop reset synchronizer"
 
 # ----------------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------------
+# The top never sends more than 1,024 points to a tile, nor bld_valid with
+# bld_start, and leaves sts_count, sts_full and res_slot unseen at its ports,
+# so the tile's own bench checks them.
+[[extra_bench]]
+top      = "orc_tile_tb"
+files    = ["tb/orc_tile_tb.sv"]
+plusargs = ["+test=tile +seed=1", "+test=tile +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]

@@ -99,6 +99,13 @@ modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in test the resets come straight from their ports"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_tile0.rst_n", "u_tile1.rst_n", "u_tile2.rst_n", "u_tile3.rst_n"]
+modes  = ["func"]
+reason = "each tile releases the core reset through its own two-flop reset synchronizer, which the tile's sign-off judges"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "rp_rst_n"]
 modes  = ["func"]
@@ -136,3 +143,20 @@ reason = "the top never sends bld_valid in the cycle of bld_start: orc_intake fo
 module = "orc_tile_store"
 text   = ["default: begin"]
 reason = "st_q holds only the thirteen named states: reset and bld_start set B_IDLE and every assignment names a state, so codes 13 to 15 of the four-bit register never occur"
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_regs.ack_q"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_addr_q", "u_regs.held_wdata_q", "u_regs.held_write_q"]
+reason = "held in rp_clk registers while the request is up; the core loads from them only in the cycle its synchronized request rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.rdata_q"]
+to     = ["rp_rdata"]
+reason = "read data is held in a core register from before the acknowledge rises until the request falls, and the requester samples it with rp_ack, which comes through the acknowledge synchronizer"
