@@ -13,3 +13,17 @@ orc_tile,setup_slack_ns,0.650822
 orc_tile,synth_cells,17150
 orc_tile,timed_endpoints,22948
 orc_tile,wire_length_um,1.34902e+06
+orc_top,bench_frame_cycles,283304
+orc_top,cell_area_um2,440304
+orc_top,core_area_um2,1.48099e+06
+orc_top,die_area_um2,7.87261e+06
+orc_top,excepted_endpoints,344
+orc_top,exceptions,15
+orc_top,hold_slack_ns,0.055986
+orc_top,max_delays_ns,48.7
+orc_top,period_ns,8.7
+orc_top,power_mw,111.593
+orc_top,setup_slack_ns,1.20399
+orc_top,synth_cells,16003
+orc_top,timed_endpoints,20245
+orc_top,wire_length_um,2.08787e+06
