@@ -13,35 +13,42 @@ It runs at 115 MHz (8.70 ns) at the slow corner, with 20 SRAMs.
 
 ![Routed top level](runs/orc_top-05-routed-tile.png)
 
-The design is **not signed off**. The table below gives each target against
-the figure measured, with the run that measured it; `signoff/pending` lists
-every open item with its figure.
+The first build is signed off at both levels: the whole sign-off runs of
+the tile and of the top gave SIGNOFF PASS (configurations of `02e8efb`,
+record runs/signoff-02-levels.rst). The kit-update ECO build, which is the
+hand-off build, is **not signed off** yet: its whole sign-off runs have not
+finished, and `signoff/pending` lists its open items with their figures.
+The table gives each target against the figure measured, with the run
+that measured it.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | top +1.204 ns (routed, on the tile's views) | orc_top-05-routed-tile |
-| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | top +0.056 ns at fast | orc_top-05-routed-tile |
+| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | tile +0.651 ns, top +1.204 ns, flat +1.261 ns | signoff-02-levels; `make flat-timing` in signoff-01-clean-clone |
+| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | tile +0.076 ns, top +0.056 ns, flat +0.066 ns (fast) | as above |
 | Placed timing before routing | WNS >= -0.43 ns | tile +0.790 ns, top +1.122 ns | orc_tile-05-timing-rtl, orc_top-03-tile-abstract |
-| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | in the constraints; top slack met | orc_top-05-routed-tile |
-| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | orc_top-05-routed-tile |
-| Plain channel between tiles | <= 25 um | 24.96 um | orc_top-05-routed-tile |
-| Static IR drop, top's share | <= 1.5% a rail | 0.133% (tiles' current not counted) | orc_top-05-routed-tile |
+| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | constrained as stated; slack met | orc_top-05-routed-tile |
+| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | `make targets`, signoff-01-clean-clone |
+| Plain channel between tiles | <= 25 um | 24.96 um | `make targets`, signoff-01-clean-clone |
+| Hold buffers | < 10% of cell area | tile 1.38%, top 0.12% | `make targets`, signoff-01-clean-clone |
+| Static IR drop, 1.5% a level, 3% a rail | <= 3% a rail | 0.101% VDD, 0.061% VSS (both levels added, straps fed along their length); top alone 0.133% with strap ends fed | `make targets`; orc_top-05-routed-tile |
 | Tile cells at first synthesis | about 17,000 (ceiling 34,000) | 16,911 at 2 query contexts | orc_tile-00-contexts |
-| Top's own cells | about 14,000 (ceiling 28,000) | 15,948 (synthesis estimate) | top RTL, `make synth-top` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,003 (synthesis) | signoff-01-clean-clone |
 | Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | bench `+test=workload` |
-| Reference frame at 2 contexts | <= 500,000 cycles | 283,304 | `make contexts` |
-| Hold buffers | < 10% of cell area | see `make targets` | scripts/README.rst |
+| Reference frame at 2 contexts | <= 500,000 cycles | 283,304 (205,279 at 4, 197,963 at 6) | `make contexts` |
+| Kit update: no banned cell, every target met | 0 banned instances | tile 5,466 and top 5,052 replaced, 0 left; ECO setup +0.584 / +0.748 ns, hold +0.106 / +0.133 ns, flat +0.600 / +0.122 ns | orc_tile-eco-01-kit-update, orc_top-eco-01-kit-update |
 
 ## Status
 
 The RTL is frozen at commit `7a4c68c`; a later RTL change needs a reason
-from a report, a review or a failing test. The RTL, the specification and
-the testbench are complete at full size. The
-bench passes on the RTL in every run, and the mutant check passes. Both
-levels are placed and routed to GDS on their designed floorplans; the top's
-layout checks pass on the routed tile's views. The whole sign-off run of each
-level, the flat timing across the levels, and the kit update's ECO are the
-open work, tracked in `signoff/pending`.
+from a report, a review or a failing test. The RTL, the specification, the
+reference model and the testbench are complete at full size. The bench
+passes every run on the RTL and on both netlists from random starts, and
+mutants and coverage pass at both levels. Both levels are routed to GDS on
+their designed floorplans, and `make signoff` rebuilds them from a clean
+checkout (record runs/signoff-01-clean-clone.rst). The kit-update ECO has
+been applied to both routed levels by the scripts in `eco/`; its layout,
+timing, equivalence and banned-cell checks pass, and its whole sign-off run
+at both levels is the open work.
 
 ## Layout of the repository
 
@@ -54,6 +61,7 @@ open work, tracked in `signoff/pending`.
 | `constraints/` | SDC by level and mode, and the kit settings (barred cells, capacitance scale) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree and routing stages of both levels |
 | `scripts/` | own checks: query contexts, unknown outputs, scan shift, flat timing, targets |
+| `eco/` | the kit-update ECO: settings, cell replacement, routing and repair, banned-cell check |
 | `signoff/` | sign-off configurations, the specification's limits, the open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table, a record of each run that decided something, layout pictures |
@@ -77,7 +85,8 @@ its inputs changes.
 | `make layout-tile` | the tile from synthesis to GDS and its views |
 | `make gds-top` | the top from synthesis to GDS, on the tile's views |
 | `make checks` | the own checks (query contexts, unknown outputs, scan shift, flat timing, targets) |
-| `signoff run signoff/orc_tile.toml` | sign-off of the tile, then the same for `orc_top` |
+| `make eco-tile eco-top` | the kit-update ECO on the routed databases, with its list of changed instances |
+| `make signoff` | every level from a clean checkout to GDS, ECO included, with sign-off and the own checks |
 
 ## Test
 
