@@ -25,6 +25,7 @@ orc_top-02-chains                   placement       +0.610  0.000   -0.642  44  
 orc_top-03-tile-abstract            placement       +1.122  0.000   -0.602  58        -    -
 orc_top-04-route                    routed GDS      +0.741  0.000   -0.592  58        0    927,892
 orc_top-05-routed-tile              routed GDS      +1.204  0.000   +0.056  7         0    927,965
+orc_top-06-whole-signoff            sign-off        +1.204  0.000   +0.056  7         0    927,965
 orc_tile-06-route                   routed GDS      +0.651  0.000   +0.076  0         0    853,588
 orc_tile-eco-01-kit-update          routed GDS      +0.584  0.000   +0.106  2         0    920,229
 orc_top-eco-01-kit-update           routed GDS      +0.748  0.000   +0.133  199       0    -
