@@ -1,6 +1,6 @@
-==============================================
+===============================================
 orc_top run 06: first whole sign-off of the top
-==============================================
+===============================================
 
 The whole sign-off command was run on the top of run 05 (``signoff run
 signoff/orc_top.toml -j 4``, configuration of ``f7e95de``, routed DEF
