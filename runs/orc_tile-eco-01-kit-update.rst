@@ -202,11 +202,28 @@ of the tile's, because the GDS merge renamed the tile's copies of the
 cells (``sg13g2_a22oi_1$1``). The check now strips that suffix and finds
 both levels, 10,518 in all.
 
-7 Not checked
-=============
+7 Whole sign-off
+================
 
-The whole sign-off of the ECO tile was not run, since whole runs of the
-frozen levels held the machine. The testbench on the ECO netlist
-(gatesim) is therefore open, and stands in ``signoff/pending``. The ECO ran on the routed tile of 23:55, which
-the repair stage's key no longer matches after the clock-tree stage was
-written again, so ``make`` would first rebuild the frozen tile.
+Once the machine was free, the whole run (``signoff run
+signoff/orc_tile_eco.toml -j 4 --record``, into
+``build/signoff/orc_tile_eco``, where the top's levels check finds it)
+took 30 minutes and signed the ECO tile off:
+
+.. code-block:: text
+
+   SIGNOFF PASS orc_tile_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   figures: bench_frame_cycles=2.833e+05 cell_area_um2=4.6058e+05 power_mw=21.798
+            setup_slack_ns=0.5843 hold_slack_ns=0.10565
+
+The testbench passed on the ECO netlist (gatesim, 24 of 24), and the
+mutants at 80% for all and 90% for control. The
+run wrote the tile's figures into ``runs/signoff.csv`` under
+``orc_tile_eco``.
+
+8 Notes
+=======
+
+The ECO ran on the routed tile of 23:55, which the repair stage's key no
+longer matches after the clock-tree stage was written again, so ``make``
+would first rebuild the frozen tile and then the ECO.
