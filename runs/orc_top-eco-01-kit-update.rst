@@ -147,11 +147,31 @@ extracted at the new scale, passes at +0.600 ns setup (the merge path
 above) and +0.122 ns hold, and the hold cells of both levels stay under
 10% of their cell area (tile 3.99%, top 2.55%).
 
-6 Not checked
-=============
+6 Whole sign-off
+================
 
-Power and drop of the top could not run: with ``--only power,ir`` both
-stopped on the missing ``build/signoff/orc_tile_eco/report.json``, the
-ECO tile's whole run, which gives the tiles' power. The whole sign-off of
-the ECO top was not run either, so DRC, LVS, the testbench on the ECO
-netlist and the levels check are open, and stand in ``signoff/pending``.
+After the ECO tile's whole run had passed (run ``orc_tile-eco-01``), the
+whole run of the top (``signoff run signoff/orc_top_eco.toml -j 4
+--record``) took 25 minutes and signed the ECO top off, the levels check
+included:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+         orc_tile build/signoff/orc_tile_eco/report.json says PASS
+   SIGNOFF PASS orc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   figures: all_levels_cells=79396 power_mw=112.88 setup_slack_ns=0.74792 hold_slack_ns=0.13271
+
+An earlier ``--only power,ir`` run of the top had stopped on the missing
+``build/signoff/orc_tile_eco/report.json``, since the tiles' power comes
+from their whole run. With that run in place, the top drops 0.035% on VDD and
+0.034% on VSS. Added to the tile's 0.051% and 0.029%, both rails stay far
+under the 3% that the levels share. The run wrote the top's figures into
+``runs/signoff.csv`` under ``orc_top_eco``.
+
+7 Notes
+=======
+
+The whole run of the frozen top was not repeated here, and the ECO top
+was built from the frozen top's database as it stood at 00:04, on the
+ECO tile's views.
