@@ -165,8 +165,9 @@ included:
 An earlier ``--only power,ir`` run of the top had stopped on the missing
 ``build/signoff/orc_tile_eco/report.json``, since the tiles' power comes
 from their whole run. With that run in place, the top drops 0.035% on VDD and
-0.034% on VSS. Added to the tile's 0.051% and 0.029%, both rails stay far
-under the 3% that the levels share. The run wrote the top's figures into
+0.034% on VSS. The targets script on the ECO files (``make targets`` with the ECO DEFs
+and reports) adds the levels to 0.086% on VDD and 0.063% on VSS, against
+3% a rail, and passes every target. The run wrote the top's figures into
 ``runs/signoff.csv`` under ``orc_top_eco``.
 
 7 Notes
