@@ -43,11 +43,12 @@ Constraints, shift mode               ``constraints/orc_top.shift.sdc``,       i
 Kit settings                          ``constraints/orc_kit.tcl``              in the repository
 ====================================  =======================================  =================================
 
-The routed tile, with its own GDS and the views written from it, is not
-built yet. Until it is, the tile is an empty cell of its outline in the
-top's GDS. The ECO build and its list of changed instances are not built
-yet either. The hand-off set is that of the ECO build once it passes
-sign-off at both levels.
+The hand-off set is the ECO build (``make eco-tile eco-top``, under
+``build/eco/``), which passed the whole sign-off at both levels (runs
+orc_tile-eco-01-kit-update and orc_top-eco-01-kit-update). Its lists of
+changed instances are ``build/eco/orc_tile/changes.tsv`` and
+``build/eco/orc_top/changes.tsv``, and the merged top GDS holds the routed
+ECO tile.
 
 ``orc_kit.tcl`` holds the two settings that the kit update changes, the
 list of cells never used and the capacitance scale of Metal2 to Metal5.

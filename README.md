@@ -13,11 +13,12 @@ It runs at 115 MHz (8.70 ns) at the slow corner, with 20 SRAMs.
 
 ![Routed top level](runs/orc_top-05-routed-tile.png)
 
-The first build is signed off at both levels: the whole sign-off runs of
-the tile and of the top gave SIGNOFF PASS (configurations of `02e8efb`,
-record runs/signoff-02-levels.rst). The kit-update ECO build, which is the
-hand-off build, is **not signed off** yet: its whole sign-off runs have not
-finished, and `signoff/pending` lists its open items with their figures.
+Both builds are signed off at both levels. The first build's whole
+sign-off runs gave SIGNOFF PASS for the tile and the top (record
+runs/signoff-02-levels.rst), and so did those of the kit-update ECO build,
+which is the hand-off build (`signoff/orc_tile_eco.toml` and
+`signoff/orc_top_eco.toml`, records orc_tile-eco-01-kit-update and
+orc_top-eco-01-kit-update). `signoff/pending` holds no open item.
 The table gives each target against the figure measured, with the run
 that measured it.
 
@@ -35,7 +36,7 @@ that measured it.
 | Top's own cells | about 14,000 (ceiling 28,000) | 16,003 (synthesis) | signoff-01-clean-clone |
 | Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | bench `+test=workload` |
 | Reference frame at 2 contexts | <= 500,000 cycles | 283,304 (205,279 at 4, 197,963 at 6) | `make contexts` |
-| Kit update: no banned cell, every target met | 0 banned instances | tile 5,466 and top 5,052 replaced, 0 left; ECO setup +0.584 / +0.748 ns, hold +0.106 / +0.133 ns, flat +0.600 / +0.122 ns | orc_tile-eco-01-kit-update, orc_top-eco-01-kit-update |
+| Kit update: no banned cell, every target met | 0 banned instances | tile 5,466 and top 5,052 replaced, 0 left; ECO sign-off PASS at both levels, setup +0.584 / +0.748 ns, hold +0.106 / +0.133 ns, flat +0.600 / +0.122 ns, hold cells 3.99% / 2.55%, drop 0.086% VDD and 0.063% VSS | orc_tile-eco-01-kit-update, orc_top-eco-01-kit-update |
 
 ## Status
 
@@ -46,9 +47,11 @@ passes every run on the RTL and on both netlists from random starts, and
 mutants and coverage pass at both levels. Both levels are routed to GDS on
 their designed floorplans, and `make signoff` rebuilds them from a clean
 checkout (record runs/signoff-01-clean-clone.rst). The kit-update ECO has
-been applied to both routed levels by the scripts in `eco/`; its layout,
-timing, equivalence and banned-cell checks pass, and its whole sign-off run
-at both levels is the open work.
+been applied to both routed levels by the scripts in `eco/`, with outline,
+pins and macros unchanged, and passes the whole sign-off at both levels.
+`make signoff` after the ECO's inclusion has not yet been run again from a
+clean clone; its last clean run (on `719f7ca`, before the ECO and the
+fixes that closed its misses) is recorded in runs/signoff-01-clean-clone.rst.
 
 ## Layout of the repository
 
