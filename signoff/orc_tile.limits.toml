@@ -28,3 +28,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at 52% starting utilization, fixed at RTL freeze: 1,705.92 x 908.04 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1549100

@@ -66,7 +66,13 @@ output_pct = [0.0, 40.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20.0
 
-# Reference frame, from first point accepted to end record sent, at 4 query contexts
+# Reference frame, from first point accepted to end record sent: the bound at
+# 4 query contexts, which is tighter than the 500,000 at 2
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 300000
+
+# Outline at 52% starting utilization, fixed at RTL freeze: 3,436.80 x 2,290.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7873000
