@@ -149,8 +149,11 @@ arguments to the testbench, as the design description lists them.
      - The arithmetic stages keep at least 15% of the period as slack. A
        what-if timing run before the first layout is frozen lists the
        paths that the ECO must mend.
-     - the what-if timing run before the first layout is frozen, and the
-       sign-off run of the ECO, neither of which has run yet
+     - the sign-off runs of the ECO at both levels (records
+       orc_tile-eco-01-kit-update and orc_top-eco-01-kit-update). The
+       what-if timing run was not made before the layout was frozen, and
+       the ECO's own replacement and repair stages listed the paths
+       instead.
    * - R13
      - A sweep starts with the frontier empty and no query in flight, so
        the close condition holds again in the next cycle. The cluster
@@ -186,3 +189,74 @@ arguments to the testbench, as the design description lists them.
        before the reset. For any other access the order is free (before
        the reset, after it or both), and a read may return either value.
      - ``+test=reset_transfer +seed=5 +verilator+rand+reset+2``
+
+2 Findings on the built design
+==============================
+
+R16 to R20 came from a review of the repository after both builds had
+passed sign-off. Table 2 lists them in the same form as Table 1. The
+clean-clone run is record signoff-03-one-commit.
+
+.. list-table:: Table 2. Findings on the built design
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The top's flow extracts one nominal SPEF and repairs and reports
+       both corners on it. Its worst setup path reads 0.22 ns better
+       than sign-off's extraction, which applies the kit's spread and the
+       capacitance scale.
+     - medium
+     - The top extracts each corner with the rules that sign-off uses,
+       writes one SPEF a corner, and repairs and reports on them in a
+       routed repair stage ahead of the fill.
+     - run orc_top-07-corner-extraction, and the top's sign-off in
+       signoff-03-one-commit
+   * - R17
+     - Flat timing, the targets, the scan shift and the four-state check
+       run on the frozen netlists only, while the ECO build is the one
+       handed over. A fault that the ECO brings into a netlist that
+       sign-off does not simulate would pass.
+     - medium
+     - ``make signoff`` runs all four on the ECO netlists and parasitics
+       too, and its prerequisites rebuild the frozen databases and then
+       the ECO from the committed scripts.
+     - signoff-03-one-commit
+   * - R18
+     - Sign-off's frozen check keeps ports, pins, pin order and outline,
+       but nothing compares the 20 SRAMs and four tile instances of the
+       ECO layout with the frozen one. A macro moved or turned by the ECO
+       would pass.
+     - medium
+     - An own check compares each macro's master, location, orientation
+       and status in the frozen and the ECO DEF of each level. It is run
+       by ``make signoff``, and CI runs it on generated DEF pairs, where
+       it fails on a moved and on a turned macro.
+     - signoff-03-one-commit, and the macro check's sample pairs in CI
+   * - R19
+     - A tile answers a seed sent straight after a seed record with a
+       false no-seed record. Only interface section 6.2 holds the rule
+       that forbids it, so a change to the sequencer that broke it would
+       pass every run whose frame happens not to meet the case.
+     - high
+     - The top-level testbench asserts the rule at each tile's port in
+       every run, on the RTL and on the netlists. The tile is unchanged
+       for this release, and the tile-bench run
+       ``+test=seeds_back_to_back`` that shows the false record stays a
+       listed miss.
+     - every run of the top-level testbench, and the bench and gatesim
+       checks of signoff-03-one-commit
+   * - R20
+     - The label field of a slot is written by every claim and never
+       read. Mutants that corrupt it survive (tile survivors 21 and 102).
+     - low
+     - Open. The RTL stays frozen for this release. The field costs 12
+       bits a slot word, and the top takes every label from its own
+       records.
+     - open, see tb/README.rst
+

@@ -502,7 +502,6 @@ In test, ``scan_mode`` bypasses the reset synchronizers, and both resets
 come straight from their ports.
 
 8 Floorplan
-8 Floorplan
 ===========
 
 8.1 Starting derivation
@@ -534,44 +533,42 @@ A tile holds 0.384 mm² of cells and 0.460 mm² of SRAM, so it needs
 band needs 1.516 mm², which over 3,480 um is about 440 um. Two tile rows
 and the band make up the 2,320 um height.
 
-8.2 Current outline
--------------------
+8.2 Outline as built
+--------------------
 
-The flow now derives the outline from the tile. The die of the tile is
-sized for 52.4% from its own synthesized cells, every flop counted as a
-scan flop, and its SRAMs, and its core keeps one site and one track of
-margin inside the die. The die of the top is two tile widths and the
-channel wide, in whole 0.48 um sites with the channel at most 25 um. The
-3:2 ratio then sets the height in whole 3.78 um rows, and the band takes
-what the two tile rows leave. Table 11 gives the current figures with the
-run that gave each. They are estimates, because the tile's rest on its
-placed database and the top's on an abstract of the tile. The tile runs
-of the table sized the tile's core, not its die, for 52%, and no run
-record of a tile sized by the present rule exists yet.
+The flow derives the outline from the tile. The die of the tile is sized
+for 52.4% from its own synthesized cells, every flop counted as a scan
+flop, and its SRAMs, and its core keeps one site and one track of margin
+inside the die. The die of the top is two tile widths and the channel
+wide, in whole 0.48 um sites with the channel at most 25 um. The 3:2
+ratio then sets the height in whole 3.78 um rows, and the band takes
+what the two tile rows leave. Both outlines are fixed at the RTL freeze,
+and the specification's limits hold each die area as a goal (at most
+1,549,100 um² for the tile and 7,873,000 um² for the top). Table 11 gives
+the outline as built, with the run that gave each figure.
 
 =========================  ================  ===================  ===========================
-Figure                     Plan (8.1)        Current              Run
+Figure                     Plan (8.1)        As built             Run
 =========================  ================  ===================  ===========================
-Tile die (um)              1,727.5 x 940     1,744.8 x 929.9      orc_tile-05-timing-rtl
-Tile core (um)                               1,724.6 x 907.2      orc_tile-05-timing-rtl
-Tile utilization           52%               52.0% at the start,  orc_tile-05-timing-rtl
-                                             53.3% placed
-Tile abstract under top                      1,744.80 x 918.54    orc_top-03-tile-abstract
-Die (um)                   3,480 x 2,320     3,514.56 x 2,343.60  orc_top-03-tile-abstract
-Channel (um)               25                24.96                orc_top-03-tile-abstract
-Band height (um)           440               506.52               orc_top-03-tile-abstract
-Die utilization            52%               49.4%                orc_top-03-tile-abstract
-Band utilization           52%               48.4%                orc_top-03-tile-abstract
-Placed rows of the top                       55.0%                orc_top-03-tile-abstract
+Tile die (um)              1,727.5 x 940     1,705.92 x 908.04    orc_tile-06-route
+Tile core (um)                               1,704.96 x 907.20    orc_tile-06-route
+Tile die area (um²)                          1,549,044            orc_tile-06-route
+Tile utilization           52%               52.5% of the die,    orc_tile-06-route
+                                             52.6% of the core
+Die (um)                   3,480 x 2,320     3,436.80 x 2,290.68  orc_top-05-routed-tile
+Die area (um²)                               7,872,609            orc_top-05-routed-tile
+Channel (um)               25                24.96                orc_top-05-routed-tile
+Band height (um)           440               474.60               orc_top-05-routed-tile
+Die utilization            52%               52.3%                orc_top-05-routed-tile
+Band utilization           52%               52.8%                orc_top-05-routed-tile
 =========================  ================  ===================  ===========================
 
-The top was placed on an abstract of an earlier tile, 11.4 um lower than
-the tile of run orc_tile-05-timing-rtl. The die width, and with it the
-height, follow from the tile width alone, so the newer tile leaves the
-outline as it is and makes the band 483.8 um high. The top's floorplan
-check fails on die utilization alone (49.4% against 50 to 54%), because
-the tile outline carries its own margins. A die sized from the area of
-every level at 52% would be 3,426 x 2,284 um.
+The die is 1% narrower and lower than the plan's, because the synthesized
+tile holds 353,432 um² of cells with its scan flops against the plan's
+384,000 um². A die sized from the area of every level at exactly 52%
+would be 3,445 x 2,297 um (floorplan report of run
+orc_top-05-routed-tile). The kit-update ECO keeps both outlines, the pins
+and the macros unchanged.
 
 8.3 Placement
 -------------
