@@ -48,6 +48,10 @@ TOP_DIODE_CELL        ?= sg13g2_antennanp
 TOP_ANTENNA_MARGIN    ?= 10
 TOP_FILL_CELLS        ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Extraction: the kit's nominal rules with the tile's spread at each corner
+TOP_RULES_IN          ?= $(TILE_RULES_IN)
+TOP_RULES_SPREAD      ?= $(TILE_RULES_SPREAD)
+
 # Standard-cell area of one tile with its scan flops, from the tile's
 # floorplan report once it exists, else the estimate of the plan
 TILE_SIZE_REPORT  ?= $(TILE_BUILD)/reports/floorplan_size.rpt
@@ -117,7 +121,8 @@ define top_run
 endef
 
 .PHONY: floorplan-top scan-top grid-top place-top image-top check-top top-key-force \
-        cts-top repair-top groute-top route-top final-top gds-top image-route-top
+        cts-top repair-top groute-top route-top rules-top repair-routed-top final-top gds-top \
+        image-route-top
 top-key-force:
 
 # ----------------------------------------------------------------------------
@@ -132,6 +137,8 @@ cts-top: $(TOP_BUILD)/cts.odb
 repair-top: $(TOP_BUILD)/repair.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
+rules-top: $(TOP_BUILD)/extraction_slow.rules
+repair-routed-top: $(TOP_BUILD)/repair_routed.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 image-route-top: $(TOP_BUILD)/final.png
@@ -208,9 +215,35 @@ $(TOP_BUILD)/route.key: top-key-force $(TOP_BUILD)/groute.odb
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
 	$(call top_run,flow/top/route.tcl,route)
 
-$(TOP_BUILD)/final.key: top-key-force $(TOP_BUILD)/route.odb
-	$(call top_key,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
-	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/final.tcl,$(TOP_FILL_CELLS))
+# Rules of each corner, with the kit setting's capacitance scale
+$(TOP_BUILD)/rules.key: top-key-force $(TOP_RULES_IN)
+	$(call top_key,$(TOP_RULES_IN) $(KIT_SETTINGS) flow/tile_rules.py,$(TOP_RULES_SPREAD))
+
+$(TOP_BUILD)/extraction_slow.rules: $(TOP_BUILD)/rules.key
+	@test -n "$(TOP_RULES_SPREAD)" || { echo "top.mk: TOP_RULES_SPREAD is not set"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: rules"
+	@KIT_SETTINGS=$(KIT_SETTINGS) RULES_IN=$(TOP_RULES_IN) RULES_SPREAD="$(TOP_RULES_SPREAD)" \
+	  RULES_DIR=$(TOP_BUILD) python3 flow/tile_rules.py > $(TOP_BUILD)/logs/rules.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/rules.log; exit 1; }
+
+# Repair on the extracted routed layout. The stage copies route.odb as it
+# is when setup, hold and the limits already meet their margins.
+$(TOP_BUILD)/repair_routed.key: top-key-force $(TOP_BUILD)/route.odb $(TOP_BUILD)/extraction_slow.rules
+	$(call top_key,$(TOP_BUILD)/route.odb $(TOP_BUILD)/extraction_slow.rules \
+	  $(TOP_BUILD)/extraction_fast.rules $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair_routed.tcl,$(TOP_SETUP_MARGIN) \
+	  $(TOP_HOLD_MARGIN) $(TOP_GR_ADJUST_METAL2) $(TOP_GR_ADJUST_METAL3) $(TOP_GR_ADJUST_UPPER) \
+	  $(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN))
+
+$(TOP_BUILD)/repair_routed.odb: $(TOP_BUILD)/repair_routed.key
+	$(call top_run,flow/top/repair_routed.tcl,repair_routed)
+	@grep -h "^routed repair:" $(TOP_BUILD)/logs/repair_routed.log
+
+$(TOP_BUILD)/final.key: top-key-force $(TOP_BUILD)/repair_routed.odb
+	$(call top_key,$(TOP_BUILD)/repair_routed.odb $(TOP_BUILD)/extraction_slow.rules \
+	  $(TOP_BUILD)/extraction_fast.rules $(TOP_BUILD)/extraction_typ.rules $(TOP_SDC) \
+	  $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(KIT_SETTINGS) flow/top/load.tcl flow/top/final.tcl,$(TOP_FILL_CELLS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
 	$(call top_run,flow/top/final.tcl,final)

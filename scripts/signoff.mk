@@ -22,8 +22,8 @@ checks: flat-timing targets
 # for every instance. Neither the tile's LEF nor its timing views take part.
 FLAT_TOP_NETLIST    ?= build/orc_top/final.v
 FLAT_TILE_NETLIST   ?= build/orc_tile/final.v
-FLAT_TOP_SPEF_SLOW  ?= build/orc_top/final.spef
-FLAT_TOP_SPEF_FAST  ?= build/orc_top/final.spef
+FLAT_TOP_SPEF_SLOW  ?= build/orc_top/final_slow.spef
+FLAT_TOP_SPEF_FAST  ?= build/orc_top/final_fast.spef
 FLAT_TILE_SPEF_SLOW ?= build/orc_tile/final_slow.spef
 FLAT_TILE_SPEF_FAST ?= build/orc_tile/final_fast.spef
 FLAT_MODES          ?= func:constraints/orc_top.func.sdc shift:constraints/orc_top.shift.sdc

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 read_timing_libraries
-read_db $::env(TOP_BUILD)/route.odb
+read_db $::env(TOP_BUILD)/repair_routed.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -33,17 +33,27 @@ write_db $::env(TOP_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Each corner is extracted with its own rules, which carry the corner's
+# spread and the kit setting's scale, as in the tile. The typical file is
+# written but not timed here.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/final.spef
+foreach corner {slow fast typ} {
+  extract_parasitics -ext_model_file $::env(TOP_BUILD)/extraction_$corner.rules
+  write_spef $::env(TOP_BUILD)/final_$corner.spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/final.spef
+  read_spef -corner $corner $::env(TOP_BUILD)/final_$corner.spef
 }
 report_design_area > $reports/final_area.rpt
 report_wns -digits 3 > $reports/final_slack.rpt
 report_tns -digits 3 >> $reports/final_slack.rpt
 report_worst_slack -max -digits 3 >> $reports/final_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/final_slack.rpt
+set slacks [open $reports/final_slack.rpt a]
+foreach corner {slow fast} {
+  puts $slacks [format "worst slack min %s %.3f" $corner [sta::worst_slack -min -corner $corner]]
+}
+close $slacks
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
