@@ -10,7 +10,8 @@ XCHECK_NETLIST    ?=
 SCAN_TILE_NETLIST ?= build/orc_tile/7_place.v
 SCAN_TOP_NETLIST  ?= build/orc_top/place.v
 
-.PHONY: checks contexts xcheck scan-shift scan-shift-tile scan-shift-top scan-sample
+.PHONY: checks contexts xcheck xcheck-rtl xcheck-netlist scan-shift scan-shift-tile scan-shift-top \
+        scan-sample
 
 checks: contexts xcheck scan-shift
 
@@ -27,12 +28,15 @@ contexts:
 # ----------------------------------------------------------------------------
 # Unknown control outputs, on the RTL and on a netlist when one is given
 # ----------------------------------------------------------------------------
-xcheck:
+xcheck: xcheck-rtl $(if $(strip $(XCHECK_NETLIST)),xcheck-netlist)
+
+xcheck-rtl:
 	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck.sh $(CHECKS_BUILD)/xcheck rtl \
 	  rtl/orc_pkg.sv $(filter-out rtl/orc_pkg.sv,$(wildcard rtl/*.sv))
-ifneq ($(strip $(XCHECK_NETLIST)),)
+
+xcheck-netlist:
+	@test -n "$(strip $(XCHECK_NETLIST))" || { echo "xcheck netlist: FAIL, XCHECK_NETLIST is not set"; exit 1; }
 	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck.sh $(CHECKS_BUILD)/xcheck netlist $(XCHECK_NETLIST)
-endif
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the stitched netlists
@@ -65,7 +69,10 @@ scan-sample:
 
 ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile
 
+# The placed tile is built first when it is the netlist to shift.
+ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
 scan-shift-tile: place-tile
+endif
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -78,14 +85,53 @@ ci-mutants: ci-bench
 	signoff run signoff/orc_top.toml --only mutants -j 6 --out $(CHECKS_BUILD)/signoff-mutants
 
 # ----------------------------------------------------------------------------
+# Own checks on the kit-update build
+# ----------------------------------------------------------------------------
+# The checks of the frozen build run again on the ECO netlists, parasitics,
+# layouts and sign-off reports, each into its own folder under
+# build/checks/eco. Utilization still counts from the frozen floorplans,
+# which the ECO keeps.
+ECO_CHECKS_BUILD ?= build/checks/eco
+ECO_CHECKS_TILE  ?= build/eco/orc_tile
+ECO_CHECKS_TOP   ?= build/eco/orc_top
+
+.PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco
+
+checks-eco: flat-timing-eco targets-eco scan-shift-eco xcheck-eco
+
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing SIGNOFF_BUILD=$(ECO_CHECKS_BUILD) \
+	  FLAT_TOP_NETLIST=$(ECO_CHECKS_TOP)/final.v FLAT_TILE_NETLIST=$(ECO_CHECKS_TILE)/final.v \
+	  FLAT_TOP_SPEF_SLOW=$(ECO_CHECKS_TOP)/final_slow.spef FLAT_TOP_SPEF_FAST=$(ECO_CHECKS_TOP)/final_fast.spef \
+	  FLAT_TILE_SPEF_SLOW=$(ECO_CHECKS_TILE)/final_slow.spef FLAT_TILE_SPEF_FAST=$(ECO_CHECKS_TILE)/final_fast.spef
+
+targets-eco:
+	@$(MAKE) --no-print-directory targets SIGNOFF_BUILD=$(ECO_CHECKS_BUILD) \
+	  TARGETS_TOP_DEF=$(ECO_CHECKS_TOP)/final.def TARGETS_TILE_DEF=$(ECO_CHECKS_TILE)/final.def \
+	  TARGETS_TILE_LEF=$(ECO_CHECKS_TILE)/orc_tile.lef \
+	  TARGETS_TOP_REPORT=build/signoff/orc_top_eco/report.json \
+	  TARGETS_TILE_REPORT=build/signoff/orc_tile_eco/report.json
+
+scan-shift-eco:
+	@$(MAKE) --no-print-directory -k scan-shift CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  SCAN_TILE_NETLIST=$(ECO_CHECKS_TILE)/final.v SCAN_TOP_NETLIST=$(ECO_CHECKS_TOP)/final.v
+
+xcheck-eco:
+	@$(MAKE) --no-print-directory xcheck-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  XCHECK_NETLIST="$(ECO_CHECKS_TOP)/final.v $(ECO_CHECKS_TILE)/final.v"
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the tile and then the top (each
 # in its default folder, where the top's levels check finds the tile's
-# report), the own checks on the final netlists, then the kit-update ECO of
-# both levels with its banned-cell check and its sign-off. Every step runs,
-# and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# report), the own checks on the final netlists, the kit-update ECO of the
+# tile and then of the top with its banned-cell check, the ECO's sign-off,
+# the own checks on the ECO build and last the hand-off package. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS goes to
+# every sign-off run.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
@@ -93,13 +139,16 @@ signoff:
 	@status=0; \
 	$(MAKE) layout-tile || status=1; \
 	$(MAKE) gds-top image-route-top || status=1; \
-	signoff run signoff/orc_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks XCHECK_NETLIST="build/orc_top/final.v build/orc_tile/final.v" \
+	signoff run signoff/orc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks XCHECK_NETLIST="build/orc_top/final.v build/orc_tile/final.v" \
 	  SCAN_TILE_NETLIST=build/orc_tile/final.v SCAN_TOP_NETLIST=build/orc_top/final.v || status=1; \
-	$(MAKE) eco-tile eco-top eco-check || status=1; \
-	signoff run signoff/orc_tile_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/orc_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-tile || status=1; \
+	$(MAKE) eco-top eco-check || status=1; \
+	signoff run signoff/orc_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
