@@ -67,7 +67,7 @@ scan-sample:
 # so that the layout side can run beside them (make -j2 ci).
 .PHONY: ci-model ci-bench ci-mutants
 
-ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile
+ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases
 
 # The placed tile is built first when it is the netlist to shift.
 ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
@@ -95,9 +95,9 @@ ECO_CHECKS_BUILD ?= build/checks/eco
 ECO_CHECKS_TILE  ?= build/eco/orc_tile
 ECO_CHECKS_TOP   ?= build/eco/orc_top
 
-.PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco
+.PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco macros-cases
 
-checks-eco: flat-timing-eco targets-eco scan-shift-eco xcheck-eco
+checks-eco: flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco
 
 flat-timing-eco:
 	@$(MAKE) --no-print-directory flat-timing SIGNOFF_BUILD=$(ECO_CHECKS_BUILD) \
@@ -119,6 +119,50 @@ scan-shift-eco:
 xcheck-eco:
 	@$(MAKE) --no-print-directory xcheck-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  XCHECK_NETLIST="$(ECO_CHECKS_TOP)/final.v $(ECO_CHECKS_TILE)/final.v"
+
+# ----------------------------------------------------------------------------
+# Macros of the ECO layouts against the frozen ones
+# ----------------------------------------------------------------------------
+# A tile holds four SRAMs, the top four SRAMs and the four tiles.
+MACROS_TILE_COUNT := 4
+MACROS_TOP_COUNT  := 8
+MACRO_CASES       := tests/cases/macros
+
+macros-eco:
+	@mkdir -p $(ECO_CHECKS_BUILD)/macros
+	@set -o pipefail; status=0; \
+	echo "macros of orc_tile"; \
+	python3 scripts/check_macros.py --count $(MACROS_TILE_COUNT) build/orc_tile/final.def \
+	  $(ECO_CHECKS_TILE)/final.def | tee $(ECO_CHECKS_BUILD)/macros/orc_tile.log || status=1; \
+	echo "macros of orc_top"; \
+	python3 scripts/check_macros.py --count $(MACROS_TOP_COUNT) build/orc_top/final.def \
+	  $(ECO_CHECKS_TOP)/final.def | tee $(ECO_CHECKS_BUILD)/macros/orc_top.log || status=1; \
+	exit $$status
+
+# The check itself, on the short DEF files of scripts/macro_cases.py: the
+# identical pair passes, and a moved or turned macro, a section that does
+# not read and a missing file fail.
+macros-cases:
+	@mkdir -p $(CHECKS_BUILD)/macros
+	@python3 scripts/macro_cases.py $(CHECKS_BUILD)/macros/cases && \
+	  diff -r $(CHECKS_BUILD)/macros/cases $(MACRO_CASES) > /dev/null || \
+	  { echo "macros cases: FAIL, $(MACRO_CASES) is not what scripts/macro_cases.py writes"; exit 1; }
+	@status=0; \
+	for entry in same:pass:0 moved:FAIL:1 turned:FAIL:1 broken:FAIL:1 absent:FAIL:1; do \
+	  IFS=: read -r name verdict code <<< "$$entry"; \
+	  log=$(CHECKS_BUILD)/macros/$$name.log; \
+	  python3 scripts/check_macros.py $(MACRO_CASES)/frozen.def $(MACRO_CASES)/$$name.def > $$log 2>&1; \
+	  exit_code=$$?; \
+	  sed "s/^/  /" $$log; \
+	  if [ $$exit_code -eq $$code ] && [ "$$(tail -n 1 $$log)" = "macros: $$verdict" ]; then \
+	    echo "macros case $$name: $$verdict as expected"; \
+	  else \
+	    echo "macros case $$name: FAIL, exit $$exit_code and '$$(tail -n 1 $$log)' where $$verdict was expected"; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo "macros cases: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
