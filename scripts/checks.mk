@@ -177,10 +177,16 @@ macros-cases:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
+# Make runs a line that names $(MAKE) even under -n, and this one also starts
+# the sign-off runs, which empty their report folders. A dry run therefore
+# stops before any step.
+SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 .PHONY: signoff
 
 signoff:
-	@status=0; \
+	@if [ -n "$(SIGNOFF_DRY_RUN)" ]; then echo "make signoff: dry run, no step started"; exit 0; fi; \
+	status=0; \
 	$(MAKE) layout-tile || status=1; \
 	$(MAKE) gds-top image-route-top || status=1; \
 	signoff run signoff/orc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
