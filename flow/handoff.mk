@@ -1,0 +1,137 @@
+# ============================================================================
+# handoff.mk : hand-off views of the kit-update build
+# ============================================================================
+# Included by the Makefile after eco/eco.mk. Each stage runs again only when
+# the content of its inputs or settings changes. The stages that read the
+# ECO layouts first build the targets in HANDOFF_ECO.
+
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF_DIR)/work
+HANDOFF_TILE_DIR := $(HANDOFF_DIR)/$(TILE)
+HANDOFF_TOP_DIR  := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_ECO      ?= eco-tile eco-top
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := slow typ fast
+
+.PHONY: handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile handoff-sdc-top
+
+handoff-eco: $(HANDOFF_ECO)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+HANDOFF_PVT_slow      := slow_1p08V_125C
+HANDOFF_PVT_typ       := typ_1p20V_25C
+HANDOFF_PVT_fast      := fast_1p32V_m40C
+HANDOFF_SRAM_PVT_slow := slow_1p08V_125C
+HANDOFF_SRAM_PVT_typ  := typ_1p20V_25C
+HANDOFF_SRAM_PVT_fast := fast_1p32V_m55C
+
+# $(call handoff_libs,CORNER,SRAMS)
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
+               $(foreach sram,$(2),$(SRAM_DIR)/lib/$(sram)_$(HANDOFF_SRAM_PVT_$(1)).lib)
+
+# ----------------------------------------------------------------------------
+# Views of each level
+# ----------------------------------------------------------------------------
+# The top reads the ECO tile's abstract and timing views, as sign-off does.
+HANDOFF_TILE_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach sram,$(TILE_BANKS),$(SRAM_DIR)/lef/$(sram).lef)
+HANDOFF_TOP_LEFS  := $(ECO_TOP_LEFS)
+
+HANDOFF_TILE_LIBS_slow := $(call handoff_libs,slow,$(TILE_BANKS))
+HANDOFF_TILE_LIBS_typ  := $(call handoff_libs,typ,$(TILE_BANKS))
+HANDOFF_TILE_LIBS_fast := $(call handoff_libs,fast,$(TILE_BANKS))
+HANDOFF_TOP_LIBS_slow  := $(call handoff_libs,slow,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_slow.lib
+HANDOFF_TOP_LIBS_typ   := $(call handoff_libs,typ,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_typ.lib
+HANDOFF_TOP_LIBS_fast  := $(call handoff_libs,fast,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_fast.lib
+
+HANDOFF_TILE_ENV = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_ODB=$(ECO_TILE_DIR)/final.odb \
+                   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_TILE_LIBS_$(corner))" \
+                     HANDOFF_SPEF_$(corner)=$(HANDOFF_TILE_DIR)/$(TILE)_$(corner).spef)
+HANDOFF_TOP_ENV  = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_ODB=$(ECO_TOP_DIR)/final.odb \
+                   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_TOP_LIBS_$(corner))" \
+                     HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_DIR)/$(TOP)_$(corner).spef)
+
+HANDOFF_TILE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_DIR)/$(TILE)_$(corner).spef)
+HANDOFF_TOP_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_TILE_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                        $(HANDOFF_TILE_DIR)/$(TILE).$(mode).$(corner).sdc))
+HANDOFF_TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                        $(HANDOFF_TOP_DIR)/$(TOP).$(mode).$(corner).sdc))
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Each corner is extracted by OpenROAD from the ECO DEF with the ECO's rules,
+# as sign-off extracts it. The router's own extraction reads about 4.5% more
+# capacitance per net on the same rules, and left the top's worst setup path
+# 0.14 ns short of sign-off's slack. The date line is blanked, so that a run
+# on the same layout writes the same files.
+handoff-parasitics-tile: handoff-eco
+	$(call stage,$(HANDOFF_WORK),parasitics_tile,$(ECO_TILE_DIR)/final.def $(HANDOFF_TILE_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_DIR)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
+	  $(HANDOFF_CORNERS),\
+	  $(lastword $(HANDOFF_TILE_SPEFS)),\
+	  mkdir -p $(HANDOFF_TILE_DIR) && \
+	  HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_DEF=$(ECO_TILE_DIR)/final.def HANDOFF_RULES_DIR=$(ECO_TILE_DIR) \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_PREFIX=$(HANDOFF_TILE_DIR)/$(TILE) \
+	    $(OPENROAD_RUN) flow/handoff/extract.tcl && \
+	  sed -i '/^\*DATE /s/.*/*DATE ""/' $(HANDOFF_TILE_SPEFS))
+
+handoff-parasitics-top: handoff-eco
+	$(call stage,$(HANDOFF_WORK),parasitics_top,$(ECO_TOP_DIR)/final.def $(HANDOFF_TOP_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
+	  $(HANDOFF_CORNERS),\
+	  $(lastword $(HANDOFF_TOP_SPEFS)),\
+	  mkdir -p $(HANDOFF_TOP_DIR) && \
+	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(ECO_TOP_DIR)/final.def HANDOFF_RULES_DIR=$(ECO_TOP_DIR) \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_PREFIX=$(HANDOFF_TOP_DIR)/$(TOP) \
+	    $(OPENROAD_RUN) flow/handoff/extract.tcl && \
+	  sed -i '/^\*DATE /s/.*/*DATE ""/' $(HANDOFF_TOP_SPEFS))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The project's constraints are read on the routed layout, one corner a
+# session as sign-off reads them, and written out with each mean clock
+# arrival resolved to that corner's numbers, so every mode has one file per
+# corner. Numbers stand in place of the reference pin because timers differ
+# on which edge of its arrival an output delay takes: the router's and
+# sign-off's were 90 ps apart on the tile's outputs.
+handoff-sdc-tile: handoff-parasitics-tile
+	$(call stage,$(HANDOFF_WORK),sdc_tile,$(ECO_TILE_DIR)/final.odb $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_LIBS_$(corner))) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc) \
+	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
+	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
+	  $(lastword $(HANDOFF_TILE_SDCS)),\
+	  mkdir -p $(HANDOFF_WORK)/sdc && \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      raw=$(HANDOFF_WORK)/sdc/$(TILE).$$mode.$$corner && \
+	      $(HANDOFF_TILE_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=constraints/$(TILE).$$mode.sdc \
+	        HANDOFF_RAW_SDC=$$raw.raw.sdc HANDOFF_ARRIVALS=$$raw.arrivals.tsv \
+	        $(PNR_RUN) flow/handoff/sdc.tcl && \
+	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv constraints/$(TILE).$$mode.sdc \
+	        $(HANDOFF_TILE_DIR)/$(TILE).$$mode.$$corner.sdc || exit 1; \
+	    done; \
+	  done)
+
+handoff-sdc-top: handoff-parasitics-top
+	$(call stage,$(HANDOFF_WORK),sdc_top,$(ECO_TOP_DIR)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
+	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
+	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
+	  $(lastword $(HANDOFF_TOP_SDCS)),\
+	  mkdir -p $(HANDOFF_WORK)/sdc && \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      raw=$(HANDOFF_WORK)/sdc/$(TOP).$$mode.$$corner && \
+	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=constraints/$(TOP).$$mode.sdc \
+	        HANDOFF_RAW_SDC=$$raw.raw.sdc HANDOFF_ARRIVALS=$$raw.arrivals.tsv \
+	        $(PNR_RUN) flow/handoff/sdc.tcl && \
+	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv constraints/$(TOP).$$mode.sdc \
+	        $(HANDOFF_TOP_DIR)/$(TOP).$$mode.$$corner.sdc || exit 1; \
+	    done; \
+	  done)
