@@ -13,7 +13,8 @@ HANDOFF_ECO      ?= eco-tile eco-top
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
 
-.PHONY: handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile handoff-sdc-top
+.PHONY: handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
+        handoff-sdc-top handoff-views-top handoff-files-tile handoff-files-top
 
 handoff-eco: $(HANDOFF_ECO)
 
@@ -135,3 +136,63 @@ handoff-sdc-top: handoff-parasitics-top
 	        $(HANDOFF_TOP_DIR)/$(TOP).$$mode.$$corner.sdc || exit 1; \
 	    done; \
 	  done)
+
+# ----------------------------------------------------------------------------
+# Abstract and timing models of the top
+# ----------------------------------------------------------------------------
+# Written as eco.mk writes the tile's: from the functional constraints
+# without their driving cells, which would count into every arc, one corner a
+# session.
+handoff-views-top: handoff-parasitics-top
+	$(call stage,$(HANDOFF_WORK),views_top,$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_SPEFS) \
+	  $(HANDOFF_TOP_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) $(TOP_SDC) \
+	  flow/handoff/load.tcl flow/handoff/views.tcl flow/handoff/views.py,\
+	  $(HANDOFF_CORNERS),\
+	  $(HANDOFF_WORK)/reports/views_top.rpt,\
+	  grep -v '^set_driving_cell' $(TOP_SDC) > $(HANDOFF_WORK)/$(TOP).views.sdc && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    lef=$$( [ $$corner != slow ] || echo $(HANDOFF_TOP_DIR)/$(TOP).lef ); \
+	    $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/$(TOP).views.sdc \
+	      HANDOFF_LIBRARY=$(TOP)_$$corner HANDOFF_LIB=$(HANDOFF_TOP_DIR)/$(TOP)_$$corner.lib HANDOFF_LEF=$$lef \
+	      $(PNR_RUN) flow/handoff/views.tcl || exit 1; \
+	  done && \
+	  python3 flow/handoff/views.py $(TOP) $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/$(TOP).lef \
+	    $(HANDOFF_WORK)/reports/views_top.rpt \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/$(TOP)_$(corner).lib))
+	@tail -1 $(HANDOFF_WORK)/reports/views_top.rpt
+
+# ----------------------------------------------------------------------------
+# Layouts, netlists and lists of changed instances
+# ----------------------------------------------------------------------------
+# The ECO GDS of each level is handed over as it is once it is seen to hold
+# every macro's own layout: the SRAMs in the tile, the routed ECO tile and
+# the top's SRAMs in the top.
+HANDOFF_TILE_SOURCES := $(foreach sram,$(TILE_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
+HANDOFF_TOP_SOURCES  := $(ECO_TILE_DIR)/final.gds $(foreach sram,$(TOP_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
+HANDOFF_TILE_VIEWS   := $(ECO_TILE_DIR)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_DIR)/$(TILE)_$(corner).lib)
+
+handoff-files-tile: handoff-eco
+	$(call stage,$(HANDOFF_WORK),files_tile,$(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.def \
+	  $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/changes.tsv $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
+	  flow/handoff/gds_check.py flow/handoff/views.py,,\
+	  $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv,\
+	  mkdir -p $(HANDOFF_TILE_DIR) && \
+	  HANDOFF_GDS=$(ECO_TILE_DIR)/final.gds HANDOFF_GDS_DEF=$(ECO_TILE_DIR)/final.def \
+	    HANDOFF_GDS_SOURCES="$(HANDOFF_TILE_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
+	  python3 flow/handoff/views.py $(TILE) $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/$(TILE).lef \
+	    $(HANDOFF_WORK)/reports/views_tile.rpt $(filter %.lib,$(HANDOFF_TILE_VIEWS)) && \
+	  cp $(ECO_TILE_DIR)/final.gds $(HANDOFF_TILE_DIR)/$(TILE).gds && \
+	  cp $(ECO_TILE_DIR)/final.v $(HANDOFF_TILE_DIR)/$(TILE).v && \
+	  cp $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_DIR)/ && \
+	  cp $(ECO_TILE_DIR)/changes.tsv $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv)
+
+handoff-files-top: handoff-eco
+	$(call stage,$(HANDOFF_WORK),files_top,$(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.def \
+	  $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/changes.tsv $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
+	  $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv,\
+	  mkdir -p $(HANDOFF_TOP_DIR) && \
+	  HANDOFF_GDS=$(ECO_TOP_DIR)/final.gds HANDOFF_GDS_DEF=$(ECO_TOP_DIR)/final.def \
+	    HANDOFF_GDS_SOURCES="$(HANDOFF_TOP_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
+	  cp $(ECO_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
+	  cp $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v && \
+	  cp $(ECO_TOP_DIR)/changes.tsv $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv)
