@@ -13,8 +13,15 @@ HANDOFF_ECO      ?= eco-tile eco-top
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
 
+# Sign-off's runs of the ECO levels, whose slacks the hand-off files must
+# give again within the tolerance.
+HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco/report.json
+HANDOFF_TOLERANCE_PS ?= 3
+
 .PHONY: handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
-        handoff-sdc-top handoff-views-top handoff-files-tile handoff-files-top
+        handoff-sdc-top handoff-views-top handoff-files-tile handoff-files-top \
+        handoff-timing-tile handoff-timing-top
 
 handoff-eco: $(HANDOFF_ECO)
 
@@ -196,3 +203,52 @@ handoff-files-top: handoff-eco
 	  cp $(ECO_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
 	  cp $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v && \
 	  cp $(ECO_TOP_DIR)/changes.tsv $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv)
+
+# ----------------------------------------------------------------------------
+# Timing with the hand-off files against sign-off
+# ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, each mode and corner in
+# a session of its own that reads only the hand-off SPEF and SDC. The stage
+# fails if a slack differs from sign-off's by more than HANDOFF_TOLERANCE_PS.
+HANDOFF_SIGNOFF_CORNERS := slow=$(HANDOFF_PVT_slow) fast=$(HANDOFF_PVT_fast)
+
+handoff-timing-tile: handoff-sdc-tile
+	$(call stage,$(HANDOFF_WORK),timing_tile,$(ECO_TILE_DIR)/final.odb $(ECO_TILE_DIR)/final.def \
+	  $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_SDCS) $(HANDOFF_TILE_LIBS_slow) $(HANDOFF_TILE_LIBS_fast) \
+	  $(HANDOFF_TILE_REPORT) flow/handoff/load.tcl flow/handoff/timing.tcl flow/handoff/compare.py,\
+	  $(HANDOFF_TOLERANCE_PS),\
+	  $(HANDOFF_WORK)/reports/timing_tile.rpt,\
+	  mkdir -p $(HANDOFF_WORK)/timing && \
+	  for mode in $(HANDOFF_MODES); do \
+	    for check in slow:max fast:min; do \
+	      corner=$${check%:*} && out=$(HANDOFF_WORK)/timing/$(TILE).$$mode.$$corner && \
+	      $(HANDOFF_TILE_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SIDE=$${check#*:} HANDOFF_MODE=$$mode \
+	        HANDOFF_SDC=$(HANDOFF_TILE_DIR)/$(TILE).$$mode.$$corner.sdc HANDOFF_RESULT=$$out.tsv \
+	        HANDOFF_REPORT=$$out.rpt $(PNR_RUN) flow/handoff/timing.tcl || exit 1; \
+	    done; \
+	  done && \
+	  python3 flow/handoff/compare.py $(TILE) $(HANDOFF_TILE_REPORT) $(ECO_TILE_DIR)/final.def \
+	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_WORK)/reports/timing_tile.rpt $(HANDOFF_SIGNOFF_CORNERS) -- \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing/$(TILE).$(mode).$(corner).tsv)))
+	@tail -1 $(HANDOFF_WORK)/reports/timing_tile.rpt
+
+handoff-timing-top: handoff-sdc-top
+	$(call stage,$(HANDOFF_WORK),timing_top,$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def \
+	  $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_SDCS) $(HANDOFF_TOP_LEFS) $(HANDOFF_TOP_LIBS_slow) \
+	  $(HANDOFF_TOP_LIBS_fast) $(HANDOFF_TOP_REPORT) flow/handoff/load.tcl flow/handoff/timing.tcl \
+	  flow/handoff/compare.py,\
+	  $(HANDOFF_TOLERANCE_PS),\
+	  $(HANDOFF_WORK)/reports/timing_top.rpt,\
+	  mkdir -p $(HANDOFF_WORK)/timing && \
+	  for mode in $(HANDOFF_MODES); do \
+	    for check in slow:max fast:min; do \
+	      corner=$${check%:*} && out=$(HANDOFF_WORK)/timing/$(TOP).$$mode.$$corner && \
+	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SIDE=$${check#*:} HANDOFF_MODE=$$mode \
+	        HANDOFF_SDC=$(HANDOFF_TOP_DIR)/$(TOP).$$mode.$$corner.sdc HANDOFF_RESULT=$$out.tsv \
+	        HANDOFF_REPORT=$$out.rpt $(PNR_RUN) flow/handoff/timing.tcl || exit 1; \
+	    done; \
+	  done && \
+	  python3 flow/handoff/compare.py $(TOP) $(HANDOFF_TOP_REPORT) $(ECO_TOP_DIR)/final.def \
+	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_WORK)/reports/timing_top.rpt $(HANDOFF_SIGNOFF_CORNERS) -- \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing/$(TOP).$(mode).$(corner).tsv)))
+	@tail -1 $(HANDOFF_WORK)/reports/timing_top.rpt
