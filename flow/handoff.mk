@@ -19,9 +19,9 @@ HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco/report.json
 HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco/report.json
 HANDOFF_TOLERANCE_PS ?= 3
 
-.PHONY: handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
+.PHONY: handoff handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
         handoff-sdc-top handoff-views-top handoff-files-tile handoff-files-top \
-        handoff-timing-tile handoff-timing-top
+        handoff-timing-tile handoff-timing-top handoff-manifest
 
 handoff-eco: $(HANDOFF_ECO)
 
@@ -252,3 +252,27 @@ handoff-timing-top: handoff-sdc-top
 	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_WORK)/reports/timing_top.rpt $(HANDOFF_SIGNOFF_CORNERS) -- \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing/$(TOP).$(mode).$(corner).tsv)))
 	@tail -1 $(HANDOFF_WORK)/reports/timing_top.rpt
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+# Size and SHA-256 of every hand-off file, with the commit and the state of
+# the tree that built them.
+HANDOFF_TILE_FILES := $(TILE).gds $(TILE).v $(TILE).lef $(TILE).changes.tsv \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib $(TILE)_$(corner).spef) \
+                      $(notdir $(HANDOFF_TILE_SDCS))
+HANDOFF_TOP_FILES  := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).changes.tsv \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+                      $(notdir $(HANDOFF_TOP_SDCS))
+HANDOFF_FILES      := $(addprefix $(TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES))
+HANDOFF_TREE        = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum | cut -c1-16)
+
+handoff-manifest: handoff-files-tile handoff-files-top handoff-sdc-tile handoff-sdc-top handoff-views-top \
+                  handoff-timing-tile handoff-timing-top
+	$(call stage,$(HANDOFF_WORK),manifest,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.py,\
+	  $(HANDOFF_TREE),\
+	  $(HANDOFF_DIR)/MANIFEST,\
+	  python3 flow/handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES))
+	@head -4 $(HANDOFF_DIR)/MANIFEST
+
+handoff: handoff-manifest
