@@ -58,7 +58,7 @@ changes = [line for line in git("status", "--porcelain").splitlines() if line.st
 lines = ["Navarrete-ORC hand-off, kit-update build", ""]
 lines.append(f"commit  {commit}")
 if changes:
-    lines.append(f"tree    dirty, {len(changes)} paths differ from the commit:")
+    lines.append("tree    dirty, these paths differ from the commit:")
     lines += [f"          {change}" for change in changes]
 else:
     lines.append("tree    clean")
