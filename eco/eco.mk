@@ -215,3 +215,16 @@ eco-top-changes: eco-top-final
 eco-check:
 	@python3 eco/check_banned.py $(ECO_SETTINGS) $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.v \
 	  $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Picture of the routed ECO top
+# ----------------------------------------------------------------------------
+.PHONY: eco-top-image
+eco-top-image: $(ECO_TOP_DIR)/final.png
+
+$(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/final.def flow/top/image.tcl
+	@echo "eco top: routed image"
+	@TOP_LEFS="$(ECO_TOP_LEFS)" IMAGE_DEF=$(ECO_TOP_DIR)/final.def IMAGE_PNG=$@ IMAGE_ROUTING=1 \
+	  IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/top/image.tcl > $(ECO_TOP_DIR)/logs/image_route.log 2>&1 || \
+	  { tail -20 $(ECO_TOP_DIR)/logs/image_route.log; exit 1; }
