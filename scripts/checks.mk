@@ -173,9 +173,10 @@ macros-cases:
 # tile and then of the top with its banned-cell check, the ECO's sign-off,
 # the own checks on the ECO build and last the hand-off package. Every step
 # runs, and the target fails if any of them failed. SIGNOFF_FLAGS goes to
-# every sign-off run.
+# every sign-off run, with the release bars by default, which compare the
+# figures with runs/signoff.csv, so that file is written by runs of their own.
 SIGNOFF_JOBS  ?= 8
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
 
 # Make runs a line that names $(MAKE) even under -n, and this one also starts
 # the sign-off runs, which empty their report folders. A dry run therefore
