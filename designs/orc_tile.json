@@ -39,9 +39,10 @@
       "rtl/orc_sram_256x64.sv",
       "rtl/orc_sram_2p512x32.sv",
       "rtl/orc_sync.sv",
-      "rtl/orc_top.sv",
+      "tb/orc_top_ports.sv",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+      "tb/orc_tile_monitor.sv",
       "tb/orc_tb.sv"
     ],
     "inc": [],

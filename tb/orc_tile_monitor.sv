@@ -1,12 +1,12 @@
 // ============================================================================
-// orc_tile_ports.sv : port checks at every search tile
+// orc_tile_monitor.sv : port checks at every search tile
 // ============================================================================
 
 `timescale 1ns/1ps
 
-// Bound by module name into every orc_tile of the design under orc_tb, so the
-// same file serves the RTL and both netlists, whose tile instance names
-// differ. Failures count as the bench's own, through orc_tb.fail.
+// Instanced beside every tile by tb/orc_top_ports.sv in the tile's bench, and
+// bound into every orc_tile by tb/orc_tile_bind.sv in the top's own port
+// check. Failures count as the bench's own, through orc_tb.fail.
 module orc_tile_monitor
   import orc_pkg::*;
 (
@@ -387,24 +387,3 @@ module orc_tile_monitor
   end
 
 endmodule
-
-bind orc_tile orc_tile_monitor tile_monitor (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .bld_start      (bld_start),
-  .bld_valid      (bld_valid),
-  .bld_point      (bld_point),
-  .qry_valid      (qry_valid),
-  .qry_op         (qry_op),
-  .qry_point      (qry_point),
-  .qry_owner      (qry_owner),
-  .qry_slot       (qry_slot),
-  .res_valid      (res_valid),
-  .res_kind       (res_kind),
-  .res_point      (res_point),
-  .res_slot       (res_slot),
-  .res_credit     (res_credit),
-  .sts_count      (sts_count),
-  .sts_full       (sts_full),
-  .sts_build_done (sts_build_done)
-);
