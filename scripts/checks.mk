@@ -11,9 +11,9 @@ SCAN_TILE_NETLIST ?= build/orc_tile/7_place.v
 SCAN_TOP_NETLIST  ?= build/orc_top/place.v
 
 .PHONY: checks contexts xcheck xcheck-rtl xcheck-netlist scan-shift scan-shift-tile scan-shift-top \
-        scan-sample
+        scan-sample tile-ports tile-ports-rtl tile-ports-netlist
 
-checks: contexts xcheck scan-shift
+checks: contexts xcheck scan-shift tile-ports
 
 # ----------------------------------------------------------------------------
 # Reference frame at 2, 4 and 6 query contexts, assertions on
@@ -37,6 +37,26 @@ xcheck-rtl:
 xcheck-netlist:
 	@test -n "$(strip $(XCHECK_NETLIST))" || { echo "xcheck netlist: FAIL, XCHECK_NETLIST is not set"; exit 1; }
 	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xcheck.sh $(CHECKS_BUILD)/xcheck netlist $(XCHECK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Tile port checks beside the top-level testbench
+# ----------------------------------------------------------------------------
+# The monitor is bound into every orc_tile, which sign-off's bench may not
+# do, so the top's RTL and netlists run it here with the twelve bench runs.
+TILE_PORTS_NETLISTS ?= build/orc_top/synth.v build/orc_top/final.v
+
+tile-ports: tile-ports-rtl tile-ports-netlist
+
+tile-ports-rtl:
+	@THREADS=$(CHECKS_THREADS) scripts/tile_ports.sh $(CHECKS_BUILD)/tile_ports/rtl rtl
+
+tile-ports-netlist:
+	@status=0; \
+	for netlist in $(TILE_PORTS_NETLISTS); do \
+	  name=$$(echo $$netlist | tr '/' '_' | sed 's/\.v$$//'); \
+	  THREADS=$(CHECKS_THREADS) scripts/tile_ports.sh $(CHECKS_BUILD)/tile_ports/$$name top $$netlist || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the stitched netlists
@@ -95,9 +115,9 @@ ECO_CHECKS_BUILD ?= build/checks/eco
 ECO_CHECKS_TILE  ?= build/eco/orc_tile
 ECO_CHECKS_TOP   ?= build/eco/orc_top
 
-.PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco macros-cases
+.PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco macros-cases tile-ports-eco
 
-checks-eco: flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco
+checks-eco: flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco tile-ports-eco
 
 flat-timing-eco:
 	@$(MAKE) --no-print-directory flat-timing SIGNOFF_BUILD=$(ECO_CHECKS_BUILD) \
@@ -115,6 +135,10 @@ targets-eco:
 scan-shift-eco:
 	@$(MAKE) --no-print-directory -k scan-shift CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  SCAN_TILE_NETLIST=$(ECO_CHECKS_TILE)/final.v SCAN_TOP_NETLIST=$(ECO_CHECKS_TOP)/final.v
+
+tile-ports-eco:
+	@$(MAKE) --no-print-directory tile-ports-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  TILE_PORTS_NETLISTS=$(ECO_CHECKS_TOP)/final.v
 
 xcheck-eco:
 	@$(MAKE) --no-print-directory xcheck-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
