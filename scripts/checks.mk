@@ -87,12 +87,17 @@ scan-sample:
 # so that the layout side can run beside them (make -j2 ci).
 .PHONY: ci-model ci-bench ci-mutants
 
-ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases
+ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases top-ports-current
 
 # The placed tile is built first when it is the netlist to shift.
 ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
 scan-shift-tile: place-tile
 endif
+
+# The tile's bench reads a generated copy of the top, which must follow the RTL
+.PHONY: top-ports-current
+top-ports-current:
+	python3 tb/orc_top_ports.py rtl/orc_top.sv tb/orc_top_ports.sv --check
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
