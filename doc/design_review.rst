@@ -244,13 +244,19 @@ clean-clone run is record signoff-03-one-commit.
        that forbids it, so a change to the sequencer that broke it would
        pass every run whose frame happens not to meet the case.
      - high
-     - The top-level testbench asserts the rule at each tile's port in
-       every run, on the RTL and on the netlists. The tile is unchanged
-       for this release, and the tile-bench run
-       ``+test=seeds_back_to_back`` that shows the false record stays a
-       listed miss.
-     - every run of the top-level testbench, and the bench and gatesim
-       checks of signoff-03-one-commit
+     - A port monitor at every tile checks the rule in every run of the
+       top-level testbench. In the tile's sign-off runs, on the RTL and on
+       the tile's netlists, the bench reads a generated copy of the top
+       with a monitor beside each tile. At the top, where sign-off's bench
+       may not reach inside the design, the own check ``make tile-ports``
+       binds the monitor into every tile on the RTL and on the top's
+       netlists. A sequencer that sends the next seed without a query fails
+       11 of the 12 runs with the monitors. The tile is unchanged for this
+       release, and the tile-bench run ``+test=seeds_back_to_back`` that
+       shows the false record stays a listed miss.
+     - the tile's bench, coverage, mutant and gatesim checks and the own
+       check ``tile-ports`` in signoff-03-one-commit, and tb/README.rst
+       section 3
    * - R20
      - The label field of a slot is written by every claim and never
        read. Mutants that corrupt it survive (tile survivors 21 and 102).
