@@ -29,4 +29,5 @@ orc_top-06-whole-signoff            sign-off        +1.204  0.000   +0.056  7   
 orc_tile-06-route                   routed GDS      +0.651  0.000   +0.076  0         0    853,588
 orc_tile-eco-01-kit-update          routed GDS      +0.584  0.000   +0.106  2         0    920,229
 orc_top-eco-01-kit-update           routed GDS      +0.748  0.000   +0.133  199       0    -
+orc_top-07-corner-extraction        routed GDS      +1.211  0.000   +0.127  -         0    933,515
 ==================================  ==============  ======  ======  ======  ========  ===  =======
