@@ -28,30 +28,30 @@ orc_tile_eco,synth_cells,17150
 orc_tile_eco,timed_endpoints,22948
 orc_tile_eco,wire_length_um,1.41949e+06
 orc_top,bench_frame_cycles,283304
-orc_top,cell_area_um2,440304
+orc_top,cell_area_um2,445854
 orc_top,core_area_um2,1.48099e+06
 orc_top,die_area_um2,7.87261e+06
 orc_top,excepted_endpoints,344
 orc_top,exceptions,15
-orc_top,hold_slack_ns,0.055986
+orc_top,hold_slack_ns,0.126499
 orc_top,max_delays_ns,48.7
 orc_top,period_ns,8.7
-orc_top,power_mw,111.593
-orc_top,setup_slack_ns,1.20399
+orc_top,power_mw,111.599
+orc_top,setup_slack_ns,1.2114
 orc_top,synth_cells,16003
 orc_top,timed_endpoints,20245
-orc_top,wire_length_um,2.08787e+06
+orc_top,wire_length_um,2.09361e+06
 orc_top_eco,bench_frame_cycles,283304
-orc_top_eco,cell_area_um2,517367
+orc_top_eco,cell_area_um2,518423
 orc_top_eco,core_area_um2,1.48099e+06
 orc_top_eco,die_area_um2,7.87261e+06
 orc_top_eco,excepted_endpoints,344
 orc_top_eco,exceptions,15
-orc_top_eco,hold_slack_ns,0.13271
+orc_top_eco,hold_slack_ns,0.132566
 orc_top_eco,max_delays_ns,48.7
 orc_top_eco,period_ns,8.7
-orc_top_eco,power_mw,112.878
-orc_top_eco,setup_slack_ns,0.747924
+orc_top_eco,power_mw,112.883
+orc_top_eco,setup_slack_ns,0.763776
 orc_top_eco,synth_cells,16003
 orc_top_eco,timed_endpoints,20245
-orc_top_eco,wire_length_um,2.19062e+06
+orc_top_eco,wire_length_um,2.18922e+06
