@@ -30,4 +30,5 @@ orc_tile-06-route                   routed GDS      +0.651  0.000   +0.076  0   
 orc_tile-eco-01-kit-update          routed GDS      +0.584  0.000   +0.106  2         0    920,229
 orc_top-eco-01-kit-update           routed GDS      +0.748  0.000   +0.133  199       0    -
 orc_top-07-corner-extraction        routed GDS      +1.211  0.000   +0.127  -         0    933,515
+signoff-03-one-commit (ECO top)     sign-off        +0.764  0.000   +0.133  -         0    1,006,084
 ==================================  ==============  ======  ======  ======  ========  ===  =======
