@@ -1,7 +1,9 @@
 # ============================================================================
 # eco_changes.py : changed instances between the frozen and ECO layouts
 # ============================================================================
-# Run by: python3 eco/eco_changes.py START.def FINAL.def REPLACED.tsv OUT.tsv
+# Run by: python3 eco/eco_changes.py [--max-share S] START.def FINAL.def REPLACED.tsv OUT.tsv
+# With --max-share, it fails when the changed instances exceed that share of
+# the start layout's cells.
 
 import re
 import sys
@@ -24,7 +26,12 @@ def components(path):
     return found
 
 
-start_path, final_path, replaced_path, out_path = sys.argv[1:5]
+args = sys.argv[1:]
+max_share = None
+if args[:1] == ["--max-share"]:
+    max_share = float(args[1])
+    args = args[2:]
+start_path, final_path, replaced_path, out_path = args
 start, final = components(start_path), components(final_path)
 
 # New cells that stand in for a banned instance
@@ -56,3 +63,11 @@ with open(out_path, "w") as out:
 
 counts = Counter(row[1] for row in rows)
 print("changes: " + ", ".join(f"{counts[kind]} {kind}" for kind in ("replaced", "resized", "added", "removed", "moved")))
+
+if max_share is not None:
+    bound = max_share * len(start)
+    verdict = "pass" if len(rows) <= bound else "FAIL"
+    print(f"changes: {len(rows)} of {len(start)} instances ({100.0 * len(rows) / len(start):.2f}%), "
+          f"bound {100.0 * max_share:.2f}%: {verdict}")
+    if verdict != "pass":
+        sys.exit(1)
