@@ -116,9 +116,14 @@ ci-mutants: ci-bench
 # layouts and sign-off reports, each into its own folder under
 # build/checks/eco. Utilization still counts from the frozen floorplans,
 # which the ECO keeps.
-ECO_CHECKS_BUILD ?= build/checks/eco
-ECO_CHECKS_TILE  ?= build/eco/orc_tile
-ECO_CHECKS_TOP   ?= build/eco/orc_top
+ECO_CHECKS_BUILD       ?= build/checks/eco
+ECO_CHECKS_TILE        ?= build/eco/orc_tile
+ECO_CHECKS_TOP         ?= build/eco/orc_top
+ECO_CHECKS_TILE_REPORT ?= build/signoff/orc_tile_eco/report.json
+ECO_CHECKS_TOP_REPORT  ?= build/signoff/orc_top_eco/report.json
+ECO_CHECKS_TILE_START  ?= build/orc_tile/final.def
+ECO_CHECKS_TOP_START   ?= build/orc_top/final.def
+ECO_CHECKS_SRC         ?= .
 
 .PHONY: checks-eco flat-timing-eco targets-eco scan-shift-eco xcheck-eco macros-eco macros-cases tile-ports-eco
 
@@ -134,20 +139,54 @@ targets-eco:
 	@$(MAKE) --no-print-directory targets SIGNOFF_BUILD=$(ECO_CHECKS_BUILD) \
 	  TARGETS_TOP_DEF=$(ECO_CHECKS_TOP)/final.def TARGETS_TILE_DEF=$(ECO_CHECKS_TILE)/final.def \
 	  TARGETS_TILE_LEF=$(ECO_CHECKS_TILE)/orc_tile.lef \
-	  TARGETS_TOP_REPORT=build/signoff/orc_top_eco/report.json \
-	  TARGETS_TILE_REPORT=build/signoff/orc_tile_eco/report.json
+	  TARGETS_TOP_REPORT=$(ECO_CHECKS_TOP_REPORT) \
+	  TARGETS_TILE_REPORT=$(ECO_CHECKS_TILE_REPORT)
 
 scan-shift-eco:
 	@$(MAKE) --no-print-directory -k scan-shift CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  SCAN_TILE_NETLIST=$(ECO_CHECKS_TILE)/final.v SCAN_TOP_NETLIST=$(ECO_CHECKS_TOP)/final.v
 
 tile-ports-eco:
-	@$(MAKE) --no-print-directory tile-ports-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
-	  TILE_PORTS_NETLISTS=$(ECO_CHECKS_TOP)/final.v
+	@TILE_PORTS_SRC=$(ECO_CHECKS_SRC) $(MAKE) --no-print-directory tile-ports-netlist \
+	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) TILE_PORTS_NETLISTS=$(ECO_CHECKS_TOP)/final.v
 
 xcheck-eco:
 	@$(MAKE) --no-print-directory xcheck-netlist CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  XCHECK_NETLIST="$(ECO_CHECKS_TOP)/final.v $(ECO_CHECKS_TILE)/final.v"
+
+# ----------------------------------------------------------------------------
+# Own checks on the seed-ECO build
+# ----------------------------------------------------------------------------
+# The same checks on the seed build, against the kit-update build that it
+# starts from, with the patched copies of the RTL and bench. The patched
+# tile bench also runs its seed test on the routed tile netlists: the
+# earlier release's must fail it and the new one pass.
+SEED_CHECKS_BUILD ?= build/checks/eco_seed
+
+.PHONY: checks-seed seed-bench
+
+checks-seed: seed-bench
+	@$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(SEED_CHECKS_BUILD) \
+	  ECO_CHECKS_TILE=build/eco_seed/orc_tile ECO_CHECKS_TOP=build/eco_seed/orc_top \
+	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_eco_seed/report.json \
+	  ECO_CHECKS_TOP_REPORT=build/signoff/orc_top_eco_seed/report.json \
+	  ECO_CHECKS_TILE_START=build/eco/orc_tile/final.def ECO_CHECKS_TOP_START=build/eco/orc_top/final.def \
+	  ECO_CHECKS_SRC=build/eco_seed/src
+
+SEED_BENCH_TB      := build/eco_seed/src/tb
+SEED_BENCH_RTL      = $(filter-out %/orc_pkg.sv,$(SEED_TILE_RTL))
+SEED_BENCH_BEFORE  ?= build/eco/orc_tile/final.v
+SEED_BENCH_AFTER   ?= build/eco_seed/orc_tile/final.v
+
+seed-bench: seed-src
+	@status=0; \
+	for run in "rtl pass $(SEED_BENCH_RTL)" "release_1_0 fail $(SEED_BENCH_BEFORE)" \
+	           "release_1_1 pass $(SEED_BENCH_AFTER)"; do \
+	  set -- $$run; name=$$1; expect=$$2; shift 2; \
+	  FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/seed_bench.sh $(SEED_CHECKS_BUILD)/seed_bench $$name $$expect \
+	    $(SEED_BENCH_TB) $(SEED_SRC)/rtl/orc_pkg.sv "$$@" || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Macros of the ECO layouts against the frozen ones
@@ -161,10 +200,10 @@ macros-eco:
 	@mkdir -p $(ECO_CHECKS_BUILD)/macros
 	@set -o pipefail; status=0; \
 	echo "macros of orc_tile"; \
-	python3 scripts/check_macros.py --count $(MACROS_TILE_COUNT) build/orc_tile/final.def \
+	python3 scripts/check_macros.py --count $(MACROS_TILE_COUNT) $(ECO_CHECKS_TILE_START) \
 	  $(ECO_CHECKS_TILE)/final.def | tee $(ECO_CHECKS_BUILD)/macros/orc_tile.log || status=1; \
 	echo "macros of orc_top"; \
-	python3 scripts/check_macros.py --count $(MACROS_TOP_COUNT) build/orc_top/final.def \
+	python3 scripts/check_macros.py --count $(MACROS_TOP_COUNT) $(ECO_CHECKS_TOP_START) \
 	  $(ECO_CHECKS_TOP)/final.def | tee $(ECO_CHECKS_BUILD)/macros/orc_top.log || status=1; \
 	exit $$status
 
@@ -200,8 +239,9 @@ macros-cases:
 # in its default folder, where the top's levels check finds the tile's
 # report), the own checks on the final netlists, the kit-update ECO of the
 # tile and then of the top with its banned-cell check, the ECO's sign-off,
-# the own checks on the ECO build and last the hand-off package. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_FLAGS goes to
+# the own checks on the ECO build, then the same for the seed ECO on the
+# kit-update build, and last the hand-off package of the seed build. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS goes to
 # every sign-off run, with the release bars by default, which compare the
 # figures with runs/signoff.csv, so that file is written by runs of their own.
 SIGNOFF_JOBS  ?= 8
@@ -228,6 +268,11 @@ signoff:
 	signoff run signoff/orc_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/orc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) seed-tile || status=1; \
+	$(MAKE) seed-top seed-check seed-top-image || status=1; \
+	signoff run signoff/orc_tile_eco_seed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_eco_seed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-seed || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status

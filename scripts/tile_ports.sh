@@ -5,12 +5,14 @@
 # Usage: tile_ports.sh BUILD_DIR rtl
 #        tile_ports.sh BUILD_DIR top  TOP_NETLIST
 #        tile_ports.sh BUILD_DIR tile TILE_NETLIST
+# TILE_PORTS_SRC names another folder with rtl/ and tb/ (a patched copy).
 set -uo pipefail
 
 out=$1
 kind=$2
 netlist=${3:-}
 repo=$(cd "$(dirname "$0")/.." && pwd)
+src=$(cd "${TILE_PORTS_SRC:-$repo}" && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${THREADS:-4}
 
@@ -26,17 +28,17 @@ top_rtl="orc_top orc_frontier orc_intake orc_labeler orc_merge orc_query orc_reg
 # Sources
 {
   echo "+define+FUNCTIONAL"
-  echo "$repo/rtl/orc_pkg.sv"
+  echo "$src/rtl/orc_pkg.sv"
   case $kind in
     rtl)
-      ls "$repo"/rtl/*.sv | grep -v '/orc_pkg\.sv$' ;;
+      ls "$src"/rtl/*.sv | grep -v '/orc_pkg\.sv$' ;;
     top|tile)
       [ -s "$netlist" ] || fail "netlist $netlist not found"
       echo "$out/cells.v"
       echo "$repo/tests/orc_cell_models.v"
       echo "$netlist"
       keep=$([ "$kind" = top ] && echo "$tile_rtl" || echo "$top_rtl")
-      for module in orc_clock_gate orc_reset_sync $keep; do echo "$repo/rtl/$module.sv"; done ;;
+      for module in orc_clock_gate orc_reset_sync $keep; do echo "$src/rtl/$module.sv"; done ;;
     *)
       fail "kind is rtl, top or tile" ;;
   esac
@@ -46,9 +48,9 @@ top_rtl="orc_top orc_frontier orc_intake orc_labeler orc_merge orc_query orc_reg
   done
   [ "$kind" = rtl ] && echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" && \
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "$repo/tb/orc_tb.sv"
-  echo "$repo/tb/orc_tile_monitor.sv"
-  echo "$repo/tb/orc_tile_bind.sv"
+  echo "$src/tb/orc_tb.sv"
+  echo "$src/tb/orc_tile_monitor.sv"
+  echo "$src/tb/orc_tile_bind.sv"
 } >"$out/files.f"
 
 # Build
