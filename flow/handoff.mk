@@ -1,22 +1,31 @@
 # ============================================================================
-# handoff.mk : hand-off views of the kit-update build
+# handoff.mk : hand-off views of a routed build
 # ============================================================================
-# Included by the Makefile after eco/eco.mk. Each stage runs again only when
+# Included by the Makefile after eco/seed.mk. Each stage runs again only when
 # the content of its inputs or settings changes. The stages that read the
-# ECO layouts first build the targets in HANDOFF_ECO.
+# layouts first build the targets in HANDOFF_ECO.
 
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_TILE_DIR := $(HANDOFF_DIR)/$(TILE)
 HANDOFF_TOP_DIR  := $(HANDOFF_DIR)/$(TOP)
-HANDOFF_ECO      ?= eco-tile eco-top
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
 
-# Sign-off's runs of the ECO levels, whose slacks the hand-off files must
-# give again within the tolerance.
-HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco/report.json
-HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco/report.json
+# ----------------------------------------------------------------------------
+# Build handed off
+# ----------------------------------------------------------------------------
+# Each folder holds a routed level under the file names of the ECO flow
+# (final.odb, final.def, final.v, final.gds, extraction rules, changes.tsv),
+# and the tile's also the abstract and models that the top was timed with.
+HANDOFF_TILE_BUILD ?= $(SEED_TILE_DIR)
+HANDOFF_TOP_BUILD  ?= $(SEED_TOP_DIR)
+HANDOFF_ECO        ?= seed-tile seed-top
+
+# Sign-off's runs of the same two levels, whose slacks the hand-off files
+# must give again within the tolerance.
+HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco_seed/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco_seed/report.json
 HANDOFF_TOLERANCE_PS ?= 3
 
 .PHONY: handoff handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
@@ -24,6 +33,8 @@ HANDOFF_TOLERANCE_PS ?= 3
         handoff-timing-tile handoff-timing-top handoff-manifest
 
 handoff-eco: $(HANDOFF_ECO)
+	@[ -n "$(HANDOFF_TILE_BUILD)" ] && [ -n "$(HANDOFF_TOP_BUILD)" ] || \
+	  { echo "handoff: FAIL, no build named in HANDOFF_TILE_BUILD and HANDOFF_TOP_BUILD"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -42,21 +53,22 @@ handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
 # ----------------------------------------------------------------------------
 # Views of each level
 # ----------------------------------------------------------------------------
-# The top reads the ECO tile's abstract and timing views, as sign-off does.
+# The top reads the handed-off tile's abstract and timing views, as its
+# sign-off does.
 HANDOFF_TILE_LEFS := $(TECH_LEF) $(SC_LEF) $(foreach sram,$(TILE_BANKS),$(SRAM_DIR)/lef/$(sram).lef)
-HANDOFF_TOP_LEFS  := $(ECO_TOP_LEFS)
+HANDOFF_TOP_LEFS  := $(filter-out $(TILE_LEF),$(TOP_LEFS)) $(HANDOFF_TILE_BUILD)/$(TILE).lef
 
 HANDOFF_TILE_LIBS_slow := $(call handoff_libs,slow,$(TILE_BANKS))
 HANDOFF_TILE_LIBS_typ  := $(call handoff_libs,typ,$(TILE_BANKS))
 HANDOFF_TILE_LIBS_fast := $(call handoff_libs,fast,$(TILE_BANKS))
-HANDOFF_TOP_LIBS_slow  := $(call handoff_libs,slow,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_slow.lib
-HANDOFF_TOP_LIBS_typ   := $(call handoff_libs,typ,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_typ.lib
-HANDOFF_TOP_LIBS_fast  := $(call handoff_libs,fast,$(TOP_BANKS)) $(ECO_TILE_DIR)/$(TILE)_fast.lib
+HANDOFF_TOP_LIBS_slow  := $(call handoff_libs,slow,$(TOP_BANKS)) $(HANDOFF_TILE_BUILD)/$(TILE)_slow.lib
+HANDOFF_TOP_LIBS_typ   := $(call handoff_libs,typ,$(TOP_BANKS)) $(HANDOFF_TILE_BUILD)/$(TILE)_typ.lib
+HANDOFF_TOP_LIBS_fast  := $(call handoff_libs,fast,$(TOP_BANKS)) $(HANDOFF_TILE_BUILD)/$(TILE)_fast.lib
 
-HANDOFF_TILE_ENV = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_ODB=$(ECO_TILE_DIR)/final.odb \
+HANDOFF_TILE_ENV = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_ODB=$(HANDOFF_TILE_BUILD)/final.odb \
                    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_TILE_LIBS_$(corner))" \
                      HANDOFF_SPEF_$(corner)=$(HANDOFF_TILE_DIR)/$(TILE)_$(corner).spef)
-HANDOFF_TOP_ENV  = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_ODB=$(ECO_TOP_DIR)/final.odb \
+HANDOFF_TOP_ENV  = THREADS=$(THREADS) HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb \
                    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_TOP_LIBS_$(corner))" \
                      HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_DIR)/$(TOP)_$(corner).spef)
 
@@ -70,29 +82,29 @@ HANDOFF_TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Each corner is extracted by OpenROAD from the ECO DEF with the ECO's rules,
+# Each corner is extracted by OpenROAD from the build's DEF with its rules,
 # as sign-off extracts it. The router's own extraction reads about 4.5% more
 # capacitance per net on the same rules, and left the top's worst setup path
 # 0.14 ns short of sign-off's slack. The date line is blanked, so that a run
 # on the same layout writes the same files.
 handoff-parasitics-tile: handoff-eco
-	$(call stage,$(HANDOFF_WORK),parasitics_tile,$(ECO_TILE_DIR)/final.def $(HANDOFF_TILE_LEFS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_DIR)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
+	$(call stage,$(HANDOFF_WORK),parasitics_tile,$(HANDOFF_TILE_BUILD)/final.def $(HANDOFF_TILE_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_BUILD)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
 	  $(HANDOFF_CORNERS),\
 	  $(lastword $(HANDOFF_TILE_SPEFS)),\
 	  mkdir -p $(HANDOFF_TILE_DIR) && \
-	  HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_DEF=$(ECO_TILE_DIR)/final.def HANDOFF_RULES_DIR=$(ECO_TILE_DIR) \
+	  HANDOFF_LEFS="$(HANDOFF_TILE_LEFS)" HANDOFF_DEF=$(HANDOFF_TILE_BUILD)/final.def HANDOFF_RULES_DIR=$(HANDOFF_TILE_BUILD) \
 	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_PREFIX=$(HANDOFF_TILE_DIR)/$(TILE) \
 	    $(OPENROAD_RUN) flow/handoff/extract.tcl && \
 	  sed -i '/^\*DATE /s/.*/*DATE ""/' $(HANDOFF_TILE_SPEFS))
 
 handoff-parasitics-top: handoff-eco
-	$(call stage,$(HANDOFF_WORK),parasitics_top,$(ECO_TOP_DIR)/final.def $(HANDOFF_TOP_LEFS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
+	$(call stage,$(HANDOFF_WORK),parasitics_top,$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_BUILD)/extraction_$(corner).rules) flow/handoff/extract.tcl,\
 	  $(HANDOFF_CORNERS),\
 	  $(lastword $(HANDOFF_TOP_SPEFS)),\
 	  mkdir -p $(HANDOFF_TOP_DIR) && \
-	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(ECO_TOP_DIR)/final.def HANDOFF_RULES_DIR=$(ECO_TOP_DIR) \
+	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP_BUILD)/final.def HANDOFF_RULES_DIR=$(HANDOFF_TOP_BUILD) \
 	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_PREFIX=$(HANDOFF_TOP_DIR)/$(TOP) \
 	    $(OPENROAD_RUN) flow/handoff/extract.tcl && \
 	  sed -i '/^\*DATE /s/.*/*DATE ""/' $(HANDOFF_TOP_SPEFS))
@@ -107,7 +119,7 @@ handoff-parasitics-top: handoff-eco
 # on which edge of its arrival an output delay takes: the router's and
 # sign-off's were 90 ps apart on the tile's outputs.
 handoff-sdc-tile: handoff-parasitics-tile
-	$(call stage,$(HANDOFF_WORK),sdc_tile,$(ECO_TILE_DIR)/final.odb $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_LEFS) \
+	$(call stage,$(HANDOFF_WORK),sdc_tile,$(HANDOFF_TILE_BUILD)/final.odb $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_LEFS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_LIBS_$(corner))) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
@@ -126,7 +138,7 @@ handoff-sdc-tile: handoff-parasitics-tile
 	  done)
 
 handoff-sdc-top: handoff-parasitics-top
-	$(call stage,$(HANDOFF_WORK),sdc_top,$(ECO_TOP_DIR)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) \
+	$(call stage,$(HANDOFF_WORK),sdc_top,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
@@ -147,62 +159,71 @@ handoff-sdc-top: handoff-parasitics-top
 # ----------------------------------------------------------------------------
 # Abstract and timing models of the top
 # ----------------------------------------------------------------------------
-# Written as eco.mk writes the tile's: from the functional constraints
-# without their driving cells, which would count into every arc, one corner a
-# session.
+# One model a mode and corner, each in a session of its own: with several
+# corners loaded, the fast model takes the slow clock-to-output. Each mode's
+# constraints are read without their driving cells, which would count into
+# every arc. The abstract is written once, in the functional slow session.
+HANDOFF_TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                        $(HANDOFF_TOP_DIR)/$(TOP).$(mode).$(corner).lib))
+
 handoff-views-top: handoff-parasitics-top
-	$(call stage,$(HANDOFF_WORK),views_top,$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_SPEFS) \
-	  $(HANDOFF_TOP_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) $(TOP_SDC) \
+	$(call stage,$(HANDOFF_WORK),views_top,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.v \
+	  $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/views.tcl flow/handoff/views.py,\
-	  $(HANDOFF_CORNERS),\
+	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/reports/views_top.rpt,\
-	  grep -v '^set_driving_cell' $(TOP_SDC) > $(HANDOFF_WORK)/$(TOP).views.sdc && \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    lef=$$( [ $$corner != slow ] || echo $(HANDOFF_TOP_DIR)/$(TOP).lef ); \
-	    $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/$(TOP).views.sdc \
-	      HANDOFF_LIBRARY=$(TOP)_$$corner HANDOFF_LIB=$(HANDOFF_TOP_DIR)/$(TOP)_$$corner.lib HANDOFF_LEF=$$lef \
-	      $(PNR_RUN) flow/handoff/views.tcl || exit 1; \
+	  mkdir -p $(HANDOFF_WORK)/views && \
+	  for mode in $(HANDOFF_MODES); do \
+	    sdc=$(HANDOFF_WORK)/views/$(TOP).$$mode.sdc && \
+	    grep -v '^set_driving_cell' constraints/$(TOP).$$mode.sdc > $$sdc || exit 1; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      lef=$$( [ $$mode.$$corner != func.slow ] || echo $(HANDOFF_TOP_DIR)/$(TOP).lef ); \
+	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_VIEWS_SDC=$$sdc \
+	        HANDOFF_LIBRARY=$(TOP)_$${mode}_$$corner HANDOFF_LIB=$(HANDOFF_TOP_DIR)/$(TOP).$$mode.$$corner.lib \
+	        HANDOFF_LEF=$$lef $(PNR_RUN) flow/handoff/views.tcl || exit 1; \
+	    done; \
 	  done && \
-	  python3 flow/handoff/views.py $(TOP) $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/$(TOP).lef \
-	    $(HANDOFF_WORK)/reports/views_top.rpt \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/$(TOP)_$(corner).lib))
+	  python3 flow/handoff/views.py $(TOP) $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_DIR)/$(TOP).lef \
+	    $(HANDOFF_WORK)/reports/views_top.rpt $(HANDOFF_TOP_MODELS))
 	@tail -1 $(HANDOFF_WORK)/reports/views_top.rpt
 
 # ----------------------------------------------------------------------------
 # Layouts, netlists and lists of changed instances
 # ----------------------------------------------------------------------------
-# The ECO GDS of each level is handed over as it is once it is seen to hold
-# every macro's own layout: the SRAMs in the tile, the routed ECO tile and
-# the top's SRAMs in the top.
+# The GDS of each level is handed over as it is once it is seen to hold
+# every macro's own layout: the SRAMs in the tile, the handed-off tile and
+# the top's SRAMs in the top. Each level's list of changed instances is the
+# build's own, against the build of the earlier hand-off.
 HANDOFF_TILE_SOURCES := $(foreach sram,$(TILE_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
-HANDOFF_TOP_SOURCES  := $(ECO_TILE_DIR)/final.gds $(foreach sram,$(TOP_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
-HANDOFF_TILE_VIEWS   := $(ECO_TILE_DIR)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_DIR)/$(TILE)_$(corner).lib)
+HANDOFF_TOP_SOURCES  := $(HANDOFF_TILE_BUILD)/final.gds $(foreach sram,$(TOP_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
+HANDOFF_TILE_VIEWS   := $(HANDOFF_TILE_BUILD)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_BUILD)/$(TILE)_$(corner).lib)
 
 handoff-files-tile: handoff-eco
-	$(call stage,$(HANDOFF_WORK),files_tile,$(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.def \
-	  $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/changes.tsv $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
+	$(call stage,$(HANDOFF_WORK),files_tile,$(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_BUILD)/final.def \
+	  $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_BUILD)/changes.tsv $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
 	  flow/handoff/gds_check.py flow/handoff/views.py,,\
 	  $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv,\
 	  mkdir -p $(HANDOFF_TILE_DIR) && \
-	  HANDOFF_GDS=$(ECO_TILE_DIR)/final.gds HANDOFF_GDS_DEF=$(ECO_TILE_DIR)/final.def \
+	  HANDOFF_GDS=$(HANDOFF_TILE_BUILD)/final.gds HANDOFF_GDS_DEF=$(HANDOFF_TILE_BUILD)/final.def \
 	    HANDOFF_GDS_SOURCES="$(HANDOFF_TILE_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
-	  python3 flow/handoff/views.py $(TILE) $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/$(TILE).lef \
+	  python3 flow/handoff/views.py $(TILE) $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_BUILD)/$(TILE).lef \
 	    $(HANDOFF_WORK)/reports/views_tile.rpt $(filter %.lib,$(HANDOFF_TILE_VIEWS)) && \
-	  cp $(ECO_TILE_DIR)/final.gds $(HANDOFF_TILE_DIR)/$(TILE).gds && \
-	  cp $(ECO_TILE_DIR)/final.v $(HANDOFF_TILE_DIR)/$(TILE).v && \
+	  cp $(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_DIR)/$(TILE).gds && \
+	  cp $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_DIR)/$(TILE).v && \
 	  cp $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_DIR)/ && \
-	  cp $(ECO_TILE_DIR)/changes.tsv $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv)
+	  cp $(HANDOFF_TILE_BUILD)/changes.tsv $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv)
 
 handoff-files-top: handoff-eco
-	$(call stage,$(HANDOFF_WORK),files_top,$(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.def \
-	  $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/changes.tsv $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
+	$(call stage,$(HANDOFF_WORK),files_top,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def \
+	  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/changes.tsv $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
 	  $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv,\
 	  mkdir -p $(HANDOFF_TOP_DIR) && \
-	  HANDOFF_GDS=$(ECO_TOP_DIR)/final.gds HANDOFF_GDS_DEF=$(ECO_TOP_DIR)/final.def \
+	  HANDOFF_GDS=$(HANDOFF_TOP_BUILD)/final.gds HANDOFF_GDS_DEF=$(HANDOFF_TOP_BUILD)/final.def \
 	    HANDOFF_GDS_SOURCES="$(HANDOFF_TOP_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
-	  cp $(ECO_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
-	  cp $(ECO_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v && \
-	  cp $(ECO_TOP_DIR)/changes.tsv $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv)
+	  cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
+	  cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v && \
+	  cp $(HANDOFF_TOP_BUILD)/changes.tsv $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv)
 
 # ----------------------------------------------------------------------------
 # Timing with the hand-off files against sign-off
@@ -213,7 +234,7 @@ handoff-files-top: handoff-eco
 HANDOFF_SIGNOFF_CORNERS := slow=$(HANDOFF_PVT_slow) fast=$(HANDOFF_PVT_fast)
 
 handoff-timing-tile: handoff-sdc-tile
-	$(call stage,$(HANDOFF_WORK),timing_tile,$(ECO_TILE_DIR)/final.odb $(ECO_TILE_DIR)/final.def \
+	$(call stage,$(HANDOFF_WORK),timing_tile,$(HANDOFF_TILE_BUILD)/final.odb $(HANDOFF_TILE_BUILD)/final.def \
 	  $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_SDCS) $(HANDOFF_TILE_LIBS_slow) $(HANDOFF_TILE_LIBS_fast) \
 	  $(HANDOFF_TILE_REPORT) flow/handoff/load.tcl flow/handoff/timing.tcl flow/handoff/compare.py,\
 	  $(HANDOFF_TOLERANCE_PS),\
@@ -227,13 +248,13 @@ handoff-timing-tile: handoff-sdc-tile
 	        HANDOFF_REPORT=$$out.rpt $(PNR_RUN) flow/handoff/timing.tcl || exit 1; \
 	    done; \
 	  done && \
-	  python3 flow/handoff/compare.py $(TILE) $(HANDOFF_TILE_REPORT) $(ECO_TILE_DIR)/final.def \
+	  python3 flow/handoff/compare.py $(TILE) $(HANDOFF_TILE_REPORT) $(HANDOFF_TILE_BUILD)/final.def \
 	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_WORK)/reports/timing_tile.rpt $(HANDOFF_SIGNOFF_CORNERS) -- \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing/$(TILE).$(mode).$(corner).tsv)))
 	@tail -1 $(HANDOFF_WORK)/reports/timing_tile.rpt
 
 handoff-timing-top: handoff-sdc-top
-	$(call stage,$(HANDOFF_WORK),timing_top,$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def \
+	$(call stage,$(HANDOFF_WORK),timing_top,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.def \
 	  $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_SDCS) $(HANDOFF_TOP_LEFS) $(HANDOFF_TOP_LIBS_slow) \
 	  $(HANDOFF_TOP_LIBS_fast) $(HANDOFF_TOP_REPORT) flow/handoff/load.tcl flow/handoff/timing.tcl \
 	  flow/handoff/compare.py,\
@@ -248,7 +269,7 @@ handoff-timing-top: handoff-sdc-top
 	        HANDOFF_REPORT=$$out.rpt $(PNR_RUN) flow/handoff/timing.tcl || exit 1; \
 	    done; \
 	  done && \
-	  python3 flow/handoff/compare.py $(TOP) $(HANDOFF_TOP_REPORT) $(ECO_TOP_DIR)/final.def \
+	  python3 flow/handoff/compare.py $(TOP) $(HANDOFF_TOP_REPORT) $(HANDOFF_TOP_BUILD)/final.def \
 	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_WORK)/reports/timing_top.rpt $(HANDOFF_SIGNOFF_CORNERS) -- \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing/$(TOP).$(mode).$(corner).tsv)))
 	@tail -1 $(HANDOFF_WORK)/reports/timing_top.rpt
@@ -262,17 +283,18 @@ HANDOFF_TILE_FILES := $(TILE).gds $(TILE).v $(TILE).lef $(TILE).changes.tsv \
                       $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib $(TILE)_$(corner).spef) \
                       $(notdir $(HANDOFF_TILE_SDCS))
 HANDOFF_TOP_FILES  := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).changes.tsv \
-                      $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-                      $(notdir $(HANDOFF_TOP_SDCS))
+                      $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) \
+                      $(notdir $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SDCS))
 HANDOFF_FILES      := $(addprefix $(TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES))
 HANDOFF_TREE        = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum | cut -c1-16)
 
 handoff-manifest: handoff-files-tile handoff-files-top handoff-sdc-tile handoff-sdc-top handoff-views-top \
                   handoff-timing-tile handoff-timing-top
 	$(call stage,$(HANDOFF_WORK),manifest,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.py,\
-	  $(HANDOFF_TREE),\
+	  $(HANDOFF_TREE) $(HANDOFF_TILE_BUILD) $(HANDOFF_TOP_BUILD),\
 	  $(HANDOFF_DIR)/MANIFEST,\
-	  python3 flow/handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES))
-	@head -4 $(HANDOFF_DIR)/MANIFEST
+	  python3 flow/handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST \
+	    $(TILE)=$(HANDOFF_TILE_BUILD) $(TOP)=$(HANDOFF_TOP_BUILD) -- $(HANDOFF_FILES))
+	@head -6 $(HANDOFF_DIR)/MANIFEST
 
 handoff: handoff-manifest

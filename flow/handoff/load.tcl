@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl : routed ECO level with its extracted corners
+# load.tcl : routed level with its extracted corners
 # ============================================================================
 # HANDOFF_CORNERS names the corners of the session. Each corner reads the
 # Liberty files of HANDOFF_LIBS_<corner> and the parasitics of

@@ -2,20 +2,28 @@
 # ============================================================================
 # manifest.py : sizes, hashes and commit of the hand-off files
 # ============================================================================
-# Usage: manifest.py HANDOFF_DIR OUT FILE...
+# Usage: manifest.py HANDOFF_DIR OUT LEVEL=BUILD_DIR... -- FILE...
 
 import hashlib
 import os
 import subprocess
 import sys
 
-folder, out_path = sys.argv[1:3]
-expected = sys.argv[3:]
-
 
 def fail(message):
     print(f"manifest: FAIL, {message}")
     sys.exit(1)
+
+
+folder, out_path = sys.argv[1:3]
+rest = sys.argv[3:]
+if "--" not in rest:
+    fail("no -- between the builds and the files")
+split = rest.index("--")
+builds = [entry.split("=", 1) for entry in rest[:split]]
+expected = rest[split + 1:]
+if not expected or any(len(build) != 2 for build in builds):
+    fail("no files, or a build not given as LEVEL=DIR")
 
 
 def git(*args):
@@ -55,7 +63,8 @@ for path in sorted(expected):
 commit = git("rev-parse", "HEAD").strip()
 changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
 
-lines = ["Navarrete-ORC hand-off, kit-update build", ""]
+lines = ["Navarrete-ORC hand-off", ""]
+lines += [f"build   {level}: {path}" for level, path in builds]
 lines.append(f"commit  {commit}")
 if changes:
     lines.append("tree    dirty, these paths differ from the commit:")

@@ -121,7 +121,7 @@ if not sections["Clocks"]:
 rule = "# " + "=" * 76
 thin = "# " + "-" * 76
 out = [rule, f"# {name} : {project_sdc} at the {corner} corner", rule]
-note = (f"Resolved from {project_sdc} on the routed kit-update layout, so that it "
+note = (f"Resolved from {project_sdc} on the routed layout of the hand-off, so that it "
         "reads without the mean-arrival helper. Each port delay holds the clock's "
         "arrival at the register nearest the mean arrival at this corner: an input "
         "delay is its budget plus that arrival, an output delay its budget less it, "

@@ -3,6 +3,7 @@
 # views.py : pins and arcs of a level's abstract and models
 # ============================================================================
 # Usage: views.py MODULE NETLIST LEF REPORT LIB...
+# A model named MODULE.shift.CORNER.lib must also time every scan port.
 
 import os
 import re
@@ -64,13 +65,15 @@ if signal_pins != set(ports):
 # Timing models
 # ----------------------------------------------------------------------------
 # A bus group gives its own direction ahead of its member pins, which give
-# theirs again.
+# theirs again. Each arc is kept under its pin with its type and clock.
 def read_model(path):
     text = open(path).read()
     cell = re.search(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', text, re.M)
     pins = {}
     arcs = Counter()
+    pin_arcs = {}
     current = None
+    related = None
     for line in text.splitlines():
         if re.match(r"\s*bus\s*\(", line):
             current = None
@@ -78,21 +81,57 @@ def read_model(path):
         if match:
             current = match.group(1)
             pins[current] = None
+            pin_arcs[current] = set()
             continue
         match = re.match(r"\s*direction\s*:\s*(\w+)", line)
         if match and current:
             pins[current] = match.group(1)
+        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)
+        if match:
+            related = match.group(1).strip()
         match = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
         if match:
             arcs[match.group(1)] += 1
+            if current:
+                pin_arcs[current].add((match.group(1), related))
     power = len(re.findall(r"^\s*(internal_power|leakage_power)\s*\(", text, re.M))
-    return cell.group(1) if cell else None, pins, arcs, power
+    return cell.group(1) if cell else None, pins, arcs, pin_arcs, power
+
+
+# Scan ports of a shift model: setup and hold on every scan input, and a
+# clock-to-output arc on every scan output, each from one clock.
+SCAN_NEEDS = {"scan_in": ("setup_rising", "hold_rising"), "scan_out": ("rising_edge",)}
+
+
+def scan_arcs(path, pins, pin_arcs):
+    clocks = {name: Counter() for name in SCAN_NEEDS}
+    for pin in sorted(pins):
+        base = pin.split("[")[0]
+        if base not in SCAN_NEEDS:
+            continue
+        found = pin_arcs.get(pin, set())
+        for kind in SCAN_NEEDS[base]:
+            if not any(arc_kind == kind for arc_kind, _ in found):
+                failures.append(f"{os.path.basename(path)}: {pin} has no {kind} arc")
+        related = sorted({clock for kind, clock in found if kind in SCAN_NEEDS[base]})
+        if len(related) > 1:
+            failures.append(f"{os.path.basename(path)}: {pin} is timed from {' and '.join(related)}")
+        clocks[base][" ".join(related) or "none"] += 1
+    if not sum(sum(counts.values()) for counts in clocks.values()):
+        failures.append(f"{os.path.basename(path)}: no scan ports")
+    return clocks
 
 
 models = []
+scan_lines = []
 for path in lib_paths:
-    cell, pins, arcs, power = read_model(path)
+    cell, pins, arcs, pin_arcs, power = read_model(path)
     models.append((path, cell, pins, arcs, power))
+    if re.fullmatch(rf"{re.escape(module)}\.shift\.\w+\.lib", os.path.basename(path)):
+        clocks = scan_arcs(path, pins, pin_arcs)
+        scan_lines.append(f"{os.path.basename(path):28} " + ", ".join(
+            f"{base} " + " ".join(f"{clock} {count}" for clock, count in sorted(counts.items()))
+            for base, counts in clocks.items()))
     if cell != module:
         failures.append(f"{path} holds cell {cell}, not {module}")
     if set(pins) != set(ports):
@@ -123,6 +162,9 @@ for path, cell, pins, arcs, power in models:
     out.append(f"{os.path.basename(path):28} {len(pins):5} {sum(arcs.values()):6} "
                + " ".join(f"{arcs[kind]:20}" for kind in kinds)
                + f" {power:6} {os.path.getsize(path):9}")
+if scan_lines:
+    out += ["", "scan ports of the shift models, by clock"]
+    out += scan_lines
 out.append("")
 for failure in failures:
     out.append(f"FAIL, {failure}")
