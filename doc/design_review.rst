@@ -251,9 +251,10 @@ clean-clone run is record signoff-03-one-commit.
        may not reach inside the design, the own check ``make tile-ports``
        binds the monitor into every tile on the RTL and on the top's
        netlists. A sequencer that sends the next seed without a query fails
-       11 of the 12 runs with the monitors. The tile is unchanged for this
-       release, and the tile-bench run ``+test=seeds_back_to_back`` that
-       shows the false record stays a listed miss.
+       11 of the 12 runs with the monitors. The tile was unchanged for
+       release 1.0, in which the tile-bench run
+       ``+test=seeds_back_to_back`` that shows the false record was a
+       listed miss. Release 1.1 removes the cause in the tile (R21).
      - the tile's bench, coverage, mutant and gatesim checks and the own
        check ``tile-ports`` in signoff-03-one-commit, and tb/README.rst
        section 3
@@ -266,3 +267,91 @@ clean-clone run is record signoff-03-one-commit.
        records.
      - open, see tb/README.rst
 
+
+3 Review of the seed fix
+========================
+
+Release 1.1 fixes R19 in the tile by a functional ECO. Before any netlist
+work, the fix was reviewed once, independently, with only section 6 of
+*Navarrete-ORC interface* and the patch to ``orc_tile_scan.sv`` as
+input. Concrete sequences were worked cycle by cycle through the patched
+file and then run in a scratch simulation of that file alone, with its
+bank, credits and the lines the patch does not show modelled from the
+file's own comments. Eighteen runs of six scenarios gave 30,285 seed and
+10,574 no-seed records with no error on the patched file. The file of
+release 1.0 gave false no-seed or wrong-slot records in every
+back-to-back, reset and full-tile run of the same bench. Table 3 lists
+what the review showed, in the form of Table 1. Points the review could
+not settle from its two inputs were then read in the full RTL, and the
+table gives the result.
+
+.. list-table:: Table 3. Findings of the review of the seed fix
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - A seed sent in the cycle after a seed record, with the hit at the
+       last slot or at slots count-1 to count-6, so that the no-seed token
+       of the earlier search is 0 to 6 stages behind the hit. In release
+       1.0 that token reaches the claim stage after the new seed has set
+       the search active and returns a false no-seed record (R19).
+     - high
+     - Release 1.1: at the hit, the seed and no-seed tokens behind it,
+       from issue to stage 5, are dropped. The review found the answer
+       right for a hit at every slot from the first to the last, a seed
+       after a no-seed record, a seed on a drained pipeline, a core reset
+       at every stage, a seed in the first cycle after reset, a sweep
+       sent in the hit cycle and tiles of 0, 1 and 1,024 points. Query,
+       sweep and done tokens are never dropped.
+     - tile-bench run ``+test=seeds_back_to_back`` in the sign-off of
+       ``orc_tile_eco_seed`` (RTL and netlists), and ``make seed-bench``,
+       in which the routed tile of release 1.0 fails it
+   * - R22
+     - A dropped token must give back its place in the record buffer. If
+       the scanner counted tokens in flight in a counter of its own, each
+       drop would leak a place and the scanner would at last stop issuing.
+     - medium
+     - None needed. The full RTL counts the room from the pipeline valid
+       bits (``in_pipe`` sums ``tv_q``), so a dropped token frees its
+       place in the same cycle. A dropped token's bank read leaves no
+       state in ``orc_tile_arb``, which registers every read word
+       whether or not a token uses it.
+     - ``+test=seeds_back_to_back``, which sends seeds back to back until
+       the tile is exhausted under the bench's watchdog
+   * - R23
+     - ``bld_start`` during a sweep: ``sw_act_q`` and the pipeline valid
+       bits are not cleared, so the sweep goes on into the new frame,
+       returns points of the old search and, once ``count`` falls below
+       its pointer, runs on to slot 2,047 and sends an unasked done record
+       about 2,000 cycles later. A seed hit in the cycle of ``bld_start``
+       likewise lands its claim in the new frame. Both were in release
+       1.0 and the patch does not change them.
+     - low
+     - The top sends ``bld_start`` only after the end record of a frame,
+       when no tile has an operation open. Interface section 6.2 now
+       states that rule, and the RTL is not changed for it in this ECO.
+     - the port monitor, which fails a run in which ``bld_start`` meets
+       an open seed, sweep or query (tb/README.rst)
+   * - R24
+     - A seed sent in the hit cycle itself. The new search starts from
+       the seed pointer of before the hit and reads the hit slot again,
+       which is now claimed, so the answer is right but takes one slot
+       longer.
+     - low
+     - None. Interface section 6.2 sends a seed only after the record of
+       the seed before it, which leaves the tile at the earliest one
+       cycle after the hit.
+     - the port monitor's rule on seeds sent before the record
+   * - R25
+     - The drop is keyed on bit 2 of the token kind, which only
+       ``TK_SEED`` and ``TK_NOSEED`` have. A new token kind with that bit
+       set would be dropped at every seed hit without any sign.
+     - low
+     - The comment beside ``sd_drop`` states the encoding that it relies
+       on. A change of ``tkind_t`` must revisit it.
+     - review only

@@ -8,7 +8,9 @@ interfaces of ``orc_top``: the point stream (``pt_``), the label stream
 search tile ``orc_tile`` is a hardened block of the top and has its own
 interface, given in section 6 for integration and for the tile-level
 checks. Coordinates are signed 16-bit integers throughout. Every number
-that verification needs is given here once.
+that verification needs is given here once. This edition
+describes release 1.1. Where release 1.0 behaved otherwise, the text
+names it as the earlier release.
 
 1 Top-level ports
 =================
@@ -246,13 +248,21 @@ not seen done records for, so a query always finds a free context. A
 query that finds none is dropped, and an assertion in the tile flags it.
 Build, seed and sweep operations are sent only when no query is in
 flight at that tile, and a seed or sweep only after ``sts_build_done``.
-Between two seed operations to one tile, that tile must receive and
-complete at least one query. The top meets this, because every seed is
-expanded by a query that reaches its owner tile before the next seed is
-asked for. A seed sent straight after a seed record can meet the scanner
-still draining the earlier search and be answered with a false no-seed
-record (tile bench run ``+test=seeds_back_to_back``, kept out of the
-sign-off runs).
+A seed is sent only after the seed or no-seed record of the seed before
+it, and a sweep only after the done record of the sweep before it. A seed
+may follow a seed record at once, in the cycle after the record is taken.
+``bld_start`` is sent only while the tile has no operation open, that is
+after the done record of every query and sweep and the record of every
+seed sent to it.
+
+In release 1.0, a tile also needed a completed query between two seed
+operations. A seed sent straight after a seed record could meet the
+scanner still draining the earlier search and be answered with a false
+no-seed record. Release 1.1 removes that rule. When a seed search claims
+its slot, the seed and no-seed tokens still behind it in the scanner are
+dropped, so the next seed starts on an empty pipeline. The top's
+sequencer still sends a query between two seeds, as every seed is
+expanded by a query to its owner tile before the next seed is asked for.
 
 A tile sends a result record only while it holds a credit. It starts
 each frame (``bld_start``) and each reset with ``RESULT_DEPTH`` credits

@@ -11,7 +11,9 @@ MIN_POINTS points leaves with a bounding box. The design targets IHP
 SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
 through the late kit update by an ECO. The ports, records, registers and
 resets seen from outside are specified in *Navarrete-ORC interface*, which
-this document cites by section.
+this document cites by section. This edition describes
+release 1.1. Where release 1.0 behaved otherwise, the text names it as
+the earlier release.
 
 1 Design
 ========
@@ -338,8 +340,13 @@ cannot meet a claim. The seed pointer starts each frame at slot 0 and
 only rises. A seed search reads the slots from the seed pointer on, one
 a cycle, claims the first unclaimed slot with ``qry_label`` and returns
 it as the seed, and later slots of the search are dropped. The query of
-the seed therefore cannot return it again. A search that reaches slot n
-without an unclaimed slot returns a no-seed record. A sweep reads the
+the seed therefore cannot return it again. In the cycle in which the
+seed is claimed, the seed and no-seed tokens of the same search still in
+the scanner's pipeline are dropped, so that a seed sent at once after the
+seed record starts on a pipeline that holds none of the earlier search.
+Release 1.0 lacked this drop and needed a completed query between two
+seeds (section 6.2 of *Navarrete-ORC interface*). A search that reaches
+slot n without an unclaimed slot returns a no-seed record. A sweep reads the
 stored slots in slot order, one a cycle, returns each claimed and
 unexpanded point, and ends with one done record.
 
