@@ -27,6 +27,20 @@ orc_tile_eco,setup_slack_ns,0.584301
 orc_tile_eco,synth_cells,17150
 orc_tile_eco,timed_endpoints,22948
 orc_tile_eco,wire_length_um,1.41949e+06
+orc_tile_eco_seed,bench_frame_cycles,283304
+orc_tile_eco_seed,cell_area_um2,460905
+orc_tile_eco_seed,core_area_um2,1.17939e+06
+orc_tile_eco_seed,die_area_um2,1.54904e+06
+orc_tile_eco_seed,excepted_endpoints,8
+orc_tile_eco_seed,exceptions,6
+orc_tile_eco_seed,hold_slack_ns,0.107331
+orc_tile_eco_seed,max_delays_ns,8.7
+orc_tile_eco_seed,period_ns,8.7
+orc_tile_eco_seed,power_mw,21.7996
+orc_tile_eco_seed,setup_slack_ns,0.583477
+orc_tile_eco_seed,synth_cells,16603
+orc_tile_eco_seed,timed_endpoints,22948
+orc_tile_eco_seed,wire_length_um,1.42094e+06
 orc_top,bench_frame_cycles,283304
 orc_top,cell_area_um2,445854
 orc_top,core_area_um2,1.48099e+06
@@ -55,3 +69,17 @@ orc_top_eco,setup_slack_ns,0.763776
 orc_top_eco,synth_cells,16003
 orc_top_eco,timed_endpoints,20245
 orc_top_eco,wire_length_um,2.18922e+06
+orc_top_eco_seed,bench_frame_cycles,283304
+orc_top_eco_seed,cell_area_um2,518423
+orc_top_eco_seed,core_area_um2,1.48099e+06
+orc_top_eco_seed,die_area_um2,7.87261e+06
+orc_top_eco_seed,excepted_endpoints,344
+orc_top_eco_seed,exceptions,15
+orc_top_eco_seed,hold_slack_ns,0.132566
+orc_top_eco_seed,max_delays_ns,48.7
+orc_top_eco_seed,period_ns,8.7
+orc_top_eco_seed,power_mw,112.891
+orc_top_eco_seed,setup_slack_ns,0.763776
+orc_top_eco_seed,synth_cells,16003
+orc_top_eco_seed,timed_endpoints,20245
+orc_top_eco_seed,wire_length_um,2.18922e+06
