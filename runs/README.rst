@@ -31,4 +31,6 @@ orc_tile-eco-01-kit-update          routed GDS      +0.584  0.000   +0.106  2   
 orc_top-eco-01-kit-update           routed GDS      +0.748  0.000   +0.133  199       0    -
 orc_top-07-corner-extraction        routed GDS      +1.211  0.000   +0.127  -         0    933,515
 signoff-03-one-commit (ECO top)     sign-off        +0.764  0.000   +0.133  -         0    1,006,084
+orc_tile-seed-01-functional-eco     routed GDS      +0.583  0.000   +0.107  0         0    920,549
+signoff-04-release-1-1 (seed top)   sign-off        +0.764  0.000   +0.133  -         0    1,006,084
 ==================================  ==============  ======  ======  ======  ========  ===  =======
