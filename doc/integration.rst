@@ -10,87 +10,188 @@ holds four instances of the hardened search tile ``orc_tile`` and 20
 SRAMs. The ports, records and registers are specified in *Navarrete-ORC
 interface*, and the design in *Navarrete-ORC specification*.
 
-The delivered build is the kit-update ECO build of both levels. Every
-figure below comes from run signoff-03-one-commit (``make signoff`` from
-a clean clone of commit 2fba882), unless another run is named.
+This is release 1.1. Its tile is a functional ECO of the kit-update tile
+of the earlier release (1.0), which corrects the tile's answer to a seed
+operation (section 8). The top keeps the netlist and layout of the earlier
+release and is timed and merged again with the new tile's views, so its
+outline, pins and power grid are those of the earlier release. Every
+figure below comes from the sign-off run of this release, record
+signoff-04-release-1-1 of commit ``7bdfb1c``, unless another run is
+named.
 
 1 Deliverables
 ==============
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-ECO build. Table 1 lists its files. ``MANIFEST`` gives the size and
-SHA-256 of each file and the commit it was built from.
+release's build in ``build/eco_seed/``. Table 1 lists its files.
+``MANIFEST`` names the build folders and gives the size and SHA-256 of
+each file and the commit it was built from.
 
-========================================  ======================================================
-File                                      Content
-========================================  ======================================================
-``orc_top/orc_top.gds``                   merged layout, four tiles and 20 SRAMs in
-``orc_top/orc_top.lef``                   abstract of the block
-``orc_top/orc_top_CORNER.lib``            timing model of the block at each corner
-``orc_top/orc_top.v``                     final netlist, tiles and SRAMs as instances
-``orc_top/orc_top_CORNER.spef``           parasitics of the top level at each corner
-``orc_top/orc_top.MODE.CORNER.sdc``       constraints of each mode (func, shift) at each corner
-``orc_top/orc_top.changes.tsv``           instances the ECO changed, against the frozen top
-``orc_tile/orc_tile.gds``                 layout of the tile, SRAMs in
-``orc_tile/orc_tile.lef``                 abstract of the tile
-``orc_tile/orc_tile_CORNER.lib``          timing model of the tile at each corner
-``orc_tile/orc_tile.v``                   final netlist of the tile
-``orc_tile/orc_tile_CORNER.spef``         parasitics of the tile at each corner
-``orc_tile/orc_tile.MODE.CORNER.sdc``     constraints of the tile by mode and corner
-``orc_tile/orc_tile.changes.tsv``         instances the ECO changed, against the frozen tile
-``MANIFEST``                              sizes, checksums and commit
-========================================  ======================================================
+=====================================  ============================================
+File                                   Content
+=====================================  ============================================
+``orc_top/orc_top.gds``                merged layout, four tiles and 20 SRAMs in
+``orc_top/orc_top.lef``                abstract of the block
+``orc_top/orc_top.MODE.CORNER.lib``    timing model of the block by mode and corner
+``orc_top/orc_top.v``                  final netlist, tiles and SRAMs as instances
+``orc_top/orc_top_CORNER.spef``        parasitics of the top level at each corner
+``orc_top/orc_top.MODE.CORNER.sdc``    constraints of the block by mode and corner
+``orc_top/orc_top.changes.tsv``        instances changed since the earlier hand-off
+``orc_tile/orc_tile.gds``              layout of the tile, SRAMs in
+``orc_tile/orc_tile.lef``              abstract of the tile
+``orc_tile/orc_tile_CORNER.lib``       timing model of the tile at each corner
+``orc_tile/orc_tile.v``                final netlist of the tile
+``orc_tile/orc_tile_CORNER.spef``      parasitics of the tile at each corner
+``orc_tile/orc_tile.MODE.CORNER.sdc``  constraints of the tile by mode and corner
+``orc_tile/orc_tile.changes.tsv``      instances changed since the earlier hand-off
+``MANIFEST``                           build folders, sizes, checksums and commit
+=====================================  ============================================
 
 CORNER is slow (1.08 V, 125 °C), typ (1.20 V, 25 °C) or fast (1.32 V,
--40 °C), and MODE is func or shift. The SPEF files are extracted with the rules that
-sign-off uses, which carry the kit's spread (1.12 times the nominal
-capacitance at slow, 0.88 at fast) and the kit update's 10% on Metal2 to
-Metal5. The constraint files stand alone. Each port delay is written as
-a number, the budget of section 5 plus or minus the mean clock arrival
-of the block's registers at that corner, so each mode has one file a
-corner. Timed with these files and parasitics, the routed top gives
-sign-off's slacks within 3 ps in both modes (at most 1.45 ps at the top and 1.61 ps at the tile, over 16 slacks each).
+-40 °C), and MODE is func (functional) or shift (scan shift). The SPEF
+files are extracted with the rules that sign-off uses, which carry the
+kit's spread (1.12 times the nominal capacitance at slow, 0.88 at fast)
+and the kit update's 10% on Metal2 to Metal5. The constraint files stand
+alone. Each port delay is written as a number, the budget of section 6
+plus or minus the mean clock arrival of the block's registers at that
+corner, so each mode has one file a corner. The hand-off fails unless
+each level, timed with these files and parasitics alone, gives sign-off's
+slacks within 3 ps in both modes. Of the 16 slacks of each level, the
+largest difference was 2.01 ps at the tile and 1.45 ps at the top.
 
-The top's timing models were written from the routed ECO top with its
-parasitics, one corner a session, from the functional constraints
-without the driving cell. Each holds the setup and hold arcs of every
-input and the clock-to-output arcs of every output for ``clk`` and
-``rp_clk``, with the clock tree's insertion delay. The models leave out
-every path inside the block, the shift mode (``scan_en`` and
-``scan_mode`` have no arc), hold on the resets, power, and the 40 ns
-bound from ``clk`` to ``rp_rdata``, which the chip's constraints must
-apply again (``rp_rdata`` appears as a plain ``clk`` output). The
+The changed-instance lists compare each level with the hand-off build of
+the earlier release. The tile's list holds the 44 cells that the seed
+correction added or resized, 0.15% of the tile's 28,655 instances: the
+14 gates of the correction, 28 hold buffers and 2 resized buffers. The
+top's list covers the top's own instances, whose netlist and placement
+this release keeps, and is empty.
+
+2 Timing models
+===============
+
+The block has one timing model for each mode and corner and one abstract.
+Each model was written from the routed top with its hand-off parasitics,
+in a session of its own with that corner alone loaded, from the
+constraints of its mode without the driving cell. With several corners
+loaded, the fast model took the slow corner's clock-to-output delays.
+The tiles enter as their own models and the SRAMs as the kit's. Table 2
+gives the models and the chip-level mode that each serves.
+
+==========  ============================  ==================================
+Mode        Models                        Chip-level analysis
+==========  ============================  ==================================
+functional  ``orc_top.func.CORNER.lib``   ``scan_en`` and ``scan_mode`` at 0
+shift       ``orc_top.shift.CORNER.lib``  ``scan_en`` and ``scan_mode`` at 1
+==========  ============================  ==================================
+
+Every model is of cell ``orc_top`` and has 204 pins (101 inputs, 103
+outputs). Its library is named after the file (``orc_top_func_slow`` and
+so on), so that the models of both modes can be loaded in one flow. Each
+model holds setup and hold arcs on the inputs, clock-to-output arcs on
+the outputs, each against ``clk`` or ``rp_clk``, and the pulse width,
+minimum period and clock tree paths of both clocks. The clock-to-output
+arcs count from the clock pin, so they hold the block's clock tree. The
+scan chains have their arcs in both modes, ``scan_in`` with setup and hold
+and ``scan_out`` with clock-to-output, on ``clk`` for chains 0 to 18 and
+on ``rp_clk`` for chain 19. The two modes differ at the resets: with
+``scan_mode`` at 1 the resets bypass their synchronizers and reach every
+flop, so in the shift models ``rst_n`` and ``rp_rst_n`` carry the
+recovery and removal of the whole block as setup and hold arcs. The
 abstract blocks Metal1 to TopMetal2 over the whole outline and carries
 antenna areas on every signal pin.
 
-2 Outline and pins
+2.1 What the models leave out
+-----------------------------
+
+The models give only the timing at the block's pins, and chip integration
+must supply the following itself:
+
+- Paths inside the block. Sign-off has timed them, the bounds between
+  ``clk`` and ``rp_clk`` inside the block included.
+- Path exceptions at the pins. The 40 ns bound from ``clk`` to
+  ``rp_rdata`` is lost, and ``rp_rdata`` appears as a plain ``clk``
+  output (section 2.2). The 8.70 ns bound on the reset wires is lost too.
+- Hold on the resets in the functional models. The functional constraints
+  check no removal at the reset synchronizers, so ``rst_n`` and
+  ``rp_rst_n`` have setup arcs only.
+- ``scan_en`` and ``scan_mode``. Both are held constant in both modes, so
+  no model has an arc on them, and the chip's constraints must hold them
+  the same way. The change of ``scan_en`` between shift and capture is not
+  timed, and the capture cycle (``scan_mode`` at 1, ``scan_en`` at 0) has
+  no constraints and no model.
+- Clock uncertainty, port budgets and drivers. The models carry neither
+  the block's uncertainty nor the budgets of section 6, and were written
+  without the driving cell and the 20 fF load. The chip's own clocks,
+  drivers and loads stand in their place.
+- Part of the on-chip variation. The setup and hold arcs hold the block's
+  5% derating, and the clock-to-output arcs do not. The chip's cell
+  derating applies to those arcs as to any cell.
+- Power. The models hold the supply pins and the area, and no internal or
+  leakage power. Section 4 gives the block's power.
+
+2.2 Read data at the chip level
+-------------------------------
+
+``rp_rdata`` is driven from a ``clk`` register and sampled by the
+requester on ``rp_clk`` with ``rp_ack``, which rises at least two
+``rp_clk`` cycles after that register loads. The block's constraints
+give the path one ``rp_clk`` period, 40 ns from the register without
+clock latency and without a hold check, of which 16 ns lie outside the
+block. At the chip level the block is a model without exceptions, so the
+chip's constraints must set the bound again, from the block's ``clk`` pin
+through ``rp_rdata`` to the requester's registers:
+
+.. code-block:: tcl
+
+   # rp_rdata of u_orc, one rp_clk period from the clk register, no hold check
+   set orc_rdata [get_pins {u_orc/rp_rdata[*]}]
+   set_max_delay 40.0 -ignore_clock_latency \
+     -from [get_clocks orc_clk] -through $orc_rdata -to [get_clocks orc_rp_clk]
+   set_false_path -hold \
+     -from [get_clocks orc_clk] -through $orc_rdata -to [get_clocks orc_rp_clk]
+
+``u_orc`` stands for the block's instance, and ``orc_clk`` and
+``orc_rp_clk`` for the chip's clocks at its ``clk`` and ``rp_clk`` pins.
+Without these lines a chip timer takes ``rp_rdata`` as a ``clk`` output
+captured on ``rp_clk``, and times it between the nearest edges of the two
+clocks, 0.1 ns apart, or not at all once the clocks are declared
+asynchronous. ``set_clock_groups -asynchronous`` or a false path between
+the two clocks takes precedence over ``set_max_delay`` and removes the
+bound, so the chip must bound the rest of the crossing with
+``set_max_delay`` as the block does, which the lines above override for
+``rp_rdata``. The model's clock-to-output arc includes the block's clock
+tree, which the block's own bound leaves out, so the chip's check is
+stricter by that much. The same lines serve the shift mode, in which the
+block bounds every path between the two clocks at 40 ns.
+
+3 Outline and pins
 ==================
 
 The die is 3,436.80 x 2,290.68 um (7,872,609 um²). The four tiles stand
 in its corners, NW in R0, NE in MY, SW in MX and SE in R180, with a
 channel of 24.96 um between the west and east columns, and the top's own
-logic and SRAMs form a band of 474.60 um across the middle. Table 2 gives
+logic and SRAMs form a band of 474.60 um across the middle. Table 3 gives
 the pin groups. Every pin stands on the die edge, and the exact shapes
 are those of the abstract.
 
-=================================  ======  =================  =====  =======================
-Ports                              Edge    Layer              Pins   Span (um)
-=================================  ======  =================  =====  =======================
-``pt_data``, ``pt_last``,          west    Metal3             53     y 1,084.86 to 1,168.86
+===========================  =====  =================  ====  ======================
+Ports                        Edge   Layer              Pins  Span (um)
+===========================  =====  =================  ====  ======================
+``pt_data``, ``pt_last``,    west   Metal3             53    y 1,084.86 to 1,168.86
 ``pt_ready``, ``pt_valid``,
 ``scan_en``
-``scan_in``, ``scan_mode``         west    Metal3             21     y 1,172.22 to 1,205.82
-``lb_data``, ``lb_ready``,         east    Metal3             66     y 1,074.36 to 1,183.56
+``scan_in``, ``scan_mode``   west   Metal3             21    y 1,172.22 to 1,205.82
+``lb_data``, ``lb_ready``,   east   Metal3             66    y 1,074.36 to 1,183.56
 ``lb_valid``
-``scan_out``                       east    Metal3             20     y 1,185.24 to 1,217.16
-``clk``, ``rst_n``, ``rp_``        south   Metal2 and Metal4  44     x 1,707.84 to 1,728.96
-=================================  ======  =================  =====  =======================
+``scan_out``                 east   Metal3             20    y 1,185.24 to 1,217.16
+``clk``, ``rst_n``, ``rp_``  south  Metal2 and Metal4  44    x 1,707.84 to 1,728.96
+===========================  =====  =================  ====  ======================
 
 The south group lies in the tile channel, one pin every 0.48 um, with
 the clocks and resets on Metal2. The block routes its signals on Metal1
 to TopMetal1.
 
-3 Power
+4 Power
 =======
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
@@ -102,26 +203,28 @@ current to Metal1 rails in every row, and the SRAMs take their supply
 from Metal5 straps across their Metal4 pins.
 
 The static drop limit is 3% of the supply a rail, and the levels' drops
-add. With ideal supplies on the TopMetal2 straps, the two levels of the
-ECO build drop 0.085% on VDD and 0.063% on VSS together, which leaves
-2.9% of the supply to the chip's grid up to the straps. The
-block's power at the slow corner on the reference frame is 112.9 mW (sign-off's power check, each tile counted with its own run).
+add. Sign-off's drop check gives the drop of the two levels together,
+with ideal supplies on the TopMetal2 straps, and the rest of the 3% is
+left to the chip's grid up to the straps. The two levels together drop
+0.085% on VDD and 0.063% on VSS, which leaves 2.9% of the supply to the
+chip's grid. The block takes 112.9 mW at the typical corner on the reference
+frame, from sign-off's power check, each tile counted with its own run.
 
-4 Clocks, resets and modes
+5 Clocks, resets and modes
 ==========================
 
-Table 3 gives the clocks in each mode and the mean arrival of each at
-the block's registers, from the routed ECO top at each corner. Every
-path between the two clocks is bounded by a core period without a hold
-check, and the register port crosses only through its handshake
-synchronizers.
+Table 4 gives the clocks in each mode and the mean arrival of each at
+the block's registers, from the routed top at each corner, as the
+hand-off constraint files give it. Every path
+between the two clocks is bounded by a core period without a hold check,
+and the register port crosses only through its handshake synchronizers.
 
-=========  ==========  =======  =============================  ===================================
-Clock      Functional  Shift    Mean arrival, slow/typ/fast    Drives
-=========  ==========  =======  =============================  ===================================
-clk        8.70 ns     40 ns    2.118 / 1.298 / 0.826 ns                      the top, the tiles and every SRAM
-rp_clk     40 ns       40 ns    0.543 / 0.339 / 0.225 ns                       the register-port front end
-=========  ==========  =======  =============================  ===================================
+======  ==========  =====  ===========================  =================================
+Clock   Functional  Shift  Mean arrival, slow/typ/fast  Drives
+======  ==========  =====  ===========================  =================================
+clk     8.70 ns     40 ns  2.116 / 1.298 / 0.825 ns     the top, the tiles and every SRAM
+rp_clk  40 ns       40 ns  0.543 / 0.339 / 0.225 ns     the register-port front end
+======  ==========  =====  ===========================  =================================
 
 ``rst_n`` resets the core of the top and of every tile, and ``rp_rst_n``
 resets the register-port front end. Both are active low, asserted
@@ -131,7 +234,7 @@ and one pulse of that length may drive both. Their wires from the ports
 are bounded at 8.70 ns without a hold check, and the synchronized release
 inside the block is timed for recovery and removal.
 
-Table 4 gives the two modes and how to enter them.
+Table 5 gives the two modes and how to enter them.
 
 ==========  ===========  =============  ==========================================
 Mode        ``scan_en``  ``scan_mode``  Use
@@ -146,62 +249,99 @@ test, since it bypasses the reset synchronizers so that both resets come
 straight from their ports. ``scan_en`` then selects shift (1) or capture
 (0), and at 1 it also opens every clock gate of the block.
 
-5 Port budgets
+6 Port budgets
 ==============
 
 Each port budget is the part of its clock period that lies outside the
-block. Table 5 gives the budgets of functional mode. In shift mode every
+block. Table 6 gives the budgets of functional mode. In shift mode every
 port has 40% of the 40 ns period (16 ns) outside, the resets included.
 The minimum delay outside is 0 for every port, and hold is checked with
 50 ps of uncertainty at the slow and fast corners. The constraints drive
 every input from a ``sg13g2_buf_4`` and load every output with 20 fF.
 
-====================  ======================================  ==========  ===================
-Interface             Ports                                   Clock       Outside
-====================  ======================================  ==========  ===================
-Point stream          ``pt_valid``, ``pt_data``,              clk         5.65 ns
-                      ``pt_last``, ``pt_ready``
-Label stream          ``lb_valid``, ``lb_data``,              clk         3.9 ns
-                      ``lb_ready``
-Register port         ``rp_req``, ``rp_write``, ``rp_addr``,  rp_clk      16 ns
-                      ``rp_wdata``, ``rp_ack``, ``rp_rdata``
-Scan chains 0 to 18   ``scan_in[18:0]``, ``scan_out[18:0]``   clk         40% (3.48 ns)
-Scan chain 19         ``scan_in[19]``, ``scan_out[19]``       rp_clk      40% (16 ns)
-====================  ======================================  ==========  ===================
+===================  ======================================  ======  =============
+Interface            Ports                                   Clock   Outside
+===================  ======================================  ======  =============
+Point stream         ``pt_valid``, ``pt_data``,              clk     5.65 ns
+                     ``pt_last``, ``pt_ready``
+Label stream         ``lb_valid``, ``lb_data``,              clk     3.9 ns
+                     ``lb_ready``
+Register port        ``rp_req``, ``rp_write``, ``rp_addr``,  rp_clk  16 ns
+                     ``rp_wdata``, ``rp_ack``, ``rp_rdata``
+Scan chains 0 to 18  ``scan_in[18:0]``, ``scan_out[18:0]``   clk     40% (3.48 ns)
+Scan chain 19        ``scan_in[19]``, ``scan_out[19]``       rp_clk  40% (16 ns)
+===================  ======================================  ======  =============
 
 ``rp_rdata`` is driven from a ``clk`` register and read with ``rp_ack``,
 which rises at least two ``rp_clk`` cycles after that register loads, so
 its path to the port has a full ``rp_clk`` period, of which 16 ns are
-outside.
+outside. Section 2.2 gives the constraint that keeps this bound at the
+chip level.
 
-6 Scan
+7 Scan
 ======
 
 Every flop of the block is a scan flop, on 20 chains. ``scan_in`` enters
-on the west edge and ``scan_out`` leaves on the east edge. Table 6 gives
-the chains of the ECO build's netlists, as the scan-shift check flushed
-them.
+on the west edge and ``scan_out`` leaves on the east edge. Table 7 gives
+the chains as the scan-shift check flushed them.
 
-=========  =========  ==================================================  ==============
-Chains     Clock      Route                                               Flops
-=========  =========  ==================================================  ==============
-0 to 15    clk        chain 4t+k runs through chain k of tile t           920 or 921
-16 to 18   clk        the top's own ``clk`` flops, west to east           1,400, 1,399 and 1,400
-19         rp_clk     the top's ``rp_clk`` flops (register-port front     33
-                      end)
-=========  =========  ==================================================  ==============
+========  ======  ====================================================  ======================
+Chains    Clock   Route                                                 Flops
+========  ======  ====================================================  ======================
+0 to 15   clk     chain 4t+k runs through chain k of tile t             920 or 921
+16 to 18  clk     the top's own ``clk`` flops, west to east             1,400, 1,399 and 1,400
+19        rp_clk  the top's ``rp_clk`` flops (register-port front end)  33
+========  ======  ====================================================  ======================
 
 The chains hold 18,956 flops. The longest takes 56 us to load at
 25 MHz. No chain mixes the two clocks, so ``clk`` and ``rp_clk`` may
 shift from one test clock or from two.
 
-7 Known limitations
+8 Changes from the earlier release
+==================================
+
+The tile now answers a seed operation sent straight after a seed record
+correctly. In the earlier release such a seed could meet the tile's
+scanner still draining the earlier search and be answered with a false
+no-seed record, so the top's sequencer had to avoid sending one, and did
+(interface section 6.2). The corrected tile drops the remaining seed and
+no-seed tokens of a search from its pipeline in the cycle that the seed
+is found. The top's sequencer is unchanged, so the block behaves at its
+ports as before.
+
+The ports, pin shapes and pin order, the outline, the power grid and the
+placement of the tiles and SRAMs are unchanged. The top's netlist and
+wiring are unchanged too, and its layout differs only inside the tiles,
+in the cells and wires that the tile's ECO changed, which the
+changed-instance lists give. Sign-off times the top with the new tile's
+models in both modes at every corner. Table 8 gives the worst slacks of
+both releases.
+
+=====  =====================  ===============  =============
+Level  Check                  Earlier release  This release
+=====  =====================  ===============  =============
+tile   setup, slow corner     +0.584 ns        +0.583 ns
+tile   hold, worst corner     +0.106 ns        +0.107 ns
+top    setup, slow corner     +0.764 ns        +0.764 ns
+top    hold, worst corner     +0.133 ns        +0.133 ns
+=====  =====================  ===============  =============
+
+The top's timing models gain the shift mode. Table 9 gives the model
+files of the two releases. A chip flow that loaded ``orc_top_CORNER.lib``
+loads ``orc_top.func.CORNER.lib`` in its place, and
+``orc_top.shift.CORNER.lib`` in the shift mode. Every other file of
+Table 1 keeps its name.
+
+=====  ======================  ============================
+Mode   Earlier release         This release
+=====  ======================  ============================
+func   ``orc_top_CORNER.lib``  ``orc_top.func.CORNER.lib``
+shift  none                    ``orc_top.shift.CORNER.lib``
+=====  ======================  ============================
+
+9 Known limitations
 ===================
 
-- A tile answers a seed operation sent straight after a seed record with
-  a false no-seed record. The top never sends one (interface section
-  6.2), and the testbench asserts the rule at every tile port in every
-  run. The tile is unchanged in this release.
 - The label field of each slot in the tiles' leaf banks is written and
   never read. Mutants that corrupt it survive at the tile level.
 - Mutants that survive the testbench are listed with their cause in
@@ -209,7 +349,7 @@ shift from one test clock or from two.
 - Density rules were not run at either level. The chip's fill must meet
   them over the block.
 - The top's DRC and LVS in sign-off treat the tiles and SRAMs as black
-  boxes. The tile passed both at its own level, and the SRAMs are the
-  kit's.
+  boxes. The tile's own sign-off runs both, and passed them on the tile
+  of this release. The SRAMs are the kit's.
 - The tiles' ``sts_count`` and ``sts_full`` outputs are left unconnected
   at the top, which keeps its own fill count of each tile.
