@@ -76,6 +76,10 @@ tb/README.rst:
   (R23). The top never sends one, the interface now forbids it, and the
   port monitor fails a run in which it happens. Its rule has not been
   seen to fail on a faulty design.
+- The port monitor's new check of the answer to a seed sent straight
+  after a seed record runs in no sign-off run, since the top never sends
+  that sequence and the tile's own bench has no monitor. It was run only
+  in a scratch bench with the monitor bound into the tile bench.
 - The port monitor of 1.1 no longer flags a sequencer that asks for the
   next seed before the last one is expanded. The bench's own checks
   still fail 10 of 12 runs with that fault.
