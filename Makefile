@@ -53,6 +53,9 @@ TILE_LATE_ENV = $(TILE_ENV) FAST_LIBS="$(TILE_FAST_LIBS)" REPORT_DIR=$(TILE_DIR)
 TILE_CTS_CLUSTER_SIZE ?= 8
 TILE_CTS_BUF_DISTANCE ?= 600
 TILE_CTS_MAX_SKEW     ?= 0.10
+TILE_CTS_TCL          ?= $(FLOW_DIR)/tile_cts.tcl
+TILE_CTS_EXTRA        ?=
+TILE_CTS_ENV          ?=
 
 TILE_SETUP_MARGIN     ?= 0.10
 TILE_HOLD_MARGIN      ?= 0.10
@@ -132,13 +135,19 @@ synth-top:
 
 $(TOP_DIR)/synth.v: synth-top ;
 
+# TILE_OUTLINE names an earlier floorplan whose die and core the tile keeps
+# in place of the sized outline.
+TILE_OUTLINE ?=
+
 floorplan-tile: synth-tile
 	$(call stage,$(TILE_DIR),floorplan,$(TILE_DIR)/synth.v $(TILE_SETUP) $(FLOW_DIR)/tile_size.py \
-	  $(FLOW_DIR)/tile_floorplan.tcl $(FLOW_DIR)/tile_macros.py,,\
+	  $(FLOW_DIR)/tile_floorplan.tcl $(FLOW_DIR)/tile_macros.py \
+	  $(if $(TILE_OUTLINE),$(FLOW_DIR)/tile_outline.py $(TILE_OUTLINE)),,\
 	  $(TILE_DIR)/1_floorplan.def,\
 	  export $(TILE_ENV) NETLIST=$(TILE_DIR)/synth.v SIZE_TCL=$(TILE_DIR)/floorplan_size.tcl \
 	    SIZE_REPORT=$(TILE_DIR)/reports/floorplan_size.rpt && \
 	  $(OPENROAD_PY) $(FLOW_DIR)/tile_size.py && \
+	  $(if $(TILE_OUTLINE),OUTLINE_DEF=$(TILE_OUTLINE) python3 $(FLOW_DIR)/tile_outline.py &&) \
 	  OUT_DEF=$(TILE_DIR)/1_0_outline.def $(PNR_RUN) $(FLOW_DIR)/tile_floorplan.tcl && \
 	  IN_DEF=$(TILE_DIR)/1_0_outline.def OUT_DEF=$(TILE_DIR)/1_floorplan.def $(OPENROAD_PY) $(FLOW_DIR)/tile_macros.py)
 	@cat $(TILE_DIR)/reports/floorplan_size.rpt
@@ -191,13 +200,13 @@ check-floorplan-tile: place-tile
 	  $(OPENROAD_PY) scripts/check_floorplan.py
 
 cts-tile: place-tile
-	$(call stage,$(TILE_DIR),cts,$(TILE_DIR)/7_place.def $(TILE_SETUP) $(FLOW_DIR)/tile_cts.tcl,\
+	$(call stage,$(TILE_DIR),cts,$(TILE_DIR)/7_place.def $(TILE_SETUP) $(TILE_CTS_TCL) $(TILE_CTS_EXTRA),\
 	  $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_BUF_DISTANCE) $(TILE_CTS_MAX_SKEW),\
 	  $(TILE_DIR)/8_cts.odb,\
 	  $(TILE_ENV) REPORT_DIR=$(TILE_DIR)/reports IN_DEF=$(TILE_DIR)/7_place.def \
 	  OUT_DEF=$(TILE_DIR)/8_cts.def OUT_ODB=$(TILE_DIR)/8_cts.odb \
 	  CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) CTS_BUF_DISTANCE=$(TILE_CTS_BUF_DISTANCE) \
-	  CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) $(PNR_RUN) $(FLOW_DIR)/tile_cts.tcl)
+	  CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) $(TILE_CTS_ENV) $(PNR_RUN) $(TILE_CTS_TCL))
 	@cat $(TILE_DIR)/reports/cts.wns.rpt $(TILE_DIR)/reports/cts.banks.rpt
 
 repair-tile: cts-tile
@@ -337,3 +346,8 @@ include eco/seed.mk
 # Hand-off views
 # ----------------------------------------------------------------------------
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# 125 MHz grade
+# ----------------------------------------------------------------------------
+include flow/grade.mk

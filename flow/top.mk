@@ -34,6 +34,9 @@ TOP_IMAGE_WIDTH   ?= 1400
 TOP_CTS_CLUSTER_SIZE  ?= 8
 TOP_CTS_BUF_DISTANCE  ?= 160
 TOP_CTS_ROOT_BUFFER   ?= sg13g2_buf_16
+TOP_CTS_TCL           ?= flow/top/cts.tcl
+TOP_CTS_EXTRA         ?=
+TOP_CTS_ENV           ?=
 
 # Repair after the tree; hold keeps a margin for the SRAM inputs
 TOP_SETUP_MARGIN      ?= 0.05
@@ -87,7 +90,7 @@ TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
           HOLD_MARGIN=$(TOP_HOLD_MARGIN) TIE_SEPARATION=$(TOP_TIE_SEPARATION) GR_ADJUST_METAL2=$(TOP_GR_ADJUST_METAL2) \
           GR_ADJUST_METAL3=$(TOP_GR_ADJUST_METAL3) GR_ADJUST_UPPER=$(TOP_GR_ADJUST_UPPER) \
           DIODE_CELL=$(TOP_DIODE_CELL) ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
-          FILL_CELLS="$(TOP_FILL_CELLS)"
+          FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_DIR=flow $(TOP_CTS_ENV)
 
 # ----------------------------------------------------------------------------
 # Layouts of the cells
@@ -186,11 +189,11 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
 
 $(TOP_BUILD)/cts.key: top-key-force $(TOP_BUILD)/place.odb $(TOP_SDC)
 	$(call top_key,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
-	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/cts.tcl,$(TOP_CTS_CLUSTER_SIZE) \
-	  $(TOP_CTS_BUF_DISTANCE) $(TOP_CTS_ROOT_BUFFER))
+	  $(KIT_SETTINGS) flow/top/load.tcl $(TOP_CTS_TCL) $(TOP_CTS_EXTRA),$(TOP_CTS_CLUSTER_SIZE) \
+	  $(TOP_CTS_BUF_DISTANCE) $(TOP_CTS_ROOT_BUFFER)$(if $(TOP_CTS_ENV), $(TOP_CTS_ENV)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
-	$(call top_run,flow/top/cts.tcl,cts)
+	$(call top_run,$(TOP_CTS_TCL),cts)
 
 $(TOP_BUILD)/repair.key: top-key-force $(TOP_BUILD)/cts.odb
 	$(call top_key,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
