@@ -52,7 +52,7 @@ GRADE_TOP_SETTINGS  = $(GRADE_SETTINGS) TOP_BUILD=$(GRADE_TOP_DIR) TILE_BUILD=$(
                       TOP_SDC=$(GRADE_TOP_SDC) TOP_SYNTH_SDC=$(GRADE_TOP_SDC) \
                       TILE_SDC=$(GRADE_TILE_SDC) TILE_RTL="$(SEED_TILE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
                       TOP_CTS_TCL=flow/top/cts_125.tcl TOP_CTS_EXTRA=$(FLOW_DIR)/reset_tree.tcl \
-                      TOP_CTS_ENV='$(GRADE_TOP_CTS_ENV)'
+                      TOP_CTS_ENV='$(GRADE_TOP_CTS_ENV)' TOP_LIMITS_LAST=1
 
 .PHONY: grade-tile grade-top grade-place-tile grade-place-top grade
 

@@ -178,6 +178,16 @@ proc reset_tree_build {sync_flop prefix leaf_cell branch_cell root_cell fanout} 
   $inst setPlacementStatus PLACED
   incr added
 
+  # Later repairs would size the tree down and chain its nets again, so its
+  # cells and nets are kept as built.
+  $root setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+
   puts [format "reset tree %s: %d sinks, %d buffers removed, %d added, %d levels below the root" \
     [$root getName] [llength $sinks] [llength $old_buffers] $added $level]
   return [list [$root getName] [llength $sinks] [llength $old_buffers] $added [expr {$level + 1}]]

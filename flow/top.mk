@@ -41,6 +41,7 @@ TOP_CTS_ENV           ?=
 # Repair after the tree; hold keeps a margin for the SRAM inputs
 TOP_SETUP_MARGIN      ?= 0.05
 TOP_HOLD_MARGIN       ?= 0.1
+TOP_LIMITS_LAST       ?=
 TOP_TIE_SEPARATION    ?= 2
 
 # Routing: capacity kept back on each layer at global route
@@ -90,7 +91,7 @@ TOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
           HOLD_MARGIN=$(TOP_HOLD_MARGIN) TIE_SEPARATION=$(TOP_TIE_SEPARATION) GR_ADJUST_METAL2=$(TOP_GR_ADJUST_METAL2) \
           GR_ADJUST_METAL3=$(TOP_GR_ADJUST_METAL3) GR_ADJUST_UPPER=$(TOP_GR_ADJUST_UPPER) \
           DIODE_CELL=$(TOP_DIODE_CELL) ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
-          FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_DIR=flow $(TOP_CTS_ENV)
+          FILL_CELLS="$(TOP_FILL_CELLS)" FLOW_DIR=flow LIMITS_LAST=$(TOP_LIMITS_LAST) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_CTS_ENV)
 
 # ----------------------------------------------------------------------------
 # Layouts of the cells
@@ -237,14 +238,30 @@ $(TOP_BUILD)/repair_routed.key: top-key-force $(TOP_BUILD)/route.odb $(TOP_BUILD
 	  $(TOP_BUILD)/extraction_fast.rules $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
 	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair_routed.tcl,$(TOP_SETUP_MARGIN) \
 	  $(TOP_HOLD_MARGIN) $(TOP_GR_ADJUST_METAL2) $(TOP_GR_ADJUST_METAL3) $(TOP_GR_ADJUST_UPPER) \
-	  $(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN))
+	  $(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN)$(if $(TOP_LIMITS_LAST), limits-last))
 
 $(TOP_BUILD)/repair_routed.odb: $(TOP_BUILD)/repair_routed.key
 	$(call top_run,flow/top/repair_routed.tcl,repair_routed)
 	@grep -h "^routed repair:" $(TOP_BUILD)/logs/repair_routed.log
 
-$(TOP_BUILD)/final.key: top-key-force $(TOP_BUILD)/repair_routed.odb
+# A second routed repair, where the limits are repaired last, mends what the
+# first one's rerouting leaves.
+$(TOP_BUILD)/repair_routed_2.key: top-key-force $(TOP_BUILD)/repair_routed.odb
 	$(call top_key,$(TOP_BUILD)/repair_routed.odb $(TOP_BUILD)/extraction_slow.rules \
+	  $(TOP_BUILD)/extraction_fast.rules $(TOP_SDC) $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) \
+	  $(KIT_SETTINGS) flow/top/load.tcl flow/top/repair_routed.tcl,$(TOP_SETUP_MARGIN) \
+	  $(TOP_HOLD_MARGIN) $(TOP_GR_ADJUST_METAL2) $(TOP_GR_ADJUST_METAL3) $(TOP_GR_ADJUST_UPPER) \
+	  $(TOP_DIODE_CELL) $(TOP_ANTENNA_MARGIN) limits-last)
+
+$(TOP_BUILD)/repair_routed_2.odb: private TOP_ENV += ROUTED_FROM=repair_routed ROUTED_TO=repair_routed_2 ROUTED_TAG=routed_2
+$(TOP_BUILD)/repair_routed_2.odb: $(TOP_BUILD)/repair_routed_2.key
+	$(call top_run,flow/top/repair_routed.tcl,repair_routed_2)
+	@grep -h "^routed repair:" $(TOP_BUILD)/logs/repair_routed_2.log
+
+TOP_FINAL_FROM := $(if $(TOP_LIMITS_LAST),repair_routed_2,repair_routed)
+
+$(TOP_BUILD)/final.key: top-key-force $(TOP_BUILD)/$(TOP_FINAL_FROM).odb
+	$(call top_key,$(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_BUILD)/extraction_slow.rules \
 	  $(TOP_BUILD)/extraction_fast.rules $(TOP_BUILD)/extraction_typ.rules $(TOP_SDC) \
 	  $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(KIT_SETTINGS) flow/top/load.tcl flow/top/final.tcl,$(TOP_FILL_CELLS))
 

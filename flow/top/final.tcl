@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 read_timing_libraries
-read_db $::env(TOP_BUILD)/repair_routed.odb
+read_db $::env(TOP_BUILD)/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "repair_routed"}].odb
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -4,7 +4,12 @@
 
 source [file dirname [info script]]/load.tcl
 read_timing_libraries
-read_db $::env(TOP_BUILD)/route.odb
+
+# A second pass starts from the first one's database, under names of its own.
+set from [expr {[info exists ::env(ROUTED_FROM)] ? $::env(ROUTED_FROM) : "route"}]
+set to   [expr {[info exists ::env(ROUTED_TO)] ? $::env(ROUTED_TO) : "repair_routed"}]
+set tag  [expr {[info exists ::env(ROUTED_TAG)] ? $::env(ROUTED_TAG) : "routed"}]
+read_db $::env(TOP_BUILD)/$from.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -21,10 +26,10 @@ set reports $::env(TOP_BUILD)/reports
 define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {
   extract_parasitics -ext_model_file $::env(TOP_BUILD)/extraction_$corner.rules
-  write_spef $::env(TOP_BUILD)/routed_$corner.spef
+  write_spef $::env(TOP_BUILD)/${tag}_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/routed_$corner.spef
+  read_spef -corner $corner $::env(TOP_BUILD)/${tag}_$corner.spef
 }
 
 set setup [sta::worst_slack -max]
@@ -34,7 +39,7 @@ with_output_to_variable limits {
 }
 set broken [expr {[string trim $limits] ne ""}]
 
-set summary [open $reports/routed_slack.rpt w]
+set summary [open $reports/${tag}_slack.rpt w]
 puts $summary [format "setup worst %.3f margin %.3f" $setup $::env(SETUP_MARGIN)]
 puts $summary [format "hold  worst %.3f margin %.3f" $hold $::env(HOLD_MARGIN)]
 foreach corner {slow fast} {
@@ -42,9 +47,9 @@ foreach corner {slow fast} {
 }
 puts $summary "limits [expr {$broken ? {broken} : {met}}]"
 close $summary
-report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 > $reports/routed_setup.rpt
-report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $reports/routed_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_limits.rpt
+report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 > $reports/${tag}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $reports/${tag}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_limits.rpt
 
 # ----------------------------------------------------------------------------
 # Nothing to repair
@@ -52,9 +57,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # The routed database is copied as it is, since extraction has already
 # changed the one in this session.
 if {$setup >= $::env(SETUP_MARGIN) && $hold >= $::env(HOLD_MARGIN) && !$broken} {
-  puts "routed repair: margins met, route.odb kept"
-  file copy -force $::env(TOP_BUILD)/route.odb $::env(TOP_BUILD)/repair_routed.odb
-  file copy -force $::env(TOP_BUILD)/route.def $::env(TOP_BUILD)/repair_routed.def
+  puts "routed repair: margins met, $from.odb kept"
+  file copy -force $::env(TOP_BUILD)/$from.odb $::env(TOP_BUILD)/$to.odb
+  file copy -force $::env(TOP_BUILD)/$from.def $::env(TOP_BUILD)/$to.def
   exit
 }
 
@@ -85,6 +90,15 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+# Setup repair can leave a small buffer on a long routed wire. Where the
+# constraints bound transition below the library's tables, the limits are
+# repaired once more behind it.
+if {[info exists ::env(LIMITS_LAST)] && $::env(LIMITS_LAST)} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -130,25 +144,25 @@ dict for {name net} $nets {
 }
 puts "routed repair: [llength $changed] cells changed, [dict size $nets] nets touched,\
   $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $reports/routed_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/routed_drc.rpt \
+detailed_route -output_drc $reports/${tag}_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
-set violations [check_antennas -report_file $reports/routed_antenna.rpt]
+set violations [check_antennas -report_file $reports/${tag}_antenna.rpt]
 puts "routed repair: $violations antenna violations"
 if {$violations > 0} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
   detailed_placement
   check_placement
-  detailed_route -output_drc $reports/routed_drc.rpt \
+  detailed_route -output_drc $reports/${tag}_drc.rpt \
     -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
-  set violations [check_antennas -report_file $reports/routed_antenna.rpt]
+  set violations [check_antennas -report_file $reports/${tag}_antenna.rpt]
   puts "routed repair: $violations antenna violations after their repair"
 }
 
-write_def $::env(TOP_BUILD)/repair_routed.def
-write_db $::env(TOP_BUILD)/repair_routed.odb
+write_def $::env(TOP_BUILD)/$to.def
+write_db $::env(TOP_BUILD)/$to.odb
