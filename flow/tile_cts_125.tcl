@@ -5,6 +5,38 @@
 source $::env(FLOW_DIR)/tile_setup.tcl
 source $::env(FLOW_DIR)/reset_tree.tcl
 
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+# The chains end on a flop whose output can also serve logic or another
+# port, so every output whose net is not a buffer's alone gets a buffer of
+# its own beside the pin, which later repairs keep.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set port_buffers 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT"} continue
+  set net [$term getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] \
+        && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+    continue
+  }
+  set name port_buffer_$port_buffers
+  set inst [odb::dbInst_create $block $port_master $name]
+  set port_net [odb::dbNet_create $block $name]
+  $term disconnect
+  $term connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $port_net
+  set box [$term getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr port_buffers
+}
+puts "port buffers: $port_buffers added"
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -189,6 +189,30 @@ seed-bench: seed-src
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Own checks on the 125 MHz grade
+# ----------------------------------------------------------------------------
+# The same checks on the grade's layouts and sign-off reports, with its own
+# constraints and floorplans, its SRAMs and tiles against the release 1.1
+# layouts, and the patched sources of release 1.1. The grade starts at the
+# density of the kit-update build or below.
+GRADE_CHECKS_BUILD ?= build/checks/g125
+
+.PHONY: checks-grade
+
+checks-grade:
+	@$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
+	  ECO_CHECKS_TILE=build/g125/orc_tile ECO_CHECKS_TOP=build/g125/orc_top \
+	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_125/report.json \
+	  ECO_CHECKS_TOP_REPORT=build/signoff/orc_top_125/report.json \
+	  ECO_CHECKS_TILE_START=build/eco_seed/orc_tile/final.def \
+	  ECO_CHECKS_TOP_START=build/eco_seed/orc_top/final.def \
+	  ECO_CHECKS_SRC=build/eco_seed/src \
+	  FLAT_MODES="func:constraints/orc_top_125.func.sdc shift:constraints/orc_top_125.shift.sdc" \
+	  TARGETS_TOP_FLOORPLAN=build/g125/orc_top/floorplan.def \
+	  TARGETS_TILE_FLOORPLAN=build/g125/orc_tile/1_floorplan.def \
+	  TARGETS_UTILIZATION="55.5 50 56"
+
+# ----------------------------------------------------------------------------
 # Macros of the ECO layouts against the frozen ones
 # ----------------------------------------------------------------------------
 # A tile holds four SRAMs, the top four SRAMs and the four tiles.

@@ -26,6 +26,11 @@ HOLD_PATTERN = re.compile(r"^hold\d+$")
 env = os.environ
 failed = []
 
+# A grade in the same outline starts at a density of its own.
+if env.get("TARGETS_UTILIZATION"):
+    UTILIZATION_TARGET, low, high = (float(value) for value in env["TARGETS_UTILIZATION"].split())
+    UTILIZATION_BAND = (low, high)
+
 
 def result(target, item, figure, bound, passed):
     print("%-15s %-18s %-12s %-30s %s" % (target, item, figure, bound, "pass" if passed else "FAIL"))
@@ -108,7 +113,7 @@ try:
     srams = len(top_srams) + len(tiles) * len(tile_srams)
     utilization = 100.0 * used / (core_w * core_h)
     result("utilization", "top core", "%.1f %%" % utilization,
-           "%.0f %%, held to %.0f to %.0f %%" % (UTILIZATION_TARGET, *UTILIZATION_BAND),
+           "%.1f %%, held to %.0f to %.0f %%" % (UTILIZATION_TARGET, *UTILIZATION_BAND),
            UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1] and srams == SRAMS)
     note("core %.2f x %.2f um, top cells %.0f um2, top SRAMs %.0f um2 (%d), "
          "tile cells %.0f um2, tile SRAMs %.0f um2 (%d), %d tiles, %d SRAMs in all"
