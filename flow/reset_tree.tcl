@@ -139,7 +139,7 @@ proc reset_tree_build {sync_flop prefix leaf_cell branch_cell root_cell fanout} 
     foreach group [reset_tree_split $items $fanout] {
       set name ${prefix}_${level}_${index}
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${prefix}_net_${level}_${index}]
       [$inst findITerm X] connect $net
       set sum_x 0
       set sum_y 0
@@ -167,7 +167,7 @@ proc reset_tree_build {sync_flop prefix leaf_cell branch_cell root_cell fanout} 
   }
   set name ${prefix}_root
   set inst [odb::dbInst_create $block [$db findMaster $root_cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${prefix}_net_root]
   [$inst findITerm A] connect $root
   [$inst findITerm X] connect $net
   foreach item $items {
@@ -179,7 +179,8 @@ proc reset_tree_build {sync_flop prefix leaf_cell branch_cell root_cell fanout} 
   incr added
 
   # Later repairs would size the tree down and chain its nets again, so its
-  # cells and nets are kept as built.
+  # cells and nets are kept as built. Nets and cells take distinct names, as
+  # a netlist cannot give one name to both.
   $root setDoNotTouch 1
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_* [$inst getName]]} {

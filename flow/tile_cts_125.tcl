@@ -24,7 +24,7 @@ foreach term [$block getBTerms] {
   }
   set name port_buffer_$port_buffers
   set inst [odb::dbInst_create $block $port_master $name]
-  set port_net [odb::dbNet_create $block $name]
+  set port_net [odb::dbNet_create $block port_net_$port_buffers]
   $term disconnect
   $term connect $port_net
   [$inst findITerm A] connect $net
