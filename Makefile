@@ -304,7 +304,7 @@ clean-tile:
 # ----------------------------------------------------------------------------
 # Constraints and taps of each level, on the placed tile and on the top's
 # netlist.
-.PHONY: early-tile early-top
+.PHONY: early-tile early-top early-tile-125
 
 early-tile: place-tile
 	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/7_place.def
@@ -312,12 +312,15 @@ early-tile: place-tile
 early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
 
+early-tile-125: grade-place-tile
+	signoff run signoff/$(TILE)_125.toml --early $(BUILD)/g125/$(TILE)/7_place.def --out $(BUILD)/signoff/early_$(TILE)_125
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
 
-ci: check-floorplan-tile equiv-tile early-tile early-top
+ci: check-floorplan-tile equiv-tile early-tile early-top early-tile-125
 
 # ----------------------------------------------------------------------------
 # Top level
