@@ -199,7 +199,7 @@ GRADE_CHECKS_BUILD ?= build/checks/g125
 
 .PHONY: checks-grade
 
-checks-grade:
+checks-grade: gate-reset-125
 	@$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
 	  ECO_CHECKS_TILE=build/g125/orc_tile ECO_CHECKS_TOP=build/g125/orc_top \
 	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_125/report.json \
@@ -211,6 +211,33 @@ checks-grade:
 	  TARGETS_TOP_FLOORPLAN=build/g125/orc_top/floorplan.def \
 	  TARGETS_TILE_FLOORPLAN=build/g125/orc_tile/1_floorplan.def \
 	  TARGETS_UTILIZATION="55.5 50 56"
+
+# Reset run of the grade's netlists in the four-state simulator, with the
+# kit's cell models, which stands in for sign-off's netlist runs of
+# +test=reset_transfer (signoff/pending). The case ties the test-mode input
+# of the tile's reset mux high in a copy of its netlist, and must fail.
+GATE_RESET_CHECKS := tile_synth:designs/orc_tile_125.json:build/eco_seed/src/rtl/orc_tile.sv:build/g125/orc_tile/synth.v \
+                     tile_final:designs/orc_tile_125.json:build/eco_seed/src/rtl/orc_tile.sv:build/g125/orc_tile/final.v \
+                     top_synth:designs/orc_top_125.json:build/eco_seed/src/rtl/orc_top.sv:build/g125/orc_top/synth.v \
+                     top_final:designs/orc_top_125.json:build/eco_seed/src/rtl/orc_top.sv:build/g125/orc_top/final.v
+
+.PHONY: gate-reset-125 gate-reset-cases
+
+gate-reset-125: seed-src
+	@status=0; \
+	for check in $(GATE_RESET_CHECKS); do \
+	  IFS=: read -r name design replaced netlist <<< "$$check"; \
+	  FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/gate_reset.sh $(GRADE_CHECKS_BUILD)/gate_reset $$name pass \
+	    $$design $$replaced $$netlist || status=1; \
+	done; \
+	exit $$status
+
+gate-reset-cases: seed-src
+	@mkdir -p $(CHECKS_BUILD)/gate_reset
+	@python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count('.A1(rst_n)') == 1, 'no single test-mode reset input'; open(sys.argv[2], 'w').write(text.replace('.A1(rst_n)', \".A1(1'b1)\"))" \
+	  build/g125/orc_tile/synth.v $(CHECKS_BUILD)/gate_reset/tile_no_test_reset.v
+	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/gate_reset.sh $(CHECKS_BUILD)/gate_reset tile_no_test_reset fail \
+	  designs/orc_tile_125.json build/eco_seed/src/rtl/orc_tile.sv $(CHECKS_BUILD)/gate_reset/tile_no_test_reset.v
 
 # ----------------------------------------------------------------------------
 # Macros of the ECO layouts against the frozen ones
