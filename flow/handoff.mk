@@ -22,6 +22,17 @@ HANDOFF_TILE_BUILD ?= $(SEED_TILE_DIR)
 HANDOFF_TOP_BUILD  ?= $(SEED_TOP_DIR)
 HANDOFF_ECO        ?= seed-tile seed-top
 
+# Constraints of each level, as constraints/NAME.MODE.sdc
+HANDOFF_TILE_CONSTRAINTS ?= $(TILE)
+HANDOFF_TOP_CONSTRAINTS  ?= $(TOP)
+
+# A build laid out from synthesis has no list of changed instances. The tile
+# models per mode and corner are written only where asked for.
+HANDOFF_WITH_CHANGES     ?= yes
+HANDOFF_WITH_TILE_MODELS ?= no
+HANDOFF_TILE_CHANGES      = $(if $(filter yes,$(HANDOFF_WITH_CHANGES)),$(HANDOFF_TILE_BUILD)/changes.tsv)
+HANDOFF_TOP_CHANGES       = $(if $(filter yes,$(HANDOFF_WITH_CHANGES)),$(HANDOFF_TOP_BUILD)/changes.tsv)
+
 # Sign-off's runs of the same two levels, whose slacks the hand-off files
 # must give again within the tolerance.
 HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco_seed/report.json
@@ -29,8 +40,8 @@ HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco_seed/report.json
 HANDOFF_TOLERANCE_PS ?= 3
 
 .PHONY: handoff handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
-        handoff-sdc-top handoff-views-top handoff-files-tile handoff-files-top \
-        handoff-timing-tile handoff-timing-top handoff-manifest
+        handoff-sdc-top handoff-views-top handoff-models-tile handoff-files-tile handoff-files-top \
+        handoff-timing-tile handoff-timing-top handoff-manifest handoff-125
 
 handoff-eco: $(HANDOFF_ECO)
 	@[ -n "$(HANDOFF_TILE_BUILD)" ] && [ -n "$(HANDOFF_TOP_BUILD)" ] || \
@@ -121,7 +132,7 @@ handoff-parasitics-top: handoff-eco
 handoff-sdc-tile: handoff-parasitics-tile
 	$(call stage,$(HANDOFF_WORK),sdc_tile,$(HANDOFF_TILE_BUILD)/final.odb $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_LEFS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_LIBS_$(corner))) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(HANDOFF_TILE_CONSTRAINTS).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
 	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
 	  $(lastword $(HANDOFF_TILE_SDCS)),\
@@ -129,10 +140,11 @@ handoff-sdc-tile: handoff-parasitics-tile
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	      raw=$(HANDOFF_WORK)/sdc/$(TILE).$$mode.$$corner && \
-	      $(HANDOFF_TILE_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=constraints/$(TILE).$$mode.sdc \
+	      project=constraints/$(HANDOFF_TILE_CONSTRAINTS).$$mode.sdc && \
+	      $(HANDOFF_TILE_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=$$project \
 	        HANDOFF_RAW_SDC=$$raw.raw.sdc HANDOFF_ARRIVALS=$$raw.arrivals.tsv \
 	        $(PNR_RUN) flow/handoff/sdc.tcl && \
-	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv constraints/$(TILE).$$mode.sdc \
+	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv $$project \
 	        $(HANDOFF_TILE_DIR)/$(TILE).$$mode.$$corner.sdc || exit 1; \
 	    done; \
 	  done)
@@ -140,7 +152,7 @@ handoff-sdc-tile: handoff-parasitics-tile
 handoff-sdc-top: handoff-parasitics-top
 	$(call stage,$(HANDOFF_WORK),sdc_top,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(HANDOFF_TOP_CONSTRAINTS).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/sdc.tcl flow/handoff/sdc.py,\
 	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
 	  $(lastword $(HANDOFF_TOP_SDCS)),\
@@ -148,10 +160,11 @@ handoff-sdc-top: handoff-parasitics-top
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	      raw=$(HANDOFF_WORK)/sdc/$(TOP).$$mode.$$corner && \
-	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=constraints/$(TOP).$$mode.sdc \
+	      project=constraints/$(HANDOFF_TOP_CONSTRAINTS).$$mode.sdc && \
+	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_PROJECT_SDC=$$project \
 	        HANDOFF_RAW_SDC=$$raw.raw.sdc HANDOFF_ARRIVALS=$$raw.arrivals.tsv \
 	        $(PNR_RUN) flow/handoff/sdc.tcl && \
-	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv constraints/$(TOP).$$mode.sdc \
+	      python3 flow/handoff/sdc.py $$raw.raw.sdc $$raw.arrivals.tsv $$project \
 	        $(HANDOFF_TOP_DIR)/$(TOP).$$mode.$$corner.sdc || exit 1; \
 	    done; \
 	  done)
@@ -169,14 +182,14 @@ HANDOFF_TOP_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 handoff-views-top: handoff-parasitics-top
 	$(call stage,$(HANDOFF_WORK),views_top,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.v \
 	  $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LIBS_$(corner))) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(HANDOFF_TOP_CONSTRAINTS).$(mode).sdc) \
 	  flow/handoff/load.tcl flow/handoff/views.tcl flow/handoff/views.py,\
 	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/reports/views_top.rpt,\
 	  mkdir -p $(HANDOFF_WORK)/views && \
 	  for mode in $(HANDOFF_MODES); do \
 	    sdc=$(HANDOFF_WORK)/views/$(TOP).$$mode.sdc && \
-	    grep -v '^set_driving_cell' constraints/$(TOP).$$mode.sdc > $$sdc || exit 1; \
+	    grep -v '^set_driving_cell' constraints/$(HANDOFF_TOP_CONSTRAINTS).$$mode.sdc > $$sdc || exit 1; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	      lef=$$( [ $$mode.$$corner != func.slow ] || echo $(HANDOFF_TOP_DIR)/$(TOP).lef ); \
 	      $(HANDOFF_TOP_ENV) HANDOFF_CORNERS=$$corner HANDOFF_VIEWS_SDC=$$sdc \
@@ -189,21 +202,53 @@ handoff-views-top: handoff-parasitics-top
 	@tail -1 $(HANDOFF_WORK)/reports/views_top.rpt
 
 # ----------------------------------------------------------------------------
+# Timing models of the tile
+# ----------------------------------------------------------------------------
+# Written as the top's are, one mode and corner a session, where
+# HANDOFF_WITH_TILE_MODELS asks for them. The abstract stays the build's own.
+HANDOFF_TILE_MODELS := $(if $(filter yes,$(HANDOFF_WITH_TILE_MODELS)),\
+                         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                           $(HANDOFF_TILE_DIR)/$(TILE).$(mode).$(corner).lib)))
+
+handoff-models-tile: handoff-parasitics-tile
+	$(call stage,$(HANDOFF_WORK),models_tile,$(HANDOFF_TILE_BUILD)/final.odb $(HANDOFF_TILE_BUILD)/final.v \
+	  $(HANDOFF_TILE_BUILD)/$(TILE).lef $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_LIBS_$(corner))) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(HANDOFF_TILE_CONSTRAINTS).$(mode).sdc) \
+	  flow/handoff/load.tcl flow/handoff/views.tcl flow/handoff/views.py,\
+	  $(HANDOFF_MODES) $(HANDOFF_CORNERS),\
+	  $(HANDOFF_WORK)/reports/models_tile.rpt,\
+	  mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_TILE_DIR) && \
+	  for mode in $(HANDOFF_MODES); do \
+	    sdc=$(HANDOFF_WORK)/views/$(TILE).$$mode.sdc && \
+	    grep -v '^set_driving_cell' constraints/$(HANDOFF_TILE_CONSTRAINTS).$$mode.sdc > $$sdc || exit 1; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(HANDOFF_TILE_ENV) HANDOFF_CORNERS=$$corner HANDOFF_VIEWS_SDC=$$sdc \
+	        HANDOFF_LIBRARY=$(TILE)_$${mode}_$$corner HANDOFF_LIB=$(HANDOFF_TILE_DIR)/$(TILE).$$mode.$$corner.lib \
+	        HANDOFF_LEF= $(PNR_RUN) flow/handoff/views.tcl || exit 1; \
+	    done; \
+	  done && \
+	  python3 flow/handoff/views.py $(TILE) $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_BUILD)/$(TILE).lef \
+	    $(HANDOFF_WORK)/reports/models_tile.rpt $(HANDOFF_TILE_MODELS))
+	@tail -1 $(HANDOFF_WORK)/reports/models_tile.rpt
+
+# ----------------------------------------------------------------------------
 # Layouts, netlists and lists of changed instances
 # ----------------------------------------------------------------------------
 # The GDS of each level is handed over as it is once it is seen to hold
 # every macro's own layout: the SRAMs in the tile, the handed-off tile and
-# the top's SRAMs in the top. Each level's list of changed instances is the
-# build's own, against the build of the earlier hand-off.
+# the top's SRAMs in the top. Each level's list of changed instances, where
+# the build has one, is the build's own, against the build of the earlier
+# hand-off.
 HANDOFF_TILE_SOURCES := $(foreach sram,$(TILE_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
 HANDOFF_TOP_SOURCES  := $(HANDOFF_TILE_BUILD)/final.gds $(foreach sram,$(TOP_BANKS),$(SRAM_DIR)/gds/$(sram).gds)
 HANDOFF_TILE_VIEWS   := $(HANDOFF_TILE_BUILD)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_BUILD)/$(TILE)_$(corner).lib)
 
 handoff-files-tile: handoff-eco
 	$(call stage,$(HANDOFF_WORK),files_tile,$(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_BUILD)/final.def \
-	  $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_BUILD)/changes.tsv $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
+	  $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
 	  flow/handoff/gds_check.py flow/handoff/views.py,,\
-	  $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv,\
+	  $(HANDOFF_TILE_DIR)/$(if $(HANDOFF_TILE_CHANGES),$(TILE).changes.tsv,$(TILE).v),\
 	  mkdir -p $(HANDOFF_TILE_DIR) && \
 	  HANDOFF_GDS=$(HANDOFF_TILE_BUILD)/final.gds HANDOFF_GDS_DEF=$(HANDOFF_TILE_BUILD)/final.def \
 	    HANDOFF_GDS_SOURCES="$(HANDOFF_TILE_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
@@ -211,19 +256,19 @@ handoff-files-tile: handoff-eco
 	    $(HANDOFF_WORK)/reports/views_tile.rpt $(filter %.lib,$(HANDOFF_TILE_VIEWS)) && \
 	  cp $(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_DIR)/$(TILE).gds && \
 	  cp $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_DIR)/$(TILE).v && \
-	  cp $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_DIR)/ && \
-	  cp $(HANDOFF_TILE_BUILD)/changes.tsv $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv)
+	  cp $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_DIR)/ \
+	  $(if $(HANDOFF_TILE_CHANGES),&& cp $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv))
 
 handoff-files-top: handoff-eco
 	$(call stage,$(HANDOFF_WORK),files_top,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def \
-	  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/changes.tsv $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
-	  $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv,\
+	  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
+	  $(HANDOFF_TOP_DIR)/$(if $(HANDOFF_TOP_CHANGES),$(TOP).changes.tsv,$(TOP).v),\
 	  mkdir -p $(HANDOFF_TOP_DIR) && \
 	  HANDOFF_GDS=$(HANDOFF_TOP_BUILD)/final.gds HANDOFF_GDS_DEF=$(HANDOFF_TOP_BUILD)/final.def \
 	    HANDOFF_GDS_SOURCES="$(HANDOFF_TOP_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
 	  cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
-	  cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v && \
-	  cp $(HANDOFF_TOP_BUILD)/changes.tsv $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv)
+	  cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v \
+	  $(if $(HANDOFF_TOP_CHANGES),&& cp $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv))
 
 # ----------------------------------------------------------------------------
 # Timing with the hand-off files against sign-off
@@ -279,17 +324,17 @@ handoff-timing-top: handoff-sdc-top
 # ----------------------------------------------------------------------------
 # Size and SHA-256 of every hand-off file, with the commit and the state of
 # the tree that built them.
-HANDOFF_TILE_FILES := $(TILE).gds $(TILE).v $(TILE).lef $(TILE).changes.tsv \
+HANDOFF_TILE_FILES := $(TILE).gds $(TILE).v $(TILE).lef $(if $(HANDOFF_TILE_CHANGES),$(TILE).changes.tsv) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib $(TILE)_$(corner).spef) \
-                      $(notdir $(HANDOFF_TILE_SDCS))
-HANDOFF_TOP_FILES  := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).changes.tsv \
+                      $(notdir $(HANDOFF_TILE_MODELS) $(HANDOFF_TILE_SDCS))
+HANDOFF_TOP_FILES  := $(TOP).gds $(TOP).v $(TOP).lef $(if $(HANDOFF_TOP_CHANGES),$(TOP).changes.tsv) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) \
                       $(notdir $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SDCS))
 HANDOFF_FILES      := $(addprefix $(TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES))
 HANDOFF_TREE        = $(shell git rev-parse HEAD) $(shell git status --porcelain | sha256sum | cut -c1-16)
 
 handoff-manifest: handoff-files-tile handoff-files-top handoff-sdc-tile handoff-sdc-top handoff-views-top \
-                  handoff-timing-tile handoff-timing-top
+                  handoff-timing-tile handoff-timing-top $(if $(HANDOFF_TILE_MODELS),handoff-models-tile)
 	$(call stage,$(HANDOFF_WORK),manifest,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.py,\
 	  $(HANDOFF_TREE) $(HANDOFF_TILE_BUILD) $(HANDOFF_TOP_BUILD),\
 	  $(HANDOFF_DIR)/MANIFEST,\
@@ -297,4 +342,22 @@ handoff-manifest: handoff-files-tile handoff-files-top handoff-sdc-tile handoff-
 	    $(TILE)=$(HANDOFF_TILE_BUILD) $(TOP)=$(HANDOFF_TOP_BUILD) -- $(HANDOFF_FILES))
 	@head -6 $(HANDOFF_DIR)/MANIFEST
 
+# ----------------------------------------------------------------------------
+# 125 MHz grade
+# ----------------------------------------------------------------------------
+# The grade's set is written by the same stages into a folder of its own,
+# after the release set. Its layouts come from synthesis, so the set holds
+# no list of changed instances, and its tile also has a model per mode and
+# corner, as the top has.
+HANDOFF_125_SETTINGS = HANDOFF_DIR=$(BUILD)/handoff_125 HANDOFF_ECO="grade-tile grade-top" \
+                       HANDOFF_TILE_BUILD=$(GRADE_TILE_DIR) HANDOFF_TOP_BUILD=$(GRADE_TOP_DIR) \
+                       HANDOFF_TILE_REPORT=build/signoff/orc_tile_125/report.json \
+                       HANDOFF_TOP_REPORT=build/signoff/orc_top_125/report.json \
+                       HANDOFF_TILE_CONSTRAINTS=orc_tile_125 HANDOFF_TOP_CONSTRAINTS=orc_top_125 \
+                       HANDOFF_WITH_CHANGES=no HANDOFF_WITH_TILE_MODELS=yes
+
+handoff-125:
+	@$(MAKE) --no-print-directory handoff-manifest $(HANDOFF_125_SETTINGS)
+
 handoff: handoff-manifest
+	@$(MAKE) --no-print-directory handoff-125
