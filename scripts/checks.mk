@@ -291,10 +291,11 @@ macros-cases:
 # report), the own checks on the final netlists, the kit-update ECO of the
 # tile and then of the top with its banned-cell check, the ECO's sign-off,
 # the own checks on the ECO build, then the same for the seed ECO on the
-# kit-update build, and last the hand-off package of the seed build. Every
-# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS goes to
-# every sign-off run, with the release bars by default, which compare the
-# figures with runs/signoff.csv, so that file is written by runs of their own.
+# kit-update build and for the 125 MHz grade, and last the hand-off sets of
+# the seed build and of the grade. Every step runs, and the target fails if
+# any of them failed. SIGNOFF_FLAGS goes to every sign-off run, with the
+# release bars by default, which compare the figures with runs/signoff.csv,
+# so that file is written by runs of their own.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 
@@ -324,6 +325,11 @@ signoff:
 	signoff run signoff/orc_tile_eco_seed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/orc_top_eco_seed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-seed || status=1; \
+	$(MAKE) grade-tile || status=1; \
+	$(MAKE) grade-top || status=1; \
+	signoff run signoff/orc_tile_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-grade gate-reset-cases || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
