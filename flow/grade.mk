@@ -45,6 +45,13 @@ GRADE_TILE_SETTINGS = $(GRADE_SETTINGS) TILE_SDC=$(GRADE_TILE_SDC) TILE_RTL="$(S
                       TILE_CTS_EXTRA=$(FLOW_DIR)/reset_tree.tcl \
                       TILE_CTS_ENV='$(GRADE_TILE_CTS_ENV)'
 
+# The grade's band carries more wires through the gap between the frontier
+# banks, where the tile pin groups and the merge meet. With the 1.1 reserve
+# of 0.65 on Metal2 and 0.5 on Metal3, 28 gcell edges there ran over at
+# global route; at 0.5 and 0.4 none do.
+GRADE_TOP_GR_ADJUST_METAL2 := 0.5
+GRADE_TOP_GR_ADJUST_METAL3 := 0.4
+
 GRADE_TOP_CTS_ENV  = CTS_BUFFERS="$(GRADE_CTS_BUFFERS)" RESET_FANOUT=$(GRADE_RESET_FANOUT) \
                      RESET_LEAF_CELL=$(GRADE_RESET_LEAF) RESET_BRANCH_CELL=$(GRADE_RESET_BRANCH) \
                      RESET_ROOT_CELL=$(GRADE_RESET_ROOT)
@@ -53,7 +60,9 @@ GRADE_TOP_SETTINGS  = $(GRADE_SETTINGS) TOP_BUILD=$(GRADE_TOP_DIR) TILE_BUILD=$(
                       TOP_SDC=$(GRADE_TOP_SDC) TOP_SYNTH_SDC=$(GRADE_TOP_SDC) \
                       TILE_SDC=$(GRADE_TILE_SDC) TILE_RTL="$(SEED_TILE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
                       TOP_CTS_TCL=flow/top/cts_125.tcl TOP_CTS_EXTRA=$(FLOW_DIR)/reset_tree.tcl \
-                      TOP_CTS_ENV='$(GRADE_TOP_CTS_ENV)' TOP_LIMITS_LAST=1
+                      TOP_CTS_ENV='$(GRADE_TOP_CTS_ENV)' TOP_LIMITS_LAST=1 \
+                      TOP_GR_ADJUST_METAL2=$(GRADE_TOP_GR_ADJUST_METAL2) \
+                      TOP_GR_ADJUST_METAL3=$(GRADE_TOP_GR_ADJUST_METAL3)
 
 .PHONY: grade-tile grade-top grade-place-tile grade-place-top grade
 
