@@ -355,3 +355,61 @@ table gives the result.
      - The comment beside ``sd_drop`` states the encoding that it relies
        on. A change of ``tkind_t`` must revisit it.
      - review only
+
+4 Review of the 125 MHz grade
+=============================
+
+The plan of the grade was read once against its budgets, with the
+sign-off reports of release 1.1 and the kit's Liberty files. It found
+125 MHz within reach: the SRAM read sets a floor near 7.47 ns in the tile
+and 7.65 to 7.75 ns at the frontier banks, and the point stream one near
+7.33 ns. Table 4 lists its three findings with the run that covers each.
+Findings from the grade's own runs follow them.
+
+.. list-table:: Table 4. Findings of the grade review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - A 52% start and the 1.1 outline cannot both hold on the updated
+       kit. The 1.1 tile netlist fills 52.6% of the tile core and holds
+       53,061 um² of banned cells, whose cheapest legal replacements add
+       about 49,000 um² a tile, so a fresh tile would start near 55.7% and
+       the top near 55.4%.
+     - high
+     - The grade keeps the 1.1 outline, taken from the 1.1 floorplan, and
+       starts at the density that results (specification section 8.2).
+       The cell area of each level is bounded at that of the kit-update
+       build. Measured at the first floorplans, the grade starts at 53.5%
+       in the tile and 53.2% over the top's core, since a fresh synthesis
+       maps straight to legal cells.
+     - the grade's targets (``make checks-grade``) at the first
+       floorplans, the ``frozen`` check of ``orc_tile_125`` and
+       ``orc_top_125`` against the 1.1 layouts, and their
+       ``cell_area_um2`` goals
+   * - R27
+     - The tile-port budget copied as 6.96 ns leaves the tile 1.04 ns at
+       8.00 ns, and the worst port paths of the kit-update tile need
+       1.089 ns (``qry_point[11]``) and 1.156 ns (``bld_point[35]``).
+     - medium
+     - The tile's constraints and its sign-off configuration give the
+       outside 80% of the period as a share (6.40 ns), so the tile keeps
+       1.60 ns (specification section 9).
+     - sign-off of ``orc_tile_125`` and the grade's flat timing at
+       8.00 ns
+   * - R28
+     - An SRAM read budget of 8.00 - 0.26 - 6.86 x 1.05 = 0.54 ns leaves
+       out the setup of the capture flop (about 0.33 ns for a scan flop
+       at slow) and the derate of the clock, and 6.86 ns is the table's
+       corner at a 0.595 ns clock slew.
+     - low
+     - The budget counts the clock-to-data at the planned clock-pin
+       transition of 0.40 ns with the 5% derate, the capture setup and 5%
+       on both clock branches (specification section 9), and the
+       constraints bound the clock-pin transition at 0.40 ns.
+     - the slack by path group in run grade125-01-budget

@@ -10,14 +10,15 @@ holds four instances of the hardened search tile ``orc_tile`` and 20
 SRAMs. The ports, records and registers are specified in *Navarrete-ORC
 interface*, and the design in *Navarrete-ORC specification*.
 
-This is release 1.1. Its tile is a functional ECO of the kit-update tile
-of the earlier release (1.0), which corrects the tile's answer to a seed
-operation (section 8). The top keeps the netlist and layout of the earlier
-release and is timed and merged again with the new tile's views, so its
-outline, pins and power grid are those of the earlier release. Every
-figure below comes from the sign-off run of this release, record
-signoff-04-release-1-1 of commit ``7bdfb1c``, unless another run is
-named.
+This is release 1.2. It adds a 125 MHz grade of the block (section 9)
+and keeps the 115 MHz block of release 1.1 as it was. The tile of release
+1.1 is a functional ECO of the kit-update tile of release 1.0, which
+corrects the tile's answer to a seed operation (section 8). The top of
+1.1 keeps the netlist and layout of 1.0 and is timed and merged again with
+the new tile's views, so its outline, pins and power grid are those of
+1.0. Sections 1 to 8 describe the 115 MHz block, and their figures come
+from the sign-off run of release 1.1, record signoff-04-release-1-1 of
+commit ``7bdfb1c``, unless another run is named.
 
 1 Deliverables
 ==============
@@ -339,8 +340,90 @@ func   ``orc_top_CORNER.lib``  ``orc_top.func.CORNER.lib``
 shift  none                    ``orc_top.shift.CORNER.lib``
 =====  ======================  ============================
 
-9 Known limitations
+9 The 125 MHz grade
 ===================
+
+Release 1.2 adds a 125 MHz grade of the block for a faster product. It
+has the function, outline, pins, pin order and supplies of release 1.1
+and drops into the same chip floorplan, but it is a new layout of both
+levels from synthesis on the updated kit, with netlists, placement, clock
+trees and wiring of its own. ``make handoff`` writes its set into
+``build/handoff_125/`` beside the 1.1 set, with the files of Table 1
+under the same names, no changed-instance lists, and the tile's timing
+models also by mode and corner (``orc_tile/orc_tile.MODE.CORNER.lib``).
+Each level, timed with its hand-off files alone, gives sign-off's slacks
+within 0.53 ps at the tile and 2.79 ps at the top. The grade's figures
+come from its sign-off runs in record signoff-05-release-1-2.
+
+9.1 What differs
+----------------
+
+The core clock is 8.00 ns. Table 10 gives the clocks of the grade with
+the mean arrival of each at the block's registers, as the grade's
+hand-off constraint files give it.
+
+======  ==========  =====  ===========================
+Clock   Functional  Shift  Mean arrival, slow/typ/fast
+======  ==========  =====  ===========================
+clk     8.00 ns     40 ns  2.011 / 1.254 / 0.823 ns
+rp_clk  40 ns       40 ns  0.509 / 0.317 / 0.208 ns
+======  ==========  =====  ===========================
+
+The constraints of the grade bound every data net of the block to a
+transition of 1.20 ns, every clock net to 0.40 ns and every net to a
+fanout of 8, and its hand-off constraint files carry those limits. The
+chip's nets into the block's inputs must meet the same transition limits.
+The block takes 121.1 mW at the typical corner on the reference frame,
+against 112.9 mW for release 1.1, from sign-off's power check with each
+tile counted with its own run (23.4 mW). The timing models are new and
+must replace those of 1.1 wholesale, since no cell or net of the grade
+corresponds to one of 1.1.
+
+9.2 What stays
+--------------
+
+The outline (3,436.80 x 2,290.68 um), the ports, the pin shapes and
+their order, and the supply pins (the TopMetal2 straps of section 4) are
+those of release 1.1, which sign-off checks against the 1.1 layout at
+both levels. The function and every port of *Navarrete-ORC interface*
+are unchanged, with the RTL of release 1.1. ``rp_clk`` and scan shift
+stay at 40 ns, and the 20 scan chains keep their ports, their clocks and
+their lengths of section 7 (chain 1 of each tile now holds the 921st
+flop in place of chain 3), with the flops ordered by the new placement. The budgets outside the block stay in
+nanoseconds, because the neighbours' logic and the wires across the die
+do not get faster.
+
+9.3 Constraints for chip integration
+------------------------------------
+
+Table 11 gives the block's functional budgets in the grade. The minimum
+delay outside is 0 for every port, and the drivers and loads are those
+of section 6.
+
+===================  =====================================  ======  =============
+Ports                Direction                              Clock   Outside
+===================  =====================================  ======  =============
+``pt_*``             point stream, both ways                clk     5.65 ns
+``lb_*``             label stream, both ways                clk     3.9 ns
+``rp_*``             register port, both ways               rp_clk  16 ns
+``scan_*``           scan, shift mode                       either  16 ns
+===================  =====================================  ======  =============
+
+The chip's constraints for the grade are those of release 1.1 with the
+core clock at 8.00 ns and the transition limits above, and with the
+bound on ``rp_rdata`` of section 2.2 unchanged:
+
+.. code-block:: tcl
+
+   create_clock -name clk    -period 8.00 [get_ports clk]
+   create_clock -name rp_clk -period 40.0 [get_ports rp_clk]
+   set_clock_uncertainty -setup 0.26 [get_clocks {clk rp_clk}]
+   set_clock_uncertainty -hold  0.05 [get_clocks {clk rp_clk}]
+   set_max_transition 1.20 [current_design]
+   set_max_transition 0.40 -clock_path [all_clocks]
+
+10 Known limitations
+====================
 
 - The label field of each slot in the tiles' leaf banks is written and
   never read. Mutants that corrupt it survive at the tile level.

@@ -12,8 +12,11 @@ SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
 through the late kit update by an ECO. The ports, records, registers and
 resets seen from outside are specified in *Navarrete-ORC interface*, which
 this document cites by section. This edition describes
-release 1.1. Where release 1.0 behaved otherwise, the text names it as
-the earlier release.
+release 1.2. Where release 1.0 behaved otherwise, the text names it as
+the earlier release. Release 1.2 adds a 125 MHz grade (8.00 ns) of both
+levels, with the function, outline, pins and supplies of release 1.1,
+laid out afresh from synthesis on the updated kit. Where the grade
+differs, the text gives its figure beside that of the 115 MHz build.
 
 1 Design
 ========
@@ -382,12 +385,12 @@ before any logic (section 9).
 The two clocks are asynchronous to each other. Table 7 gives their
 periods in each mode.
 
-=========  ==============  ==============  ==================================
-Clock      func            shift           Drives
-=========  ==============  ==============  ==================================
-clk        8.70 ns         40 ns           the top, the tiles and every SRAM
-rp_clk     40 ns           40 ns           the register-port front end
-=========  ==============  ==============  ==================================
+=========  ==============  ==============  ==============  ==================================
+Clock      func            func, grade     shift           Drives
+=========  ==============  ==============  ==============  ==================================
+clk        8.70 ns         8.00 ns         40 ns           the top, the tiles and every SRAM
+rp_clk     40 ns           40 ns           40 ns           the register-port front end
+=========  ==============  ==============  ==============  ==================================
 
 The modes are ``func``, with ``scan_en`` and ``scan_mode`` at 0, and
 ``shift``, with both at 1.
@@ -475,6 +478,97 @@ and ``rp_req`` is ignored until the reset has been released and the
 acknowledge of the core has fallen. The core keeps running with its
 registers. A write that the core has already performed stays done, and
 the data of a read is discarded.
+
+6.5 Reset distribution of the 125 MHz grade
+--------------------------------------------
+
+Release 1.1 left the synchronized core reset to the repair of the flow,
+which buffered it by fanout as a chain of about 20 buffers from the
+synchronizer to the farthest flop. The grade builds it as a tree of
+equal depth at each level before the clock tree, and the later repairs
+keep it as built (``flow/reset_tree.tcl``). The root is a
+``sg13g2_buf_16`` beside the scan-mode mux behind the synchronizer. Below
+it the sinks are split in halves across the longer side of their spread
+until each group holds at most 8 sinks, the library's fanout limit. Each
+group is driven by a ``sg13g2_buf_2`` at its centre, and the groups of
+those buffers by ``sg13g2_buf_8`` cells in the same way. Table 8a gives
+the trees.
+
+==========  ============================  ======  =======  ======
+Level       Reset                         Sinks   Buffers  Levels
+==========  ============================  ======  =======  ======
+orc_tile    ``rst_n`` after ``u_rst``     3,679   527      4
+orc_top     ``rst_n`` after the core      674     99       4
+            synchronizer
+orc_top     ``rp_rst_n`` after the port   6       1        1
+            synchronizer
+==========  ============================  ======  =======  ======
+
+Recovery and removal are checked on every flop at each corner, from the
+synchronizer's flop through the tree. The reset rules of section 6.3
+stay as they are: the minimum length of 160 ns and no transfer accepted
+while in reset.
+
+6.6 Clock trees of the 125 MHz grade
+-------------------------------------
+
+Release 1.1 took the tree builder's choice of cells, which put
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` stages between root and leaves (the
+top reached its leaf buffers at 2.185 ns at the slow corner). The grade
+plans each tree as Table 8b gives. Every stage is a buffer of drive 4 or
+more, so that the slow corner scales each stage alike, and the tree
+builder neither inverts nor copies a clock gate, so that the netlist keeps
+the gates of the RTL for the equivalence check.
+
+.. list-table:: Table 8b. Clock-tree plan of the grade
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - orc_tile
+     - orc_top
+   * - Cells
+     - ``sg13g2_buf_4``, ``_8`` and ``_16``, root ``sg13g2_buf_16``
+     - the same
+   * - Root
+     - the ``clk`` pin in the tile's pin group on its inner edge
+     - the ``clk`` pin in the south pin group at the die's centre line
+   * - Leaf clusters
+     - at most 8 sinks
+     - at most 8 sinks
+   * - Clock-pin transition
+     - at most 0.40 ns (constraints), 0.15 ns aimed
+     - at most 0.40 ns (constraints), 0.20 ns aimed
+   * - Insertion at slow
+     - 1.1 to 1.3 ns
+     - top registers at the tiles' pin arrival plus the tiles' own
+       insertion
+   * - Skew at slow
+     - at most 0.10 ns over the tree, routing reserve included
+     - top registers within 0.25 ns of each other
+   * - Clock gates
+     - the four ``sg13g2_slgcp_1`` of the query contexts stand beside
+       their registers, and the builder balances their branches against
+       the free ones
+     - the three ``sg13g2_slgcp_1`` (box table, last read, configuration)
+       likewise
+   * - SRAM clocks
+     - the four banks are sinks of the register tree and arrive within
+       the registers' spread widened by the skew bound, which the tree
+       stage checks
+     - the frontier and box banks keep the early macro clock of 1.1, about
+       0.9 ns ahead of their capture registers, which gives their reads
+       that time
+   * - Tile insertion
+     - \-
+     - each tile's ``clk`` pin is a sink with the insertion of its timing
+       view, so the tree reaches it earlier by that much and the flops of
+       both levels share one arrival
+
+The clock's share of the on-chip variation is 5% of each branch that the
+launch and capture paths do not share. At an insertion of 1.2 ns with
+the branches parting near the root, it costs at most about 0.12 ns of a
+path, less what the common part of the tree gives back.
 
 7 Scan
 ======
@@ -577,6 +671,36 @@ would be 3,445 x 2,297 um (floorplan report of run
 orc_top-05-routed-tile). The kit-update ECO keeps both outlines, the pins
 and the macros unchanged.
 
+The 125 MHz grade keeps the outline of release 1.1. Its floorplan takes
+the tile's die and rows from the 1.1 floorplan instead of sizing them,
+the top's die follows from the tile as above, and the pins and macros
+stand where they stood. Sign-off compares ports, pin shapes, pin order
+and outline of each level with the 1.1 layout. The 52% start sized the
+outline on the kit as first released. On the updated kit the same
+function synthesizes larger, because the banned cells' cheapest legal
+replacements are larger and the faster clock sizes cells up, so the
+grade starts denser in the same outline. Table 11a gives the start of
+each level at its first floorplan, with the same count as Table 11
+(every flop as a scan flop, and the SRAMs), beside the 115 MHz build.
+The cell area of each level is bounded by the specification's limits at
+that of the kit-update build at sign-off (460,584 um² for the tile and
+518,423 um² for the top's own cells), so the grade costs no area over
+the build that chip integration has.
+
+==========================  ===============  =============================
+Figure                      115 MHz build    125 MHz grade, first floorplan
+==========================  ===============  =============================
+Tile cells with scan flops  353,432 um²      369,143 um²
+Tile utilization            52.5% (die)      53.5% (die), 53.8% (core)
+Top's own cells             373,754 um²      388,251 um²
+Die utilization, top        52.3%            53.2%
+Band utilization            52.8%            53.7%
+==========================  ===============  =============================
+
+The grade starts at 53.5%, below the 55 to 56% at which the kit-update
+build was signed off, because a fresh synthesis maps straight to legal
+cells where the ECO replaced each banned cell in place.
+
 8.3 Placement
 -------------
 
@@ -656,33 +780,78 @@ the top are on TopMetal2 alone.
 
 The budgets below follow from the targets at the slow corner (1.08 V,
 125 C) with 5% OCV and a setup uncertainty of 0.26 ns. Table 13 gives
-the timing budgets.
+the timing budgets of the 115 MHz build and of the 125 MHz grade. The
+outside delays of the ports are the neighbours' logic and the wires
+across the die, which the faster clock does not shorten, so they stay in
+nanoseconds, and the inside shrinks by the full 0.70 ns.
 
-==================  =============================================================
-Path                Budget
-==================  =============================================================
-SRAM read           Clock to data is 6.4 to 6.6 ns for the 512-word single-port
-                    banks and up to 6.86 ns for the frontier banks. 8.70 ns minus
-                    0.26 ns minus 6.86 ns x 1.05 leaves 1.24 ns, about 1.1 ns
-                    after the setup of the capturing flop. Each SRAM output
-                    therefore goes straight into a register at the macro edge.
-Point stream        5.65 ns outside leaves 8.70 - 5.65 - 0.26 = 2.79 ns inside.
-                    The ``pt_`` inputs and ``pt_ready`` are registers within
-                    about 100 um of the west pins.
-Label stream        3.9 ns outside leaves 4.54 ns inside. ``lb_valid``,
-                    ``lb_data`` and the ``lb_ready`` capture are registers at the
-                    east pins.
-Register port       16 ns of the 40 ns ``rp_clk`` period outside, 23.74 ns inside.
-Scan ports, shift   16 ns (40% of 40 ns) outside, as the register port.
-Tile ports          Registered on both sides. The tile's constraints leave 80%
-                    of the period (6.96 ns) outside each tile port in functional
-                    mode and 40% in shift, and keep 1.74 ns for the tile's own
-                    register, port buffer and wire.
-Other ports         40% of their clock outside, in both modes.
-Placed timing       Within 5% of the period before routing (WNS no worse than
-                    -0.43 ns), with scan flops, clock gates, OCV and uncertainty.
-                    Sign-off at 0 ns or better.
-==================  =============================================================
+.. list-table:: Table 13. Timing budgets
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Path
+     - 115 MHz (8.70 ns)
+     - 125 MHz grade (8.00 ns)
+   * - SRAM read
+     - Clock to data is 6.4 to 6.6 ns for the 512-word single-port banks
+       and up to 6.86 ns for the frontier banks. 8.70 ns minus 0.26 ns
+       minus 6.86 ns x 1.05 leaves 1.24 ns, about 1.1 ns after the setup of
+       the capturing flop. Each SRAM output therefore goes straight into a
+       register at the macro edge.
+     - At the planned clock-pin transition of 0.40 ns and a 10 fF load the
+       slow tables give 6.55 ns (512 x 64), 6.51 ns (512 x 32), 6.69 ns
+       (frontier) and 5.30 ns (box). For the 512 x 64 bank, 6.55 x 1.05 =
+       6.87 ns, the setup of a ``sg13g2_sdfrbpq`` capture flop (0.32 ns),
+       the uncertainty (0.26 ns) and 5% on both clock branches (at most
+       0.12 ns at 1.2 ns of insertion) come to 7.57 ns, which leaves
+       0.43 ns and more as the tree shares its trunk. The frontier bank's
+       7.02 ns needs 7.72 ns, which its early macro clock (section 6.6)
+       covers. 6.86 ns is the table's corner at a 0.595 ns clock slew,
+       which the clock-pin limit keeps out.
+   * - Point stream
+     - 5.65 ns outside leaves 8.70 - 5.65 - 0.26 = 2.79 ns inside. The
+       ``pt_`` inputs and ``pt_ready`` are registers within about 100 um of
+       the west pins.
+     - 5.65 ns outside leaves 8.00 - 5.65 - 0.26 = 2.09 ns inside, for the
+       port buffer, the wire from the west pins and the capture setup. The
+       registers stay within about 100 um of the pins.
+   * - Label stream
+     - 3.9 ns outside leaves 4.54 ns inside. ``lb_valid``, ``lb_data`` and
+       the ``lb_ready`` capture are registers at the east pins.
+     - 3.9 ns outside leaves 3.84 ns inside, with the same registers.
+   * - Register port
+     - 16 ns of the 40 ns ``rp_clk`` period outside, 23.74 ns inside.
+     - unchanged, since ``rp_clk`` stays at 40 ns
+   * - Scan ports, shift
+     - 16 ns (40% of 40 ns) outside, as the register port.
+     - unchanged
+   * - Tile ports
+     - Registered on both sides. The tile's constraints leave 80% of the
+       period (6.96 ns) outside each tile port in functional mode and 40%
+       in shift, and keep 1.74 ns for the tile's own register, port buffer
+       and wire.
+     - The same 80% as a share of the period, 6.40 ns outside, so the tile
+       keeps 1.60 ns. An input takes its port buffer (about 0.15 ns), the
+       hold cells that the top's short wire needs (up to about 0.45 ns),
+       the wire to the register and the setup (0.32 ns), and the 0.26 ns of
+       uncertainty; the worst of the kit-update tile needed 1.156 ns
+       (``bld_point[35]``). The top's wire then gets 6.40 ns less its own
+       register and setup. No locked limit holds this split, so the flat
+       timing of both levels at 8.00 ns checks it.
+   * - Other ports
+     - 40% of their clock outside, in both modes.
+     - unchanged
+   * - Placed timing
+     - Within 5% of the period before routing (WNS no worse than
+       -0.43 ns), with scan flops, clock gates, OCV and uncertainty.
+       Sign-off at 0 ns or better.
+     - Within 5% of the period (WNS no worse than -0.40 ns). Sign-off at
+       0 ns or better.
+   * - Electrical limits
+     - the library's own (2.507 ns transition, fanout 8)
+     - data transition at most 1.20 ns, inside the tables' last inner point
+       (1.263 ns), clock-pin transition at most 0.40 ns, fanout 8, in the
+       constraints of both levels
 
 Hold is checked with 50 ps of uncertainty at the slow and fast corners.
 The SRAM data and mask inputs need about 1.05 ns of hold at the slow
@@ -709,7 +878,10 @@ unchanged and no banned instance left at any level. It bans these cells:
 
 It also raises the wire capacitance of Metal2 to Metal5 by 10%. The flow
 keeps the don't-use list and the capacitance scale in one variable each,
-and the ECO applies both through them without touching the flow.
+and the ECO applies both through them without touching the flow. The
+125 MHz grade reads the same settings (``eco/orc_kit_update.tcl``) from
+synthesis on, in every placement, repair and extraction, so no banned
+cell enters it.
 
 The ban removes every OAI, a22oi, a221oi and delay cell of the kit, and
 a replacement pair costs about 70 ps at the slow corner. The cost
@@ -774,5 +946,8 @@ freeze an RTL change needs a reason from a report, a review or a failing
 test, and its commit names that reason.
 
 The tile is routed to GDS with its views (run orc_tile-06-route), and the
-top is routed to GDS on those views (run orc_top-05-routed-tile). The open
-items of both levels are listed in ``signoff/pending``.
+top is routed to GDS on those views (run orc_top-05-routed-tile). The
+125 MHz grade of both levels is routed to GDS on the RTL of release 1.1
+(runs orc_tile_125-01-layout and orc_top_125-01-layout), and its RTL is
+that of 1.1 without change. The open items of both levels are listed in
+``signoff/pending``.
