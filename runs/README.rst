@@ -33,4 +33,7 @@ orc_top-07-corner-extraction        routed GDS      +1.211  0.000   +0.127  -   
 signoff-03-one-commit (ECO top)     sign-off        +0.764  0.000   +0.133  -         0    1,006,084
 orc_tile-seed-01-functional-eco     routed GDS      +0.583  0.000   +0.107  0         0    920,549
 signoff-04-release-1-1 (seed top)   sign-off        +0.764  0.000   +0.133  -         0    1,006,084
+grade125-01-budget (1.1 at 8.00)    timing only     -0.071  -0.071  -       -         -    -
+orc_tile_125-01-layout              sign-off        +0.516  0.000   +0.057  0         0    876,115
+orc_top_125-01-layout               sign-off        +0.810  0.000   +0.139  0         0    953,258
 ==================================  ==============  ======  ======  ======  ========  ===  =======

@@ -165,7 +165,8 @@ in ``signoff/pending`` as a tool row, so the run ends SIGNOFF OPEN.
 
 Own checks (``make checks-grade``): flat timing at 8.00 ns +0.568 ns
 setup and +0.073 ns hold, hold buffers 3.83% of the tile's cell area,
-scan shift, four-state outputs, tile ports and macros pass.
+static drop 0.033% on VDD and 0.028% on VSS, and scan shift, four-state
+outputs, tile ports and macros pass.
 
 Not run: density rules. The top's sign-off is in run
 orc_top_125-01-layout.

@@ -13,6 +13,20 @@ orc_tile,setup_slack_ns,0.650822
 orc_tile,synth_cells,17150
 orc_tile,timed_endpoints,22948
 orc_tile,wire_length_um,1.34902e+06
+orc_tile_125,bench_frame_cycles,283304
+orc_tile_125,cell_area_um2,416472
+orc_tile_125,core_area_um2,1.17939e+06
+orc_tile_125,die_area_um2,1.54904e+06
+orc_tile_125,excepted_endpoints,8
+orc_tile_125,exceptions,6
+orc_tile_125,hold_slack_ns,0.0571
+orc_tile_125,max_delays_ns,8
+orc_tile_125,period_ns,8
+orc_tile_125,power_mw,23.4436
+orc_tile_125,setup_slack_ns,0.516333
+orc_tile_125,synth_cells,16776
+orc_tile_125,timed_endpoints,22948
+orc_tile_125,wire_length_um,1.31514e+06
 orc_tile_eco,bench_frame_cycles,283304
 orc_tile_eco,cell_area_um2,460584
 orc_tile_eco,core_area_um2,1.17939e+06
@@ -55,6 +69,20 @@ orc_top,setup_slack_ns,1.2114
 orc_top,synth_cells,16003
 orc_top,timed_endpoints,20245
 orc_top,wire_length_um,2.09361e+06
+orc_top_125,bench_frame_cycles,283304
+orc_top_125,cell_area_um2,465597
+orc_top_125,core_area_um2,1.48099e+06
+orc_top_125,die_area_um2,7.87261e+06
+orc_top_125,excepted_endpoints,344
+orc_top_125,exceptions,15
+orc_top_125,hold_slack_ns,0.139407
+orc_top_125,max_delays_ns,48
+orc_top_125,period_ns,8
+orc_top_125,power_mw,121.066
+orc_top_125,setup_slack_ns,0.809781
+orc_top_125,synth_cells,14545
+orc_top_125,timed_endpoints,20245
+orc_top_125,wire_length_um,2.0581e+06
 orc_top_eco,bench_frame_cycles,283304
 orc_top_eco,cell_area_um2,518423
 orc_top_eco,core_area_um2,1.48099e+06
