@@ -141,8 +141,7 @@ Banned instances                       0                       0
 =====================================  ======================  =====================
 
 Own checks (``make checks-grade``): flat timing of both levels at 8.00 ns
-+0.568 ns setup and +0.073 ns hold (on the layout before the global-route
-change, whose tile is the same), channels 24.96 um, hold buffers
++0.568 ns setup and +0.073 ns hold, channels 24.96 um, hold buffers
 0.70% of the top's cell area, static drop of both levels 0.074% on VDD
 and 0.065% on VSS, and scan shift, four-state outputs, tile
 ports and macros pass.

@@ -9,9 +9,11 @@ a bounding box for every cluster of at least MIN_POINTS points. The design
 is two levels on IHP SG13G2: four hardened search tiles (`orc_tile`) under a
 top (`orc_top`) that holds the point intake, the clustering sequencer with
 its frontier queue, the labeler with the box table and the register port.
-It runs at 115 MHz (8.70 ns) at the slow corner, with 20 SRAMs.
+It runs at 115 MHz (8.70 ns) at the slow corner, with 20 SRAMs, and release
+1.2 adds a 125 MHz grade (8.00 ns) of both levels in the same outline and
+pins.
 
-![Routed top level, unchanged from release 1.0 in release 1.1](runs/signoff-03-one-commit.png)
+![Routed top level of the 125 MHz grade](runs/orc_top_125-01-layout.png)
 
 Release 1.1 is signed off. `make signoff` from a clean clone of commit
 `7bdfb1c`, beside the specification's locked limits, from an empty build
@@ -31,31 +33,47 @@ comes from that run unless another run is named.
 | 1.0 | `2fba882` | runs/signoff-03-one-commit.rst | both levels signed off, then the kit's late update applied by ECO on the routed databases |
 | 1.1 | `7bdfb1c` | runs/signoff-04-release-1-1.rst | functional ECO of the tile's seed hazard on the 1.0 hand-off, 44 tile instances changed; the top's timing models gain the shift mode |
 
-| Target | Bound | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | seed build: tile +0.583 ns, top +0.764 ns, flat +0.629 ns; kit-update build: tile +0.584 ns, top +0.764 ns; first build: tile +0.651 ns, top +1.211 ns | signoff-04-release-1-1 |
-| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | seed build: tile +0.107 ns, top +0.133 ns, flat +0.137 ns; kit-update build: tile +0.106 ns, top +0.133 ns; first build: tile +0.076 ns, top +0.126 ns | signoff-04-release-1-1 |
-| Placed timing before routing | WNS >= -0.43 ns | tile +0.790 ns, top +1.122 ns | orc_tile-05-timing-rtl, orc_top-03-tile-abstract |
-| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | constrained as stated, slack met in both modes | signoff-04-release-1-1 |
-| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | signoff-04-release-1-1 (`make targets`) |
-| Plain channel between tiles | <= 25 um | 24.96 um | signoff-04-release-1-1 |
-| Die area (goal) | tile <= 1,549,100 um², top <= 7,873,000 um² | 1,549,044 um², 7,872,609 um² | signoff-03-one-commit |
-| Hold buffers | < 10% of cell area | seed build: tile 4.03%, top 2.69% | signoff-04-release-1-1 |
-| Static IR drop, 1.5% a level, 3% a rail | <= 3% a rail | seed build, both levels added: 0.085% VDD, 0.063% VSS | signoff-04-release-1-1 |
-| Cells of all levels (estimate) | about 82,000 | 79,396 logic cells at synthesis (four tiles of 16,163 and the top's 14,744) | signoff-03-one-commit |
-| Tile cells at first synthesis | about 17,000 (ceiling 34,000) | 16,911 at 2 query contexts | orc_tile-00-contexts |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,003 at synthesis, buffers included | signoff-04-release-1-1 |
-| Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | signoff-04-release-1-1 |
-| Reference frame at 2 contexts | <= 500,000 cycles | 283,304 (205,279 at 4, 197,963 at 6) | signoff-04-release-1-1 (`make contexts`) |
-| Mutants caught by the design's own bench | >= 85%, control >= 70% | seed tile 86.7% and 95%; 1.0 tile 90% and 95%, top 93.3% and 95% | signoff-04-release-1-1 |
-| Kit update and seed ECO: no banned cell, outline, pins and macros kept | 0 banned instances | 0 at both levels of both ECO builds; outline, pins and the 24 macros unchanged | signoff-04-release-1-1 |
-| Seed ECO: changed instances | tile <= 1% of its cells, none in the top | tile 44 of 28,655 (0.15%), top 0 | signoff-04-release-1-1 |
+| Target | Bound, 1.1 | Measured, 1.1 | Bound, 125 MHz grade | Measured, grade | Run |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | seed build: tile +0.583 ns, top +0.764 ns, flat +0.629 ns; kit-update build: tile +0.584 ns, top +0.764 ns; first build: tile +0.651 ns, top +1.211 ns | 8.00 ns, slack >= 0 | tile +0.516 ns, top +0.810 ns, flat +0.568 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | seed build: tile +0.107 ns, top +0.133 ns, flat +0.137 ns; kit-update build: tile +0.106 ns, top +0.133 ns; first build: tile +0.076 ns, top +0.126 ns | slack >= 0 | tile +0.057 ns, top +0.139 ns, flat +0.073 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Placed timing before the clock tree | WNS >= -0.43 ns | tile +0.790 ns, top +1.122 ns | WNS >= -0.40 ns | tile +0.521 ns, top no path short | orc_tile-05-timing-rtl, orc_top-03-tile-abstract; orc_tile_125-01-layout, orc_top_125-01-layout |
+| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | constrained as stated, slack met in both modes | the same, in ns | constrained as stated, slack met in both modes (point stream +0.797 ns) | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Tile ports | 80% of the period outside (6.96 ns) | met | 80% of the period outside (6.40 ns) | met, tile input ports +0.508 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Electrical limits | the library's (2.507 ns, fanout 8) | met | data 1.20 ns, clock 0.40 ns, fanout 8 | met at both levels | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | the kit-update density or below, 50 to 56% (the updated kit's netlist is larger, design review R26) | 53.2% (tile die 53.5%) | orc_top_125-01-layout (`make checks-grade`) |
+| Global route | no overflow | 7 gcell edges over at the top | no overflow | none at either level | orc_top_125-01-layout |
+| Plain channel between tiles | <= 25 um | 24.96 um | <= 25 um | 24.96 um | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Die area (goal) | tile <= 1,549,100 um², top <= 7,873,000 um² | 1,549,044 um², 7,872,609 um² | the 1.1 outline | 1,549,044 um², 7,872,609 um²; ports, pins, pin order and outline equal to 1.1 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Cell area (goal) | - | kit-update build: tile 460,584 um², top 518,423 um² | tile <= 460,600 um², top <= 518,500 um² | tile 416,472 um², top 465,597 um² | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Hold buffers | < 10% of cell area | seed build: tile 4.03%, top 2.69% | < 10% | tile 3.83%, top 0.70% | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Static IR drop, 1.5% a level, 3% a rail | <= 3% a rail | seed build, both levels added: 0.085% VDD, 0.063% VSS | <= 3% a rail | 0.074% VDD, 0.065% VSS | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Clock tree | - | buf_1 and buf_2 stages; top registers at 2.156 to 2.404 ns | drive 4 and up; tile 1.1 to 1.3 ns, skew 0.10 ns; top registers within 0.25 ns | no drive-1 or drive-2 stage; tile 1.152 to 1.279 ns (skew 0.093 ns by the tree builder, 0.127 ns derated); top registers 2.034 to 2.216 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Cells of all levels (estimate) | about 82,000 | 79,396 logic cells at synthesis (four tiles of 16,163 and the top's 14,744) | about 82,000 | 81,649 at synthesis (four tiles of 16,776 and the top's 14,545) | signoff-03-one-commit; orc_top_125-01-layout |
+| Tile cells at first synthesis | about 17,000 (ceiling 34,000) | 16,911 at 2 query contexts | the same | 16,776 | orc_tile-00-contexts; orc_tile_125-01-layout |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,003 at synthesis, buffers included | the same | 14,545 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | <= 300,000 cycles | 283,304 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Reference frame at 2 contexts | <= 500,000 cycles | 283,304 (205,279 at 4, 197,963 at 6) | - | - | signoff-04-release-1-1 (`make contexts`) |
+| Mutants caught by the design's own bench | >= 85%, control >= 70% | seed tile 86.7% and 95%; 1.0 tile 90% and 95%, top 93.3% and 95% | >= 85%, control >= 70% | tile 86.7% and 95%, top 93.3% and 95% | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Kit update and seed ECO: no banned cell, outline, pins and macros kept | 0 banned instances | 0 at both levels of both ECO builds; outline, pins and the 24 macros unchanged | 0 banned instances from synthesis on | 0 at both levels; the 24 macros as in 1.1 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Seed ECO: changed instances | tile <= 1% of its cells, none in the top | tile 44 of 28,655 (0.15%), top 0 | - | - | signoff-04-release-1-1 |
 
 ## Status
 
 The RTL in `rtl/` and the testbench in `tb/` stay as frozen for release
 1.0, so that `make` rebuilds its databases exactly, and the 1.0 builds
-are still signed off by the same `make signoff`. Release 1.1 applies
+are still signed off by the same `make signoff`. The 125 MHz grade of
+release 1.2 (`flow/grade.mk`, `make grade-tile grade-top`) is a new
+layout of both levels from synthesis, on the RTL of 1.1 without change,
+with the kit update's settings from the first step, the grade's
+constraints (`constraints/orc_*_125.*.sdc`), the die and rows of the 1.1
+floorplan, a clock tree of drive-4 and larger buffers and a reset tree
+from each synchronizer (specification sections 6.5, 6.6 and 9; runs
+grade125-01-budget, orc_tile_125-01-layout and orc_top_125-01-layout).
+It starts at 53.2% over the top's core (53.5% in the tile) where 1.0
+started at 52%, because the updated kit's netlist is larger and the
+outline is kept (design review R26). Its hand-off set is written into
+`build/handoff_125/` (doc/integration.rst section 9). Release 1.1 applies
 `eco/seed/rtl.patch` and `eco/seed/tb.patch` to copies of both under
 `build/eco_seed/src`, which its sign-off configurations name. The seed
 ECO (run orc_tile-seed-01-functional-eco) edits the routed kit-update
@@ -74,12 +92,11 @@ tb/README.rst:
   mutants that corrupt it survive.
 - A `bld_start` during a sweep lets the sweep run on into the new frame
   (R23). The top never sends one, the interface now forbids it, and the
-  port monitor fails a run in which it happens. Its rule has not been
-  seen to fail on a faulty design.
-- The port monitor's new check of the answer to a seed sent straight
-  after a seed record runs in no sign-off run, since the top never sends
-  that sequence and the tile's own bench has no monitor. It was run only
-  in a scratch bench with the monitor bound into the tile bench.
+  port monitor fails a run in which it happens.
+- The port monitor's check of the answer to a seed sent straight after a
+  seed record, and its `bld_start` rule, run only as the two faults of
+  `signoff/orc_tile_eco_seed.toml` (`tests/faults/`), where each is seen
+  to fail, since the top never sends either sequence.
 - The port monitor of 1.1 no longer flags a sequencer that asks for the
   next seed before the last one is expanded. The bench's own checks
   still fail 10 of 12 runs with that fault.
@@ -93,10 +110,25 @@ tb/README.rst:
 - The top's timing models leave out power, the 40 ns bound on `rp_rdata`
   (given as chip-level SDC lines) and the capture cycle of scan
   (doc/integration.rst section 2.1).
-- A faster grade of the top would start with its worst path and its
-  clock tree (record runs/signoff-04-release-1-1.rst, section 4).
+- The 125 MHz grade is SIGNOFF OPEN at both levels, not PASS: sign-off's
+  netlist runs of `+test=reset_transfer` fail in test mode, because the
+  tool's netlist model applies a reset that comes through the scan-mode
+  mux at the next clock edge instead of at the fall of `rst_n` (seen in a
+  trace; the 1.1 netlists fail the same run at 8.0 ns too, and the RTL
+  passes). Two rows of `signoff/pending` start with `tool:`, and the
+  four-state run of the same test on the grade's netlists with the kit's
+  cell models stands in (`make gate-reset-125`, seen to fail on a netlist
+  with its test-mode reset tied off, `make gate-reset-cases`). The top's
+  `levels` check is open with it, since it reads the tile's report.
+- The grade's tile clock tree keeps the tree builder's skew of 93 ps
+  under the planned 0.10 ns, but the timer's derated skew over the routed
+  tree is 0.127 ns (run orc_tile_125-01-layout).
+- A still faster grade would take up the tile port budget, the SRAM read
+  near 7.5 ns, the point stream's input buffers and the merge's place
+  between the frontier banks, in that order (run orc_top_125-01-layout,
+  section 6).
 
-`signoff/pending` holds no item.
+`signoff/pending` holds the two tool rows of the grade.
 
 ## Layout of the repository
 
@@ -137,8 +169,10 @@ its inputs changes.
 | `make eco-tile eco-top` | the kit-update ECO on the routed databases, with its list of changed instances |
 | `make seed-tile seed-top` | the seed ECO of release 1.1 on the kit-update build, with its proof and list of changed instances |
 | `make checks-seed` | the own checks on the seed build, with the seed test on the netlists of both releases |
-| `make handoff` | the hand-off views of the seed-ECO build in `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, both ECOs included, with sign-off of all six configurations at the release bars, the own checks and the hand-off |
+| `make grade-tile grade-top` | the 125 MHz grade of both levels from synthesis to GDS in `build/g125/` |
+| `make checks-grade` | the own checks on the grade, with the four-state reset run of its netlists |
+| `make handoff` | the hand-off views of the seed-ECO build in `build/handoff/` and of the grade in `build/handoff_125/` |
+| `make signoff` | every level from a clean checkout to GDS, both ECOs and the grade included, with sign-off of all eight configurations at the release bars, the own checks and both hand-off sets |
 
 ## Test
 
