@@ -134,10 +134,14 @@ recovery and removal at both corners against 1.1 at 8.00 ns.
 Check       Corner       1.1 at 8.00 ns     Grade
 ==========  ===========  =================  =============
 recovery    slow         +1.555 ns          +5.473 ns
+recovery    typical      -                  +6.321 ns
 recovery    fast         +5.340 ns          +6.805 ns
 removal     slow         +0.875 ns          +1.568 ns
+removal     typical      -                  +0.920 ns
 removal     fast         +0.311 ns          +0.567 ns
 ==========  ===========  =================  =============
+
+The typical corner of 1.1 was not timed here.
 
 The reset rules of specification section 6.3 are unchanged, and the
 bench's reset runs pass on the RTL.

@@ -112,8 +112,20 @@ The core reset drives 674 reset pins through a ``sg13g2_buf_16`` root,
 13 ``sg13g2_buf_8`` and 85 ``sg13g2_buf_2``, at most 6 levels (5
 buffers) from the synchronizer's flop, where release 1.1 had 145 buffers
 and up to 18 levels. The register-port reset drives 6 pins through one
-``sg13g2_buf_16``. Recovery is +4.408 ns and removal +1.589 ns at slow for
-the core reset, and removal +0.814 ns for the register-port reset.
+``sg13g2_buf_16``. Table 4 gives recovery and removal at each corner.
+
+============  ==========  ==========  ==========  ==========  ==========  ==========
+Reset         Recovery                            Removal
+------------  ----------------------------------  ----------------------------------
+\             slow        typical     fast        slow        typical     fast
+============  ==========  ==========  ==========  ==========  ==========  ==========
+core          +4.408 ns   +5.805 ns   +6.513 ns   +1.589 ns   +0.944 ns   +0.572 ns
+register      +38.741 ns  +39.132 ns  +39.336 ns  +0.814 ns   +0.473 ns   +0.300 ns
+port
+============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Release 1.1 at 8.00 ns gave the core reset +2.251 ns of recovery at slow
+(run grade125-01-budget).
 
 The worst path of 1.1, ``u_merge.count_q`` to ``u_merge.out_entry_q[37]``,
 lost 1.771 ns in a ``sg13g2_nand4_1`` on 119 fF at a 2.12 ns slew (run

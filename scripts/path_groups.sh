@@ -44,6 +44,7 @@ for level in $levels; do
   for role in $corners; do
     case $role in
       slow) corner=slow_1p08V_125C sram_corner=slow_1p08V_125C ;;
+      typ)  corner=typ_1p20V_25C sram_corner=typ_1p20V_25C ;;
       fast) corner=fast_1p32V_m40C sram_corner=fast_1p32V_m55C ;;
       *) echo "path groups: FAIL, unknown corner $role"; exit 1 ;;
     esac
