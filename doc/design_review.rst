@@ -364,7 +364,7 @@ sign-off reports of release 1.1 and the kit's Liberty files. It found
 125 MHz within reach: the SRAM read sets a floor near 7.47 ns in the tile
 and 7.65 to 7.75 ns at the frontier banks, and the point stream one near
 7.33 ns. Table 4 lists its three findings with the run that covers each.
-Findings from the grade's own runs follow them.
+R29 to R32 came from the grade's own runs and follow them.
 
 .. list-table:: Table 4. Findings of the grade review
    :header-rows: 1
@@ -413,3 +413,45 @@ Findings from the grade's own runs follow them.
        on both clock branches (specification section 9), and the
        constraints bound the clock-pin transition at 0.40 ns.
      - the slack by path group in run grade125-01-budget
+   * - R29
+     - The grade's reset tree, built before the clock tree, was sized down
+       and chained again by the later repairs of the flow: 41 of its 527
+       buffers were removed and the rest made ``buf_1``, which would have
+       undone the plan.
+     - medium
+     - The tree's cells and nets are held as built, and the flow's
+       reports count its cells and levels after routing.
+     - the reset tree reports of runs orc_tile_125-01-layout and
+       orc_top_125-01-layout (460 ``buf_2``, 66 ``buf_8``, one
+       ``buf_16`` in the tile after routing)
+   * - R30
+     - A scan chain that ends on a flop which also drives an output port
+       leaves the chain's ``scan_out`` on a net shared with that port's
+       buffer, so the port meets logic without a buffer of its own. The
+       grade's placement ends chain 1 so.
+     - low
+     - Every output whose net is not a buffer's alone gets a buffer of
+       its own beside the pin, held as built.
+     - the ``electrical`` check of ``orc_tile_125``
+   * - R31
+     - Sign-off's netlist runs of ``+test=reset_transfer`` fail at
+       8.00 ns in test mode, where the reset of the flops comes through
+       the scan-mode mux from ``rst_n``: the tool's netlist model takes
+       that reset at the next clock edge. The 1.1 netlists fail the same
+       run at most periods other than 8.70 ns, so 1.1 passed by the phase
+       of its clock.
+     - medium
+     - No design change. The item stands in ``signoff/pending`` as a
+       tool row, and the four-state simulator with the kit's cell models
+       runs the test on the grade's netlists.
+     - ``make gate-reset-125`` (pass) and ``make gate-reset-cases`` (fails
+       on a netlist with the test-mode reset tied off)
+   * - R32
+     - The merge logic of the top stands both above and below the
+       frontier banks, so the worst register path of the grade's top still
+       crosses the banks on one wire (159 fF behind a ``buf_1``), and a
+       faster grade would meet it first among the top's own paths.
+     - low
+     - None for this grade, which meets with +0.940 ns. A faster grade
+       places the merge in the gap between the banks.
+     - the path groups of run grade125-01-budget
