@@ -66,8 +66,9 @@ the next one.
        28 gcell edges over capacity at the gap between the frontier banks
        (x 1,534 to 1,642 um), where the tile pin groups and the merge meet
      - global-route reserve of 0.5 on Metal2 and 0.4 on Metal3 in place of
-       0.65 and 0.5, chosen at global route from three trials (0.55 and
-       0.5: 14 edges; density 0.55: 14; 0.55 and 0.4: 3; 0.5 and 0.4: 0)
+       0.65 and 0.5, chosen at global route from six trials (0.55 and 0.5:
+       14 edges; placement density 0.55 in place of 0.6: 14; 0.55 and 0.4:
+       3, and 3 again at density 0.55; 0.5 and 0.4: 0; 0.5 and 0.35: 0)
        (``bce9a71``)
    * - final (``bce9a71``)
      - see section 5
