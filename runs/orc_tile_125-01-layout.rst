@@ -158,8 +158,11 @@ instances, power 23.4 mW, mutants 26 of 30 by the design's own bench
 and the routed netlist: in the tool's netlist model a flop whose reset
 comes through the scan-mode mux takes it at the next clock edge, so the
 port monitor sees the outputs of before the reset at that edge in test
-mode. A trace of the run shows ``rst_n`` falling at 799,656.874 ns and
-``sts_build_done_q`` clearing at the edge at 799,660 ns. The netlists of
+mode. A trace of the run shows ``rst_n`` and the synchronizer's flop both
+falling at 799,656.874 ns, while the output of the scan-mode mux, whose
+inputs are then both low, stays high until the clock edge at 799,660 ns,
+where ``sts_build_done_q`` clears. The tool's model thus updates that
+net only at the next clock edge. The netlists of
 release 1.1 fail the same run at 8.0, 8.1, 8.5, 8.6, 8.8 and 9.0 ns and
 pass at 8.7 and 10.0 ns, and the RTL passes at 8.0 ns. The four-state
 simulator with the kit's cell models passes the run on both grade
