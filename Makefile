@@ -312,7 +312,7 @@ early-tile: place-tile
 early-top: synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
 
-early-tile-125: grade-place-tile
+early-tile-125: grade-early-tile
 	signoff run signoff/$(TILE)_125.toml --early $(BUILD)/g125/$(TILE)/7_place.def --out $(BUILD)/signoff/early_$(TILE)_125
 
 # ----------------------------------------------------------------------------

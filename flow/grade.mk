@@ -64,7 +64,7 @@ GRADE_TOP_SETTINGS  = $(GRADE_SETTINGS) TOP_BUILD=$(GRADE_TOP_DIR) TILE_BUILD=$(
                       TOP_GR_ADJUST_METAL2=$(GRADE_TOP_GR_ADJUST_METAL2) \
                       TOP_GR_ADJUST_METAL3=$(GRADE_TOP_GR_ADJUST_METAL3)
 
-.PHONY: grade-tile grade-top grade-place-tile grade-place-top grade
+.PHONY: grade-tile grade-top grade-place-tile grade-early-tile grade-place-top grade
 
 # ----------------------------------------------------------------------------
 # Search tile
@@ -74,6 +74,9 @@ grade-place-tile: seed-src floorplan-tile
 
 grade-cts-tile: seed-src floorplan-tile
 	@$(MAKE) --no-print-directory cts-tile $(GRADE_TILE_SETTINGS)
+
+grade-early-tile: seed-src floorplan-tile
+	@$(MAKE) --no-print-directory place-tile rules-tile $(GRADE_TILE_SETTINGS)
 
 grade-tile: seed-src floorplan-tile
 	@$(MAKE) --no-print-directory layout-tile $(GRADE_TILE_SETTINGS)

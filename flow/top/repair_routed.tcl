@@ -94,7 +94,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 # Setup repair can leave a small buffer on a long routed wire. Where the
 # constraints bound transition below the library's tables, the limits are
 # repaired once more behind it.
-if {[info exists ::env(LIMITS_LAST)] && $::env(LIMITS_LAST)} {
+if {[info exists ::env(LIMITS_LAST)] && $::env(LIMITS_LAST) eq "1"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
