@@ -232,7 +232,7 @@ gate-reset-125: seed-src
 	done; \
 	exit $$status
 
-gate-reset-cases: seed-src grade-place-tile
+gate-reset-cases: seed-src grade-early-tile
 	@mkdir -p $(CHECKS_BUILD)/gate_reset
 	@python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count('.A1(rst_n)') == 1, 'no single test-mode reset input'; open(sys.argv[2], 'w').write(text.replace('.A1(rst_n)', \".A1(1'b1)\"))" \
 	  build/g125/orc_tile/synth.v $(CHECKS_BUILD)/gate_reset/tile_no_test_reset.v
