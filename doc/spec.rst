@@ -831,13 +831,15 @@ nanoseconds, and the inside shrinks by the full 0.70 ns.
        in shift, and keep 1.74 ns for the tile's own register, port buffer
        and wire.
      - The same 80% as a share of the period, 6.40 ns outside, so the tile
-       keeps 1.60 ns. An input takes its port buffer (about 0.15 ns), the
-       hold cells that the top's short wire needs (up to about 0.45 ns),
-       the wire to the register and the setup (0.32 ns), and the 0.26 ns of
-       uncertainty; the worst of the kit-update tile needed 1.156 ns
-       (``bld_point[35]``). The top's wire then gets 6.40 ns less its own
-       register and setup. No locked limit holds this split, so the flat
-       timing of both levels at 8.00 ns checks it.
+       keeps 1.60 ns. An input takes its port buffer, the hold cells that
+       the top's short wire needs, the wire to the register, the setup and
+       the 0.26 ns of uncertainty. The worst of the kit-update tile needed
+       1.156 ns (``bld_point[35]``). In the grade the worst
+       (``cfg_radius_sq[10]``) takes 0.13 ns in its port buffer, 0.22 ns in
+       two hold cells, 0.32 ns of setup and the uncertainty, and keeps
+       +0.51 ns (run grade125-01-budget). The top's wire then gets 6.40 ns
+       less its own register and setup. No locked limit holds this split,
+       so the flat timing of both levels at 8.00 ns checks it.
    * - Other ports
      - 40% of their clock outside, in both modes.
      - unchanged
