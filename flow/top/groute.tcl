@@ -72,6 +72,7 @@ check_placement
 set_global_routing_layer_adjustment Metal2 $::env(GR_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GR_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(GR_ADJUST_UPPER)
+file delete -force $reports/groute_congestion.rpt
 global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
@@ -93,15 +94,19 @@ foreach inst [$block getInsts] {
     set channel_x1 [expr {min($channel_x1, [$box xMin])}]
   }
 }
+# The router writes its congestion report only where a gcell edge is over
+# capacity, so no report means none is.
 set crowded 0
-set congestion [open $reports/groute_congestion.rpt]
-foreach line [split [read $congestion] "\n"] {
-  if {[regexp {bbox = \(([-0-9.]+), [-0-9.]+\) - \(([-0-9.]+), [-0-9.]+\)} $line -> x0 x1]
-      && $x1 * $dbu > $channel_x0 && $x0 * $dbu < $channel_x1} {
-    incr crowded
+if {[file exists $reports/groute_congestion.rpt]} {
+  set congestion [open $reports/groute_congestion.rpt]
+  foreach line [split [read $congestion] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), [-0-9.]+\) - \(([-0-9.]+), [-0-9.]+\)} $line -> x0 x1]
+        && $x1 * $dbu > $channel_x0 && $x0 * $dbu < $channel_x1} {
+      incr crowded
+    }
   }
+  close $congestion
 }
-close $congestion
 set channel [open $reports/groute_channel.rpt w]
 puts $channel "channel_um [expr {($channel_x1 - $channel_x0) / double($dbu)}]"
 puts $channel "crowded_gcells $crowded"
