@@ -352,8 +352,11 @@ trees and wiring of its own. ``make handoff`` writes its set into
 under the same names, no changed-instance lists, and the tile's timing
 models also by mode and corner (``orc_tile/orc_tile.MODE.CORNER.lib``).
 Each level, timed with its hand-off files alone, gives sign-off's slacks
-within 0.53 ps at the tile and 2.79 ps at the top. The grade's figures
-come from its sign-off runs in record signoff-05-release-1-2.
+within 0.53 ps at the tile and 2.34 ps at the top. The grade's figures
+come from its sign-off runs in record signoff-05-release-1-2. The grade
+is not signed off: both levels pass every check of sign-off but its
+netlist simulation, which fails on a fault of the tool's netlist model
+(*Navarrete-ORC design review*, R31).
 
 9.1 What differs
 ----------------

@@ -15,47 +15,53 @@ pins.
 
 ![Routed top level of the 125 MHz grade](runs/orc_top_125-01-layout.png)
 
-Release 1.1 is signed off. `make signoff` from a clean clone of commit
-`7bdfb1c`, beside the specification's locked limits, from an empty build
-folder and with `THREADS=8`, rebuilt both levels, the kit-update ECO
-build and the seed-ECO build, and gave SIGNOFF PASS with the release bars
-at all six configurations, with every own check passing on each build
-(record runs/signoff-04-release-1-1.rst, 70 minutes). Release 1.1 is a functional ECO
-of the tile on the routed kit-update tile, the hand-off of release 1.0: a
-seed sent straight after a seed record is now answered correctly (design
-review R19 and R21). The seed-ECO build is the hand-off. `make handoff`
-writes its views into `build/handoff/`, and doc/integration.rst gives
-what chip integration needs and what changed. Every figure of the table
-comes from that run unless another run is named.
+Release 1.1 stays signed off, and release 1.2 adds the 125 MHz grade,
+which is built and checked but not signed off. `make signoff` from a
+clean clone of commit `25f8791`, beside the specification's locked
+limits, from an empty build folder, with an empty HOME and `THREADS=8`,
+gave SIGNOFF PASS with the release bars at the six configurations of
+releases 1.0 and 1.1, with every figure of the 1.1 release run again, and
+every own check passing on their three builds (record
+runs/signoff-05-release-1-2.rst, 114 minutes). The grade's top stopped at
+global route in that run, on a stage fault that a report of an earlier
+layout had hidden on the main checkout. After the fix (`b0697b1`) the
+grade's remaining steps ran in the same clone and gave the layout that
+was signed on the main checkout, byte for byte. Both grade
+configurations pass every check but `gatesim` (and, at the top, `levels`,
+which follows the tile), where the tool's netlist model applies a reset
+through the scan-mode mux late (see Status), so they end SIGNOFF FAIL at
+the release bars. Every own check of the grade passes. Every figure of
+the table comes from that run unless another run is named.
 
 | Release | Commit | Record | Change |
 |---|---|---|---|
 | 1.0 | `2fba882` | runs/signoff-03-one-commit.rst | both levels signed off, then the kit's late update applied by ECO on the routed databases |
 | 1.1 | `7bdfb1c` | runs/signoff-04-release-1-1.rst | functional ECO of the tile's seed hazard on the 1.0 hand-off, 44 tile instances changed; the top's timing models gain the shift mode |
+| 1.2 | `25f8791`, grade top from `b0697b1` | runs/signoff-05-release-1-2.rst | a 125 MHz grade of both levels, laid out afresh from synthesis on the updated kit in the 1.1 outline and pins, with planned clock and reset trees and transition limits; not signed off (tool row of `gatesim`); 1.0 and 1.1 unchanged and signed off |
 
 | Target | Bound, 1.1 | Measured, 1.1 | Bound, 125 MHz grade | Measured, grade | Run |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | seed build: tile +0.583 ns, top +0.764 ns, flat +0.629 ns; kit-update build: tile +0.584 ns, top +0.764 ns; first build: tile +0.651 ns, top +1.211 ns | 8.00 ns, slack >= 0 | tile +0.516 ns, top +0.810 ns, flat +0.568 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | seed build: tile +0.107 ns, top +0.133 ns, flat +0.137 ns; kit-update build: tile +0.106 ns, top +0.133 ns; first build: tile +0.076 ns, top +0.126 ns | slack >= 0 | tile +0.057 ns, top +0.139 ns, flat +0.073 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns, slack >= 0 | seed build: tile +0.583 ns, top +0.764 ns, flat +0.629 ns; kit-update build: tile +0.584 ns, top +0.764 ns; first build: tile +0.651 ns, top +1.211 ns | 8.00 ns, slack >= 0 | tile +0.516 ns, top +0.810 ns, flat +0.568 ns | signoff-05-release-1-2 |
+| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | seed build: tile +0.107 ns, top +0.133 ns, flat +0.137 ns; kit-update build: tile +0.106 ns, top +0.133 ns; first build: tile +0.076 ns, top +0.126 ns | slack >= 0 | tile +0.057 ns, top +0.139 ns, flat +0.073 ns | signoff-05-release-1-2 |
 | Placed timing before the clock tree | WNS >= -0.43 ns | tile +0.790 ns, top +1.122 ns | WNS >= -0.40 ns | tile +0.521 ns, top no path short | orc_tile-05-timing-rtl, orc_top-03-tile-abstract; orc_tile_125-01-layout, orc_top_125-01-layout |
-| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | constrained as stated, slack met in both modes | the same, in ns | constrained as stated, slack met in both modes (point stream +0.797 ns) | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Tile ports | 80% of the period outside (6.96 ns) | met | 80% of the period outside (6.40 ns) | met, tile input ports +0.508 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Electrical limits | the library's (2.507 ns, fanout 8) | met | data 1.20 ns, clock 0.40 ns, fanout 8 | met at both levels | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | the kit-update density or below, 50 to 56% (the updated kit's netlist is larger, design review R26) | 53.2% (tile die 53.5%) | orc_top_125-01-layout (`make checks-grade`) |
+| Point stream, label stream, register port | 5.65, 3.9, 16 ns outside | constrained as stated, slack met in both modes | the same, in ns | constrained as stated, slack met in both modes (point stream +0.797 ns) | signoff-05-release-1-2 |
+| Tile ports | 80% of the period outside (6.96 ns) | met | 80% of the period outside (6.40 ns) | met, tile input ports +0.508 ns | signoff-05-release-1-2 |
+| Electrical limits | the library's (2.507 ns, fanout 8) | met | data 1.20 ns, clock 0.40 ns, fanout 8 | met at both levels | signoff-05-release-1-2 |
+| Starting utilization, every level and 20 SRAMs over the top's core | 52% | 52.3% | the kit-update density or below, 50 to 56% (the updated kit's netlist is larger, design review R26) | 53.2% (tile die 53.5%) | signoff-05-release-1-2 (`make checks-grade`) |
 | Global route | no overflow | 7 gcell edges over at the top | no overflow | none at either level | orc_top_125-01-layout |
-| Plain channel between tiles | <= 25 um | 24.96 um | <= 25 um | 24.96 um | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Die area (goal) | tile <= 1,549,100 um², top <= 7,873,000 um² | 1,549,044 um², 7,872,609 um² | the 1.1 outline | 1,549,044 um², 7,872,609 um²; ports, pins, pin order and outline equal to 1.1 | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Cell area (goal) | - | kit-update build: tile 460,584 um², top 518,423 um² | tile <= 460,600 um², top <= 518,500 um² | tile 416,472 um², top 465,597 um² | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Hold buffers | < 10% of cell area | seed build: tile 4.03%, top 2.69% | < 10% | tile 3.83%, top 0.70% | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Static IR drop, 1.5% a level, 3% a rail | <= 3% a rail | seed build, both levels added: 0.085% VDD, 0.063% VSS | <= 3% a rail | 0.074% VDD, 0.065% VSS | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Clock tree | - | buf_1 and buf_2 stages; top registers at 2.156 to 2.404 ns | drive 4 and up; tile 1.1 to 1.3 ns, skew 0.10 ns; top registers within 0.25 ns | no drive-1 or drive-2 stage; tile 1.152 to 1.279 ns (skew 0.093 ns by the tree builder, 0.127 ns derated); top registers 2.034 to 2.216 ns | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Cells of all levels (estimate) | about 82,000 | 79,396 logic cells at synthesis (four tiles of 16,163 and the top's 14,744) | about 82,000 | 81,649 at synthesis (four tiles of 16,776 and the top's 14,545) | signoff-03-one-commit; orc_top_125-01-layout |
-| Tile cells at first synthesis | about 17,000 (ceiling 34,000) | 16,911 at 2 query contexts | the same | 16,776 | orc_tile-00-contexts; orc_tile_125-01-layout |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,003 at synthesis, buffers included | the same | 14,545 | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | <= 300,000 cycles | 283,304 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Plain channel between tiles | <= 25 um | 24.96 um | <= 25 um | 24.96 um | signoff-05-release-1-2 |
+| Die area (goal) | tile <= 1,549,100 um², top <= 7,873,000 um² | 1,549,044 um², 7,872,609 um² | the 1.1 outline | 1,549,044 um², 7,872,609 um²; ports, pins, pin order and outline equal to 1.1 | signoff-05-release-1-2 |
+| Cell area (goal) | - | kit-update build: tile 460,584 um², top 518,423 um² | tile <= 460,600 um², top <= 518,500 um² | tile 416,472 um², top 465,597 um² | signoff-05-release-1-2 |
+| Hold buffers | < 10% of cell area | seed build: tile 4.03%, top 2.69% | < 10% | tile 3.83%, top 0.70% | signoff-05-release-1-2 |
+| Static IR drop, 1.5% a level, 3% a rail | <= 3% a rail | seed build, both levels added: 0.085% VDD, 0.063% VSS | <= 3% a rail | 0.074% VDD, 0.065% VSS | signoff-05-release-1-2 |
+| Clock tree | - | buf_1 and buf_2 stages; top registers at 2.156 to 2.404 ns | drive 4 and up; tile 1.1 to 1.3 ns, skew 0.10 ns; top registers within 0.25 ns | no drive-1 or drive-2 stage; tile 1.152 to 1.279 ns (skew 0.093 ns by the tree builder, 0.127 ns derated); top registers 2.034 to 2.216 ns | signoff-05-release-1-2 |
+| Cells of all levels (estimate) | about 82,000 | 79,396 logic cells at synthesis (four tiles of 16,163 and the top's 14,744) | about 82,000 | 81,649 at synthesis (four tiles of 16,776 and the top's 14,545) | signoff-03-one-commit; signoff-05-release-1-2 |
+| Tile cells at first synthesis | about 17,000 (ceiling 34,000) | 16,911 at 2 query contexts | the same | 16,776 | orc_tile-00-contexts; signoff-05-release-1-2 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,003 at synthesis, buffers included | the same | 14,545 | signoff-05-release-1-2 |
+| Reference frame, first point to end record | <= 300,000 cycles | 283,304 at 2 contexts | <= 300,000 cycles | 283,304 | signoff-05-release-1-2 |
 | Reference frame at 2 contexts | <= 500,000 cycles | 283,304 (205,279 at 4, 197,963 at 6) | - | - | signoff-04-release-1-1 (`make contexts`) |
-| Mutants caught by the design's own bench | >= 85%, control >= 70% | seed tile 86.7% and 95%; 1.0 tile 90% and 95%, top 93.3% and 95% | >= 85%, control >= 70% | tile 86.7% and 95%, top 93.3% and 95% | orc_tile_125-01-layout, orc_top_125-01-layout |
-| Kit update and seed ECO: no banned cell, outline, pins and macros kept | 0 banned instances | 0 at both levels of both ECO builds; outline, pins and the 24 macros unchanged | 0 banned instances from synthesis on | 0 at both levels; the 24 macros as in 1.1 | orc_tile_125-01-layout, orc_top_125-01-layout |
+| Mutants caught by the design's own bench | >= 85%, control >= 70% | seed tile 86.7% and 95%; 1.0 tile 90% and 95%, top 93.3% and 95% | >= 85%, control >= 70% | tile 86.7% and 95%, top 93.3% and 95% | signoff-05-release-1-2 |
+| Kit update and seed ECO: no banned cell, outline, pins and macros kept | 0 banned instances | 0 at both levels of both ECO builds; outline, pins and the 24 macros unchanged | 0 banned instances from synthesis on | 0 at both levels; the 24 macros as in 1.1 | signoff-05-release-1-2 |
 | Seed ECO: changed instances | tile <= 1% of its cells, none in the top | tile 44 of 28,655 (0.15%), top 0 | - | - | signoff-04-release-1-1 |
 
 ## Status
@@ -110,7 +116,9 @@ tb/README.rst:
 - The top's timing models leave out power, the 40 ns bound on `rp_rdata`
   (given as chip-level SDC lines) and the capture cycle of scan
   (doc/integration.rst section 2.1).
-- The 125 MHz grade is SIGNOFF OPEN at both levels, not PASS: sign-off's
+- The 125 MHz grade is not signed off: SIGNOFF OPEN at both levels in a
+  plain run, and SIGNOFF FAIL at the release bars, which accept no open
+  row. Sign-off's
   netlist runs of `+test=reset_transfer` fail in test mode, because the
   tool's netlist model applies a reset that comes through the scan-mode
   mux at the next clock edge instead of at the fall of `rst_n` (seen in a
