@@ -12,11 +12,14 @@ SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
 through the late kit update by an ECO. The ports, records, registers and
 resets seen from outside are specified in *Navarrete-ORC interface*, which
 this document cites by section. This edition describes
-release 1.2. Where release 1.0 behaved otherwise, the text names it as
+release 1.3. Where release 1.0 behaved otherwise, the text names it as
 the earlier release. Release 1.2 adds a 125 MHz grade (8.00 ns) of both
 levels, with the function, outline, pins and supplies of release 1.1,
 laid out afresh from synthesis on the updated kit. Where the grade
 differs, the text gives its figure beside that of the 115 MHz build.
+Release 1.3 adds spare cells to both levels of the 115 MHz build
+(section 12) and makes ``bld_start`` abort a tile's open operations by a
+metal-only change on those spares.
 
 1 Design
 ========
@@ -937,7 +940,135 @@ leaf scanner at 4 contexts, because an object lies mostly in one tile and
 its queries are served by one distance unit at one point a cycle. If the workload run exceeds the limit, a second
 distance unit on the other leaf bank is the first remedy.
 
-12 Status
+12 Spare cells
+==============
+
+From release 1.3 the 115 MHz build carries spare modules at both levels,
+so that a later logic change can be made in metal and vias alone. They
+are added by an all-layer ECO on the routed seed build (``make spare-tile
+spare-top``), which keeps outline, pins, pin order, macros, clock tree
+and power grid. A later change takes the spares that it needs by query
+and connects them with new wires, as the frame abort of release 1.3 does
+(*Navarrete-ORC interface*, section 6.4).
+
+12.1 Module
+-----------
+
+Every module holds the cells of Table 15. They are chosen for what a
+metal-only change at this design needs: inverters and buffers to restore
+or split a signal, two-input gates to gate a next state or an enable, an
+AND-OR for a priority term, the exclusive gates of a counter bit, a mux
+for a select, drive-4 buffers for long wires and hold, and a scan reset
+flop for a new state bit. The kit update bans the delay cells, the
+drive-1 AOIs and ``sg13g2_o21ai_1``, and the kit has no OAI above drive 1,
+so the module holds no delay cell and no OAI, and its AOI is
+``sg13g2_a21oi_2`` (review R36).
+
+.. table:: Table 15. Cells of one spare module
+
+   =====================  =====  ==========  =============================================
+   Cell                   Count  Area (um²)  Use
+   =====================  =====  ==========  =============================================
+   ``sg13g2_inv_2``       2      7.26        inversion, a low-active control
+   ``sg13g2_inv_4``       1      10.89       inversion that drives a branch
+   ``sg13g2_nand2_2``     2      10.89       gating, with an inverter an AND
+   ``sg13g2_nor2_2``      2      10.89       gating, clear terms
+   ``sg13g2_and2_2``      2      10.89       a next state or enable gated low
+   ``sg13g2_or2_2``       2      10.89       a next state or enable forced high
+   ``sg13g2_a21o_2``      2      14.52       a priority term, or an AND with B1 left low
+   ``sg13g2_a21oi_2``     1      14.52       the same, inverted
+   ``sg13g2_xor2_1``      1      14.52       counter bit, compare
+   ``sg13g2_xnor2_1``     1      14.52       counter bit, compare
+   ``sg13g2_mux2_2``      1      19.96       a select, a next state held or replaced
+   ``sg13g2_buf_4``       2      14.52       long wires, fanout, hold
+   ``sg13g2_sdfrbpq_1``   1      63.50       a new state bit
+   ``sg13g2_tielo``       6      7.26        ties of every input, at most 7 each
+   ``sg13g2_tiehi``       1      7.26        a logic one for a later change
+   =====================  =====  ==========  =============================================
+
+The module has 27 cells and 348.36 um². Its 42 inputs, the flop's
+included, are tied low by its six ``tielo`` cells, seven each, below the
+fanout limit of 8 of the kit's Liberty files. Outputs are left open, and
+the ``tiehi`` output is open too. The spare flop has its clock, data,
+scan data, scan enable and reset tied low, so it is unclocked and held in
+reset, and it is on no scan chain. A change that uses it joins its clock
+to the nearest clock leaf with room (at most seven sinks), its reset to
+the nearest branch of the reset tree, and leaves it off the chains or
+stitches it by a metal change of the chain's ends. Unused inputs of a
+spare that a change takes stay on their tie net. The spares are held
+``dont_touch``, so that no repair removes or sizes them.
+
+12.2 Pitch
+----------
+
+A spare that gates a register's next state cuts the data net at the
+register and routes it to the spare and back, so a spare at a distance d
+adds about 2d of wire and a gate to the path. At the slow corner with the
+kit update's capacitance the plan review estimates 0.47 ns at 150 um and
+0.65 ns at 250 um (R34), that is about 0.20 ns plus 1.8 ps a micrometre.
+Keeping 0.2 ns of each register's slack for derate and the routed repair,
+a register with a late slack s reaches spares within
+(s - 0.4 ns) / 1.8 ps/um, which is 110 um at 0.6 ns and 330 um at 1.0 ns.
+
+Table 16 gives the tight register groups of the seed build, the
+registers with less than 1.0 ns of late slack at the slow corner at
+8.70 ns with the extracted parasitics of the updated capacitance (run
+orc_tile-spare-01-base, ``make spares-tight``). The tile's tightest
+registers are its input registers at about 0.6 ns, whose slack comes
+from the 80% port budget, and the top's are the merge's at 0.63 ns. They
+set the reach at 100 um. Because a later change may fall on any register
+of these groups, and the logic of both levels is placed freely, the
+module pitch is drawn so that every point of a logic region lies within
+100 um of a module.
+
+.. table:: Table 16. Tight register groups of the seed build
+
+   =====  ==============================  =========  ===========  =================================
+   Level  Group                           Registers  Worst slack  Worst endpoint
+   =====  ==============================  =========  ===========  =================================
+   tile   input registers                 156        +0.577 ns    ``qry_label_q[5]``
+   tile   scanner (``u_scan``)            3          +0.993 ns    ``u_scan.sd_iptr_q[10]``
+   top    merge (``u_merge``)             3          +0.629 ns    ``u_merge.out_entry_q[37]``
+   top    intake (``u_intake``)           2          +0.880 ns    ``u_intake.gap_q[0]``
+   =====  ==============================  =========  ===========  =================================
+
+The modules stand on a staggered lattice of 150 um columns and 130 um
+rows, with every other row shifted by half a column. The farthest point
+of such a lattice from a module is (b² + a²/4) / 2b = 86.6 um for a =
+150 um and b = 130 um, which leaves 13 um for the legalizer and the
+edges. The rows are centred in the height of the logic region, and where
+a row's legal stretch ends more than half a column from its last lattice
+point, at the core's edge or a macro's halo, one more module stands just
+inside that end. No module stands in an SRAM or tile, in a 20 um halo, in
+the channel between the tile columns or outside the core, and none is
+placed by knowledge of a planned change. A point with no free sites
+within half a row pitch, as in the densest part of the top's centre
+region, is skipped. Table 17 gives the count and area at each level
+(run orc_tile-spare-01-base). The share is that of the level's
+standard-cell area without fill, spares included. The completed rows
+cost a third more modules than the bare lattice (44 and 39), which left
+input registers of the tile's south-east corner 134 um from a module.
+
+.. table:: Table 17. Spare modules of each level
+
+   =====  =======  =====  ==========  =====  ====================================
+   Level  Modules  Cells  Area (um²)  Share  Largest distance of a tight register
+   =====  =======  =====  ==========  =====  ====================================
+   tile   63       1,701  21,947      4.55%  80.0 um (``qry_point_q[0]``, +0.679 ns)
+   top    64       1,728  22,295      4.12%  66.4 um (``u_merge.out_entry_q[4]``)
+   =====  =======  =====  ==========  =====  ====================================
+
+12.3 Regions of the top
+-----------------------
+
+The top's modules stand in its band, over the intake at the west pins,
+the centre region with the query unit, merge, sequencer and register
+file, and the labeler between the box banks at the east pins, with the
+frontier banks and their halos left out. The inventory by type and region
+of each level is written by ``make checks-spare`` and handed off with the
+build (``orc_tile.spares.tsv``, ``orc_top.spares.tsv``).
+
+13 Status
 =========
 
 The RTL is frozen at commit ``7a4c68c``. The bench passed every run on it,
