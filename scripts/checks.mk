@@ -87,7 +87,7 @@ scan-sample:
 # so that the layout side can run beside them (make -j2 ci).
 .PHONY: ci-model ci-bench ci-mutants
 
-ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases top-ports-current gate-reset-cases
+ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases spares-cases top-ports-current gate-reset-cases
 
 # The placed tile is built first when it is the netlist to shift.
 ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
@@ -284,6 +284,168 @@ macros-cases:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Spare modules
+# ----------------------------------------------------------------------------
+# The tight registers come from the routed seed build at the slow corner,
+# each level in its own session with the tile's view at the top. The spare
+# check reads them against the DEF of the build in SPARES_CHECKS_TILE and
+# SPARES_CHECKS_TOP, whose top reads that build's tile abstract. In the used
+# mode it counts the spares an ECO took and leaves the module contents out.
+SPARES_TIGHT_DIR    ?= build/eco_seed
+SPARES_TIGHT_OUT    ?= build/checks/$(notdir $(SPARES_TIGHT_DIR))/spares
+SPARES_THRESHOLD    ?= 1.0
+SPARES_BOUND        ?= 100
+SPARES_HALO         ?= 20
+SPARES_MODE         ?= base
+SPARES_CHECKS_BUILD ?= build/checks/eco_spare
+SPARES_CHECKS_TILE  ?= build/eco_spare/orc_tile
+SPARES_CHECKS_TOP   ?= build/eco_spare/orc_top
+SPARES_BEFORE       ?= build/eco_spare
+SPARES_AFTER        ?= build/eco_abort
+SPARE_CASES         := tests/cases/spares
+
+SPARES_CELL_LEFS = $(SIGNOFF_PLATFORM)/lef/sg13g2_tech.lef $(SIGNOFF_PLATFORM)/lef/sg13g2_stdcell.lef
+SPARES_TILE_LEFS = $(SPARES_CELL_LEFS) $(foreach sram,$(TILE_SRAMS),$(SIGNOFF_SRAM_DIR)/lef/$(sram).lef)
+SPARES_TOP_LEFS  = $(SPARES_CELL_LEFS) $(foreach sram,$(TOP_SRAMS),$(SIGNOFF_SRAM_DIR)/lef/$(sram).lef)
+SPARES_STA       = sta -threads $(CHECKS_THREADS) -no_splash -exit
+
+.PHONY: spares-tight spares-tile-tight spares-top-tight spares-check spares-changed spares-cases \
+        checks-spare checks-abort
+
+spares-tight: spares-tile-tight spares-top-tight
+
+spares-tile-tight:
+	@TIGHT_THRESHOLD=$(SPARES_THRESHOLD) STA_RUN="$(SPARES_STA)" \
+	  scripts/tight_registers.sh $(SPARES_TIGHT_OUT) tile $(SPARES_TIGHT_DIR)/orc_tile
+
+spares-top-tight:
+	@TIGHT_THRESHOLD=$(SPARES_THRESHOLD) STA_RUN="$(SPARES_STA)" \
+	  scripts/tight_registers.sh $(SPARES_TIGHT_OUT) top $(SPARES_TIGHT_DIR)/orc_top $(SPARES_TIGHT_DIR)/orc_tile
+
+spares-check: spares-tight
+	@mkdir -p $(SPARES_CHECKS_BUILD)/spares
+	@set -o pipefail; status=0; \
+	for entry in "tile $(SPARES_CHECKS_TILE) $(SPARES_TILE_LEFS)" \
+	             "top $(SPARES_CHECKS_TOP) $(SPARES_TOP_LEFS) $(SPARES_CHECKS_TILE)/orc_tile.lef"; do \
+	  set -- $$entry; level=$$1; dir=$$2; shift 2; \
+	  echo "spares of $$level, $$dir"; \
+	  python3 scripts/check_spares.py $$dir/final.def --level $$level --mode $(SPARES_MODE) --lef "$$@" \
+	    --tight $(SPARES_TIGHT_OUT)/$$level.tight.tsv --banned $(ECO_SETTINGS) --bound $(SPARES_BOUND) \
+	    --halo $(SPARES_HALO) --out $(SPARES_CHECKS_BUILD)/spares/$$level \
+	    | tee $(SPARES_CHECKS_BUILD)/spares/$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Every instance whose connections the ECO changed must be a spare or a
+# pin that a spare now drives. The tile must change, the top may not.
+spares-changed:
+	@mkdir -p $(SPARES_CHECKS_BUILD)/spares
+	@set -o pipefail; status=0; \
+	echo "changed instances of the tile"; \
+	python3 scripts/check_changed_spares.py --require-change $(SPARES_BEFORE)/orc_tile/final.def \
+	  $(SPARES_AFTER)/orc_tile/final.def --lef $(SPARES_TILE_LEFS) --out $(SPARES_CHECKS_BUILD)/spares/tile.changed.tsv \
+	  | tee $(SPARES_CHECKS_BUILD)/spares/tile.changed.log || status=1; \
+	echo "changed instances of the top"; \
+	python3 scripts/check_changed_spares.py $(SPARES_BEFORE)/orc_top/final.def $(SPARES_AFTER)/orc_top/final.def \
+	  --lef $(SPARES_TOP_LEFS) $(SPARES_AFTER)/orc_tile/orc_tile.lef --out $(SPARES_CHECKS_BUILD)/spares/top.changed.tsv \
+	  | tee $(SPARES_CHECKS_BUILD)/spares/top.changed.log || status=1; \
+	exit $$status
+
+# The checks themselves, on the short DEF files of scripts/spare_cases.py.
+# Each run gives its verdict, and a failing one must name its cause on a
+# FAIL line (a + stands for a space).
+SPARE_CASE_RUNS := good:spares:good:good:tile:base:pass:- \
+                   missing_cell:spares:missing_cell:good:tile:base:FAIL:xor2_1 \
+                   far:spares:good:far:tile:base:FAIL:far_q \
+                   halo:spares:halo:good:tile:base:FAIL:within \
+                   untied:spares:untied:good:tile:base:FAIL:nand2_2_0/B \
+                   broken:spares:broken:good:tile:base:FAIL:nets+read \
+                   absent:spares:absent:good:tile:base:FAIL:absent.def \
+                   top_good:spares:top_good:top:top:base:pass:- \
+                   top_channel:spares:top_channel:top:top:base:FAIL:channel \
+                   used:spares:used:good:tile:used:pass:- \
+                   used_as_base:spares:used:good:tile:base:FAIL:and2_2_0/A \
+                   changed_used:changed:good:used:tile:require:pass:- \
+                   changed_rewired:changed:good:rewired:tile:require:FAIL:added \
+                   changed_none:changed:good:good:tile:require:FAIL:no+instance
+
+spares-cases:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@python3 scripts/spare_cases.py $(CHECKS_BUILD)/spares/cases && \
+	  diff -r $(CHECKS_BUILD)/spares/cases $(SPARE_CASES) > /dev/null || \
+	  { echo "spares cases: FAIL, $(SPARE_CASES) is not what scripts/spare_cases.py writes"; exit 1; }
+	@status=0; \
+	lefs="$(SPARES_CELL_LEFS) $(SIGNOFF_SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SPARE_CASES)/tile.lef"; \
+	for entry in $(SPARE_CASE_RUNS); do \
+	  IFS=: read -r name check first second level mode verdict cause <<< "$$entry"; \
+	  log=$(CHECKS_BUILD)/spares/$$name.log; \
+	  if [ $$check = spares ]; then \
+	    python3 scripts/check_spares.py $(SPARE_CASES)/$$first.def --tight $(SPARE_CASES)/$$second.tight.tsv \
+	      --level $$level --mode $$mode --lef $$lefs --banned $(ECO_SETTINGS) > $$log 2>&1; \
+	  else \
+	    python3 scripts/check_changed_spares.py $$( [ $$mode = require ] && echo --require-change ) \
+	      $(SPARE_CASES)/$$first.def $(SPARE_CASES)/$$second.def --lef $$lefs > $$log 2>&1; \
+	  fi; \
+	  exit_code=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  grep FAIL $$log | sed "s/^/  /"; \
+	  if [ $$verdict = pass ] && [ $$exit_code -eq 0 ] && [ "$$last" = "$$check: pass" ]; then \
+	    echo "spares case $$name: pass as expected"; \
+	  elif [ $$verdict = FAIL ] && [ $$exit_code -eq 1 ] && [ "$$last" = "$$check: FAIL" ] && \
+	       grep FAIL $$log | grep -qF -- "$${cause//+/ }"; then \
+	    echo "spares case $$name: FAIL as expected"; \
+	  else \
+	    expected=$$( [ $$verdict = pass ] && echo pass || echo "a FAIL naming '$${cause//+/ }'" ); \
+	    echo "spares case $$name: FAIL, exit $$exit_code and '$$last' where $$expected was expected"; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo "spares cases: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the spare and abort builds
+# ----------------------------------------------------------------------------
+# The ECO checks on the spare build against the seed build, the spare check
+# of both levels and the banned cells; then the same on the metal-only abort
+# build against the spare build, with the spares counted as used and left
+# and every changed instance a spare.
+SPARE_CHECKS_BUILD ?= build/checks/eco_spare
+ABORT_CHECKS_BUILD ?= build/checks/eco_abort
+
+checks-spare: seed-src
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(SPARE_CHECKS_BUILD) \
+	  ECO_CHECKS_TILE=build/eco_spare/orc_tile ECO_CHECKS_TOP=build/eco_spare/orc_top \
+	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_spare/report.json \
+	  ECO_CHECKS_TOP_REPORT=build/signoff/orc_top_spare/report.json \
+	  ECO_CHECKS_TILE_START=build/eco_seed/orc_tile/final.def ECO_CHECKS_TOP_START=build/eco_seed/orc_top/final.def \
+	  ECO_CHECKS_SRC=build/eco_seed/src || status=1; \
+	$(MAKE) --no-print-directory spares-check SPARES_CHECKS_BUILD=$(SPARE_CHECKS_BUILD) SPARES_MODE=base \
+	  SPARES_CHECKS_TILE=build/eco_spare/orc_tile SPARES_CHECKS_TOP=build/eco_spare/orc_top || status=1; \
+	python3 eco/check_banned.py $(ECO_SETTINGS) build/eco_spare/orc_tile/final.def build/eco_spare/orc_tile/final.v \
+	  build/eco_spare/orc_top/final.def build/eco_spare/orc_top/final.v || status=1; \
+	echo "checks-spare: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+checks-abort:
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(ABORT_CHECKS_BUILD) \
+	  ECO_CHECKS_TILE=build/eco_abort/orc_tile ECO_CHECKS_TOP=build/eco_abort/orc_top \
+	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_eco_abort/report.json \
+	  ECO_CHECKS_TOP_REPORT=build/signoff/orc_top_eco_abort/report.json \
+	  ECO_CHECKS_TILE_START=build/eco_spare/orc_tile/final.def ECO_CHECKS_TOP_START=build/eco_spare/orc_top/final.def \
+	  ECO_CHECKS_SRC=build/eco_abort/src || status=1; \
+	$(MAKE) --no-print-directory spares-check SPARES_CHECKS_BUILD=$(ABORT_CHECKS_BUILD) SPARES_MODE=used \
+	  SPARES_CHECKS_TILE=build/eco_abort/orc_tile SPARES_CHECKS_TOP=build/eco_abort/orc_top || status=1; \
+	$(MAKE) --no-print-directory spares-changed SPARES_CHECKS_BUILD=$(ABORT_CHECKS_BUILD) \
+	  SPARES_BEFORE=build/eco_spare SPARES_AFTER=build/eco_abort || status=1; \
+	python3 eco/check_banned.py $(ECO_SETTINGS) build/eco_abort/orc_tile/final.def build/eco_abort/orc_tile/final.v \
+	  build/eco_abort/orc_top/final.def build/eco_abort/orc_top/final.v || status=1; \
+	echo "checks-abort: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the tile and then the top (each
@@ -291,11 +453,12 @@ macros-cases:
 # report), the own checks on the final netlists, the kit-update ECO of the
 # tile and then of the top with its banned-cell check, the ECO's sign-off,
 # the own checks on the ECO build, then the same for the seed ECO on the
-# kit-update build and for the 125 MHz grade, and last the hand-off sets of
-# the seed build and of the grade. Every step runs, and the target fails if
-# any of them failed. SIGNOFF_FLAGS goes to every sign-off run, with the
-# release bars by default, which compare the figures with runs/signoff.csv,
-# so that file is written by runs of their own.
+# kit-update build, for the 125 MHz grade, for the spare cells on the seed
+# build and for the metal-only abort ECO on the spares, and last the
+# hand-off sets of the abort build and of the grade. Every step runs, and
+# the target fails if any of them failed. SIGNOFF_FLAGS goes to every
+# sign-off run, with the release bars by default, which compare the figures
+# with runs/signoff.csv, so that file is written by runs of their own.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 
@@ -330,6 +493,16 @@ signoff:
 	signoff run signoff/orc_tile_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/orc_top_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-grade gate-reset-cases || status=1; \
+	$(MAKE) spare-tile || status=1; \
+	$(MAKE) spare-top || status=1; \
+	signoff run signoff/orc_tile_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-spare || status=1; \
+	$(MAKE) abort-tile abort-tile-unequal || status=1; \
+	$(MAKE) abort-top abort-check abort-top-image || status=1; \
+	signoff run signoff/orc_tile_eco_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_eco_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-abort || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
