@@ -9,8 +9,9 @@ search tile ``orc_tile`` is a hardened block of the top and has its own
 interface, given in section 6 for integration and for the tile-level
 checks. Coordinates are signed 16-bit integers throughout. Every number
 that verification needs is given here once. This edition
-describes release 1.1. Where release 1.0 behaved otherwise, the text
-names it as the earlier release.
+describes release 1.3, whose search tile ends its open operations at
+``bld_start`` (section 6.4). Where an earlier release behaved otherwise,
+the text names that release.
 
 1 Top-level ports
 =================
@@ -253,7 +254,8 @@ it, and a sweep only after the done record of the sweep before it. A seed
 may follow a seed record at once, in the cycle after the record is taken.
 ``bld_start`` is sent only while the tile has no operation open, that is
 after the done record of every query and sweep and the record of every
-seed sent to it.
+seed sent to it. Section 6.4 gives the outcome of a ``bld_start`` that
+breaks this rule.
 
 In release 1.0, a tile also needed a completed query between two seed
 operations. A seed sent straight after a seed record could meet the
@@ -264,10 +266,16 @@ dropped, so the next seed starts on an empty pipeline. The top's
 sequencer still sends a query between two seeds, as every seed is
 expanded by a query to its owner tile before the next seed is asked for.
 
-A tile sends a result record only while it holds a credit. It starts
-each frame (``bld_start``) and each reset with ``RESULT_DEPTH`` credits
-and gains one for each ``res_credit`` pulse. A ``res_credit`` pulse in
-the cycle of ``bld_start`` is ignored.
+A tile sends a result record only while it holds a credit. It holds
+``RESULT_DEPTH`` credits after a reset, spends one for each record and
+gains one for each ``res_credit`` pulse in any cycle, that of
+``bld_start`` included. ``bld_start`` leaves the count as it is, so the
+top returns a credit for every record it has taken, also for the
+records of an aborted operation (section 6.4). A top that sends
+``bld_start`` with no operation open and every credit returned by that
+cycle finds the tile with ``RESULT_DEPTH`` credits in the new frame, as
+before. Release 1.1 and earlier loaded ``RESULT_DEPTH`` credits at
+``bld_start`` and ignored a ``res_credit`` pulse in its cycle.
 
 6.3 Operations
 --------------
@@ -294,6 +302,59 @@ the cycle of ``bld_start`` is ignored.
 
 A point or seed record carries the Morton code and slot of its point. A
 done or no-seed record carries 0 in ``res_point`` and ``res_slot``.
+
+6.4 Frame abort
+---------------
+
+From release 1.3, ``bld_start`` ends every operation open at the tile,
+so that a top can drop a frame with a seed, sweep or query open at any
+stage. The tile registers ``bld_start`` and clears the state of its open
+operations at the edge that ends the cycle after it: the query contexts,
+the node reads of the descent, the bucket queue, the scanner pipeline,
+the sweep, the seed search and the record buffer. No record leaves in
+that cycle. Table 5 gives the outcome at the ports with ``bld_start``
+high in cycle T.
+
+=========  ==================================================================
+Cycle      Ports
+=========  ==================================================================
+T          ``bld_start`` is high. A point with ``bld_valid`` is stored in
+           slot 0 of the new frame. An operation on ``qry_valid`` is
+           dropped. ``res_valid`` may carry a record of the aborted
+           operation, and a ``res_credit`` pulse is counted.
+T+1        ``res_valid`` may carry one more record of the aborted
+           operation. Points of the new frame may continue, and its
+           build may follow them.
+T+2        ``res_valid`` is low.
+T+3 on     ``sts_count``, ``sts_full`` and ``sts_build_done`` describe the
+           new frame (``sts_build_done`` stays high up to T+2 if the frame
+           before was built). ``res_valid`` stays low until an operation of
+           the new frame returns a record.
+=========  ==================================================================
+
+Every record at ``res_valid`` up to cycle T+1 belongs to the aborted
+frame, and every later record to the new one. The aborted
+operation may have returned part of its records, and its done, seed or
+no-seed record is sent only if it left by T+1. Records still in the
+record buffer are dropped and need no credit. Records that left the tile
+keep their credit: the top returns one for each, in T or later, and
+until it does, the tile has fewer than ``RESULT_DEPTH`` credits for the
+new frame. Claims and expanded flags that the aborted operation had not
+yet written never reach the points of the new frame, which are stored
+with label 0 and both flags clear.
+
+A build open at ``bld_start`` ends as well. ``bld_valid`` must then be
+low in cycle T, because a slot access of the build in cycle T+1 would
+take the place of the write of slot 0. The first point may follow in
+T+1. Operations of the new frame follow
+the rules of section 6.2, and the top waits for ``sts_build_done``
+after the build of the new frame before its first seed, sweep or query.
+
+``orc_top`` keeps the rule of section 6.2 and sends ``bld_start`` only
+with no operation open, so in its use the tile behaves exactly as in
+release 1.1. In release 1.1 and earlier, ``bld_start`` cleared only the
+store, the seed search and the record buffer, and an open sweep or query
+ran on into the new frame.
 
 7 Octree build
 ==============
