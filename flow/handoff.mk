@@ -18,9 +18,9 @@ HANDOFF_CORNERS  := slow typ fast
 # Each folder holds a routed level under the file names of the ECO flow
 # (final.odb, final.def, final.v, final.gds, extraction rules, changes.tsv),
 # and the tile's also the abstract and models that the top was timed with.
-HANDOFF_TILE_BUILD ?= $(SEED_TILE_DIR)
-HANDOFF_TOP_BUILD  ?= $(SEED_TOP_DIR)
-HANDOFF_ECO        ?= seed-tile seed-top
+HANDOFF_TILE_BUILD ?= $(ABORT_TILE_DIR)
+HANDOFF_TOP_BUILD  ?= $(ABORT_TOP_DIR)
+HANDOFF_ECO        ?= abort-tile abort-top
 
 # Constraints of each level, as constraints/NAME.MODE.sdc
 HANDOFF_TILE_CONSTRAINTS ?= $(TILE)
@@ -33,10 +33,16 @@ HANDOFF_WITH_TILE_MODELS ?= no
 HANDOFF_TILE_CHANGES      = $(if $(filter yes,$(HANDOFF_WITH_CHANGES)),$(HANDOFF_TILE_BUILD)/changes.tsv)
 HANDOFF_TOP_CHANGES       = $(if $(filter yes,$(HANDOFF_WITH_CHANGES)),$(HANDOFF_TOP_BUILD)/changes.tsv)
 
+# A build with spare cells hands off their inventory, each spare with its
+# place and whether a metal change has used it.
+HANDOFF_WITH_SPARES ?= yes
+HANDOFF_TILE_SPARES  = $(if $(filter yes,$(HANDOFF_WITH_SPARES)),$(HANDOFF_TILE_BUILD)/spares.tsv)
+HANDOFF_TOP_SPARES   = $(if $(filter yes,$(HANDOFF_WITH_SPARES)),$(HANDOFF_TOP_BUILD)/spares.tsv)
+
 # Sign-off's runs of the same two levels, whose slacks the hand-off files
 # must give again within the tolerance.
-HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco_seed/report.json
-HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco_seed/report.json
+HANDOFF_TILE_REPORT  ?= build/signoff/orc_tile_eco_abort/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/orc_top_eco_abort/report.json
 HANDOFF_TOLERANCE_PS ?= 3
 
 .PHONY: handoff handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
@@ -246,7 +252,8 @@ HANDOFF_TILE_VIEWS   := $(HANDOFF_TILE_BUILD)/$(TILE).lef $(foreach corner,$(HAN
 
 handoff-files-tile: handoff-eco
 	$(call stage,$(HANDOFF_WORK),files_tile,$(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_BUILD)/final.def \
-	  $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SOURCES) \
+	  $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_SPARES) $(HANDOFF_TILE_VIEWS) \
+	  $(HANDOFF_TILE_SOURCES) \
 	  flow/handoff/gds_check.py flow/handoff/views.py,,\
 	  $(HANDOFF_TILE_DIR)/$(if $(HANDOFF_TILE_CHANGES),$(TILE).changes.tsv,$(TILE).v),\
 	  mkdir -p $(HANDOFF_TILE_DIR) && \
@@ -257,18 +264,21 @@ handoff-files-tile: handoff-eco
 	  cp $(HANDOFF_TILE_BUILD)/final.gds $(HANDOFF_TILE_DIR)/$(TILE).gds && \
 	  cp $(HANDOFF_TILE_BUILD)/final.v $(HANDOFF_TILE_DIR)/$(TILE).v && \
 	  cp $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_DIR)/ \
-	  $(if $(HANDOFF_TILE_CHANGES),&& cp $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv))
+	  $(if $(HANDOFF_TILE_CHANGES),&& cp $(HANDOFF_TILE_CHANGES) $(HANDOFF_TILE_DIR)/$(TILE).changes.tsv) \
+	  $(if $(HANDOFF_TILE_SPARES),&& cp $(HANDOFF_TILE_SPARES) $(HANDOFF_TILE_DIR)/$(TILE).spares.tsv))
 
 handoff-files-top: handoff-eco
 	$(call stage,$(HANDOFF_WORK),files_top,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def \
-	  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_SOURCES) flow/handoff/gds_check.py,,\
+	  $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_SPARES) $(HANDOFF_TOP_SOURCES) \
+	  flow/handoff/gds_check.py,,\
 	  $(HANDOFF_TOP_DIR)/$(if $(HANDOFF_TOP_CHANGES),$(TOP).changes.tsv,$(TOP).v),\
 	  mkdir -p $(HANDOFF_TOP_DIR) && \
 	  HANDOFF_GDS=$(HANDOFF_TOP_BUILD)/final.gds HANDOFF_GDS_DEF=$(HANDOFF_TOP_BUILD)/final.def \
 	    HANDOFF_GDS_SOURCES="$(HANDOFF_TOP_SOURCES)" $(GDS_RUN) flow/handoff/gds_check.py && \
 	  cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_DIR)/$(TOP).gds && \
 	  cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_DIR)/$(TOP).v \
-	  $(if $(HANDOFF_TOP_CHANGES),&& cp $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv))
+	  $(if $(HANDOFF_TOP_CHANGES),&& cp $(HANDOFF_TOP_CHANGES) $(HANDOFF_TOP_DIR)/$(TOP).changes.tsv) \
+	  $(if $(HANDOFF_TOP_SPARES),&& cp $(HANDOFF_TOP_SPARES) $(HANDOFF_TOP_DIR)/$(TOP).spares.tsv))
 
 # ----------------------------------------------------------------------------
 # Timing with the hand-off files against sign-off
@@ -325,9 +335,11 @@ handoff-timing-top: handoff-sdc-top
 # Size and SHA-256 of every hand-off file, with the commit and the state of
 # the tree that built them.
 HANDOFF_TILE_FILES := $(TILE).gds $(TILE).v $(TILE).lef $(if $(HANDOFF_TILE_CHANGES),$(TILE).changes.tsv) \
+                      $(if $(HANDOFF_TILE_SPARES),$(TILE).spares.tsv) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib $(TILE)_$(corner).spef) \
                       $(notdir $(HANDOFF_TILE_MODELS) $(HANDOFF_TILE_SDCS))
 HANDOFF_TOP_FILES  := $(TOP).gds $(TOP).v $(TOP).lef $(if $(HANDOFF_TOP_CHANGES),$(TOP).changes.tsv) \
+                      $(if $(HANDOFF_TOP_SPARES),$(TOP).spares.tsv) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) \
                       $(notdir $(HANDOFF_TOP_MODELS) $(HANDOFF_TOP_SDCS))
 HANDOFF_FILES      := $(addprefix $(TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES))
@@ -354,7 +366,7 @@ HANDOFF_125_SETTINGS = HANDOFF_DIR=$(BUILD)/handoff_125 HANDOFF_ECO="grade-tile 
                        HANDOFF_TILE_REPORT=build/signoff/orc_tile_125/report.json \
                        HANDOFF_TOP_REPORT=build/signoff/orc_top_125/report.json \
                        HANDOFF_TILE_CONSTRAINTS=orc_tile_125 HANDOFF_TOP_CONSTRAINTS=orc_top_125 \
-                       HANDOFF_WITH_CHANGES=no HANDOFF_WITH_TILE_MODELS=yes
+                       HANDOFF_WITH_CHANGES=no HANDOFF_WITH_SPARES=no HANDOFF_WITH_TILE_MODELS=yes
 
 handoff-125:
 	@$(MAKE) --no-print-directory handoff-manifest $(HANDOFF_125_SETTINGS)
