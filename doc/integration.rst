@@ -18,7 +18,8 @@ corrects the tile's answer to a seed operation (section 8). The top of
 the new tile's views, so its outline, pins and power grid are those of
 1.0. Sections 1 to 8 describe the 115 MHz block, and their figures come
 from the sign-off run of release 1.1, record signoff-04-release-1-1 of
-commit ``7bdfb1c``, unless another run is named.
+commit ``7bdfb1c``, unless another run is named. Section 11 gives how each
+release was built and signed off.
 
 1 Deliverables
 ==============
@@ -439,3 +440,231 @@ bound on ``rp_rdata`` of section 2.2 unchanged:
   of this release. The SRAMs are the kit's.
 - The tiles' ``sts_count`` and ``sts_full`` outputs are left unconnected
   at the top, which keeps its own fill count of each tile.
+
+11 Releases
+===========
+
+A release is signed off by ``make signoff`` in a fresh clone of its
+commit, placed beside the specification's locked limits so that the lock
+check compares them, and started from an empty build folder. The run
+rebuilds every build of the release and of the releases before it, runs
+the sign-off command with the release bars (``--release``) on each
+configuration, and runs the own checks of each build and the hand-off.
+Only SIGNOFF PASS signs a configuration off. Table 12 gives the
+configurations and the build that each one signs.
+
+===========================================  ================  ===================  =============
+Configurations                               Build             Folder               Release
+===========================================  ================  ===================  =============
+``orc_tile``, ``orc_top``                    first build       ``build/``           1.0
+``orc_tile_eco``, ``orc_top_eco``            kit-update build  ``build/eco/``       1.0, hand-off
+``orc_tile_eco_seed``, ``orc_top_eco_seed``  seed build        ``build/eco_seed/``  1.1, hand-off
+``orc_tile_125``, ``orc_top_125``            125 MHz grade     ``build/g125/``      1.2
+===========================================  ================  ===================  =============
+
+Table 13 gives the sign-off run of each release.
+
+=======  ===============================  ========================  ====================================  ========
+Release  Commit                           Record                    Verdicts at the release bars          Run time
+=======  ===============================  ========================  ====================================  ========
+1.0      ``2fba882``                      signoff-03-one-commit     SIGNOFF PASS at 4 of 4                84 min
+1.1      ``7bdfb1c``                      signoff-04-release-1-1    SIGNOFF PASS at 6 of 6                70 min
+1.2      ``25f8791``, the grade top from  signoff-05-release-1-2    SIGNOFF PASS at 6 of 8, SIGNOFF       114 min
+         ``b0697b1``                                                FAIL at both grade configurations
+=======  ===============================  ========================  ====================================  ========
+
+11.1 Release 1.0, first build
+-----------------------------
+
+The RTL in ``rtl/`` and the testbench in ``tb/`` were frozen for release
+1.0 at commit ``7a4c68c`` (specification section 12) and stay as frozen,
+so ``make`` rebuilds the 1.0 databases exactly and the same
+``make signoff`` still signs them off. The first build lays out the tile
+from synthesis to GDS with its views (``make layout-tile``) and then the
+top on those views (``make gds-top``), on the kit as released.
+``make checks`` runs the own checks on it (query contexts, unknown
+outputs, scan shift, tile ports, flat timing and targets).
+
+Table 14 gives the figures of the first build that differ from those of
+the 1.1 hand-off.
+
+==================================  ==========================  ==============================  ==========================
+Target                              Bound                       Measured                        Run
+==================================  ==========================  ==============================  ==========================
+Setup, slow corner                  slack >= 0 at 8.70 ns       tile +0.651 ns, top +1.211 ns   signoff-05-release-1-2
+Hold, slow and fast                 slack >= 0                  tile +0.076 ns, top +0.126 ns   signoff-05-release-1-2
+Timing after placement              WNS >= -0.43 ns             tile +0.790 ns, top +1.122 ns   orc_tile-05-timing-rtl,
+                                                                                                orc_top-03-tile-abstract
+Global route at the top             no overflow                 7 gcell edges over              orc_top-05-routed-tile
+Cells of all levels at synthesis    about 82,000                79,396 (four tiles of 16,163    signoff-03-one-commit
+                                                                and the top's 14,744)
+Tile cells at first synthesis       about 17,000 (ceiling       16,911 at 2 query contexts      orc_tile-00-contexts
+                                    34,000)
+Top's own cells at synthesis        about 14,000 (ceiling       16,003, buffers included        signoff-05-release-1-2
+                                    28,000)
+Mutants caught, tile and top        >= 85%, control >= 70%      tile 90% and 95%, top 93.3%     signoff-05-release-1-2
+                                                                and 95%
+==================================  ==========================  ==============================  ==========================
+
+The mutants that survive the design's own bench are 1, 5 and 21 of the
+1.0 tile's draw and 102 of its control draw, and 18 and 29 of the top's
+draw and 103 of its control draw. The top's figures hold for every top
+of releases 1.0 and 1.1, which share its netlist. ``tb/README.rst`` gives
+the cause of each.
+
+Record signoff-03-one-commit signed off this build and the kit-update
+build from one clean clone of ``2fba882`` with an empty HOME. Every own
+check passed on both builds, and ``.ci/run`` passed in a second fresh
+clone beside the run. The top's timing models of 1.0 had no shift mode.
+
+11.2 Release 1.0, kit update
+----------------------------
+
+The kit's late update (specification section 10) was applied by ECO on
+the routed databases of the first build (``make eco-tile eco-top``, runs
+orc_tile-eco-01-kit-update and orc_top-eco-01-kit-update). The ECO
+replaces every banned instance, extracts with the raised Metal2 to
+Metal5 capacitance, repairs and routes the changed nets again, checks
+that no banned cell is left, and writes the list of changed instances.
+The tile's RTL, constraints and flow are not touched. ``make checks-eco``
+runs the own checks on this build, the macro check included. The
+kit-update build is the hand-off of release 1.0 and the base of the seed
+ECO of release 1.1.
+
+Table 15 gives the figures of the kit-update build.
+
+==============================  ==========================  ==============================  ======================
+Target                          Bound                       Measured                        Run
+==============================  ==========================  ==============================  ======================
+Setup, slow corner              slack >= 0 at 8.70 ns       tile +0.584 ns, top +0.764 ns   signoff-05-release-1-2
+Hold, slow and fast             slack >= 0                  tile +0.106 ns, top +0.133 ns   signoff-05-release-1-2
+Cell area                       no bound                    tile 460,584 um², top           signoff-05-release-1-2
+                                                            518,423 um²
+Banned cells, outline, macros   0 banned instances, all     0 at both levels of the         signoff-05-release-1-2
+                                kept                        kit-update and seed builds,
+                                                            outline, pins and the 24
+                                                            macros unchanged
+==============================  ==========================  ==============================  ======================
+
+11.3 Release 1.1, seed ECO
+--------------------------
+
+Release 1.1 corrects the tile's answer to a seed sent straight after a
+seed record (section 8) by a functional ECO on the kit-update tile. The
+fix is ``eco/seed/rtl.patch``, with ``eco/seed/tb.patch`` for the
+testbench, and both are applied to copies of ``rtl/`` and ``tb/`` under
+``build/eco_seed/src``, which the seed configurations name. The fix was
+reviewed before the netlist work (design review R21 to R25). The seed ECO
+(``make seed-tile seed-top``, run orc_tile-seed-01-functional-eco) edits
+the routed kit-update tile by script, routes only the touched nets,
+repairs and extracts with the kit-update settings, and writes the list of
+changed instances. Its netlist is proved equal to the patched RTL. The
+top keeps its netlist and layout and is timed and merged again with the
+new tile, and its timing models gain the shift mode. ``make checks-seed`` runs the own checks on the seed build with the
+seed test (``make seed-bench``), in which ``+test=seeds_back_to_back``
+passes on the patched RTL and on the seed-ECO netlist and fails on the
+1.0 tile netlist.
+
+Table 16 gives the figures of release 1.1 beyond the main targets in the
+README.
+
+===================================  ==============================  ==================================  ========================
+Target                               Bound                           Measured                            Run
+===================================  ==============================  ==================================  ========================
+Changed instances                    tile <= 1% of its cells, none   tile 44 of 28,655 (0.15%), top 0    signoff-04-release-1-1
+                                     in the top
+Reference frame at 2 contexts        <= 500,000 cycles               283,304 (205,279 at 4, 197,963      signoff-04-release-1-1
+                                                                     at 6)                               (``make contexts``)
+Clock tree of the top                no bound                        ``buf_1`` and ``buf_2`` stages,     orc_top_125-01-layout
+                                                                     registers at 2.156 to 2.404 ns
+===================================  ==============================  ==================================  ========================
+
+The mutants that survive at the seed tile are 1, 5, 21 and 23 of its
+draw and 102 of its control draw. Mutant 23 cannot be seen at any port.
+The port monitor of 1.1 no longer flags a sequencer that asks for the
+next seed before the last one is expanded, and the bench's own checks
+still fail 10 of 12 runs with that fault. The monitor's check of the
+answer to a seed sent straight after a seed record, and its
+``bld_start`` rule, run only as the two faults of
+``signoff/orc_tile_eco_seed.toml`` (``tests/faults/``), where each is seen
+to fail, since the top never sends either sequence.
+
+Record signoff-04-release-1-1 signed off all six configurations from a
+clean clone of ``7bdfb1c``, with every own check passing on the three
+builds. That run used the HOME of the session, not an empty one. The
+run of release 1.2 repeated it with an empty HOME and gave every figure
+again.
+
+11.4 Release 1.2, 125 MHz grade
+-------------------------------
+
+The grade (``flow/grade.mk``, ``make grade-tile grade-top``) is a new
+layout of both levels from synthesis in ``build/g125/``, on the RTL of
+release 1.1 without change. It reads the kit update's settings from the
+first step, the grade's constraints (``constraints/orc_*_125.*.sdc``) and
+the die and rows of the 1.1 floorplan, and it builds a clock tree of
+drive-4 and larger buffers and a reset tree from each synchronizer
+(specification sections 6.5, 6.6 and 9, runs grade125-01-budget,
+orc_tile_125-01-layout and orc_top_125-01-layout). It starts at 53.2%
+over the top's core (53.5% in the tile) where 1.0 started at 52%,
+because the updated kit's netlist is larger and the outline is kept
+(design review R26). ``make checks-grade`` runs the own checks on it with
+the four-state reset run of its netlists, and its hand-off set is
+written into ``build/handoff_125/`` (section 9).
+
+Record signoff-05-release-1-2 is ``make signoff`` from a clean clone of
+``25f8791`` with an empty HOME and ``THREADS=8``. It gave SIGNOFF PASS
+with the release bars at the six configurations of releases 1.0 and 1.1,
+with every figure of the 1.1 run again and every own check passing on
+their three builds. The grade's top stopped at global route on a stage
+fault that a report of an earlier layout had hidden on the main
+checkout. After the fix (``b0697b1``) the grade's remaining steps ran in
+the same clone and gave, byte for byte, the layout that was signed on
+the main checkout.
+
+Both grade configurations pass every check but ``gatesim``, and at the
+top ``levels``, which reads the tile's report. They are SIGNOFF OPEN at
+both levels in a plain run and SIGNOFF FAIL at the release bars, which
+accept no open row. Sign-off's netlist runs of ``+test=reset_transfer``
+fail in test mode, because the tool's netlist model applies a reset that
+comes through the scan-mode mux at the next clock edge instead of at the
+fall of ``rst_n``. This was seen in a trace. The 1.1 netlists fail the
+same run at 8.0 ns too, and the RTL passes it. The two rows of
+``signoff/pending`` that start with ``tool:`` hold the item, and the
+four-state run of the same test on the grade's netlists with the kit's
+cell models stands in for it (``make gate-reset-125``), which was seen to
+fail on a netlist with its test-mode reset tied off
+(``make gate-reset-cases``). Every own check of the grade passes.
+
+Table 17 gives the figures of the grade beyond the main targets in the
+README. The grade's limits on transition and fanout are those of section 9.1.
+
+===================================  ==============================  ==================================  ========================
+Target                               Bound                           Measured                            Run
+===================================  ==============================  ==================================  ========================
+Timing after placement               WNS >= -0.40 ns                 tile +0.521 ns, top no path short   orc_tile_125-01-layout,
+                                                                                                         orc_top_125-01-layout
+Point stream                         5.65 ns outside                 +0.797 ns                           signoff-05-release-1-2
+Start utilization                    the kit-update density or       53.2%                               signoff-05-release-1-2
+                                     below, 50 to 56%                                                    (``make checks-grade``)
+Global route                         no overflow                     none at either level                orc_top_125-01-layout
+Die area and pins                    the 1.1 outline                 1,549,044 um² and 7,872,609 um²,    signoff-05-release-1-2
+                                                                     ports, pins, pin order and outline
+                                                                     equal to 1.1
+Clock tree                           drive 4 and up, tile 1.1 to     no drive-1 or drive-2 stage, tile   signoff-05-release-1-2
+                                     1.3 ns with 0.10 ns skew, top   1.152 to 1.279 ns (skew 0.093 ns
+                                     registers within 0.25 ns        by the tree builder, 0.127 ns
+                                                                     derated), top registers 2.034 to
+                                                                     2.216 ns
+Cells of all levels at synthesis     about 82,000                    81,649 (four tiles of 16,776 and    signoff-05-release-1-2
+                                                                     the top's 14,545)
+Banned cells and macros              0 banned instances from         0 at both levels, the 24 macros     signoff-05-release-1-2
+                                     synthesis on                    as in 1.1
+===================================  ==============================  ==================================  ========================
+
+The grade tile's clock tree keeps the tree builder's skew of 93 ps under
+the planned 0.10 ns, but the timer's derated skew over the routed tree is
+0.127 ns (run orc_tile_125-01-layout). A still faster grade would take up
+the tile port budget, the SRAM read near 7.5 ns, the point stream's input
+buffers and the merge's place between the frontier banks, in that order
+(run orc_top_125-01-layout, section 6).
