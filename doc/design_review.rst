@@ -455,3 +455,97 @@ R29 to R32 came from the grade's own runs and follow them.
      - None for this grade, which meets with +0.940 ns. A faster grade
        places the merge in the gap between the banks.
      - the path groups of run grade125-01-budget
+
+5 Review of release 1.3
+=======================
+
+The plan of release 1.3 adds spare cells to the signed-off 115 MHz build
+by an all-layer ECO and then makes ``bld_start`` abort a tile's open
+operations by a metal-only ECO on those spares. It was read once against
+the tile's interface, the scanner pipeline, the seed ECO's run record,
+the sign-off command's description of frozen layouts and the kit's
+Liberty files. Nothing was run. Table 5 lists its five findings, each
+fixed in the plan before any work, with the run that covers it.
+
+.. list-table:: Table 5. Findings of the release 1.3 plan review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - The abort changes only the tile, so the final DEF of the abort
+       top is that of the spare top byte for byte. A frozen start that
+       is the final layout itself cannot be compared, and a netlist start
+       cannot show pins, pin order or outline. The seed ECO met the same
+       case.
+     - high
+     - The abort top starts at the spare top's netlist and keeps ports,
+       netlist, logic and clock tree, as the seed top does. Its ECO step
+       lists the changed instances against the spare top's DEF, which
+       must be none.
+     - sign-off of ``orc_top_eco_abort`` and ``make abort-top``
+   * - R34
+     - The abort gates the next state of about 38 register bits in the
+       scanner, the contexts and the descent, some of them on the
+       tile's closest paths. At the slow corner with the updated
+       capacitance a spare 150 um away costs about 0.47 ns and one
+       250 um away about 0.65 ns, and a pitch taken from 1 to 2% of the
+       cell area (125 to 177 um) leaves the farthest registers out of
+       reach.
+     - high
+     - The pitch is derived from the slack of the tightest register
+       groups, so that a module lies within 100 um of every register of
+       those groups, and the area share follows from that pitch
+       (specification section 12.2). The spares are placed by that rule
+       alone, not by the known fix.
+     - the spare check's largest distance against the bound (``make
+       checks-spare``) and sign-off of ``orc_tile_eco_abort`` at
+       8.70 ns
+   * - R35
+     - With a query open and the top's eight-entry buffer for the tile
+       full, the tile holds no credit. If ``bld_start`` resets the count
+       to 8, the unchanged merge still returns a credit for each of the
+       eight old records that it pops, and the four-bit count wraps from
+       16 to 0, so the next frame never sends a record. With three
+       records outstanding the tile holds 11 credits for 8 entries and
+       the merge overwrites entries. A record popped in the cycle of
+       ``bld_start`` reaches the port after it and counts as a record
+       of the new frame.
+     - high
+     - The credit count runs on through ``bld_start``, which is the
+       same in legal use, where it is 8 then, and the record FIFO holds
+       its pop in the ``bld_start`` cycle. *Navarrete-ORC interface*,
+       section 6.4, states which records in flight belong to the aborted
+       operation. The top keeps its rule of never sending ``bld_start``
+       with an operation open.
+     - ``+test=build_abort`` with the result buffer full and partly
+       full, each followed by a frame checked against the model
+   * - R36
+     - The frozen clock-tree comparison lists every instance with a
+       clock pin, so each tied spare flop appears as an added clock sink
+       of the spare base. The kit has no OAI above drive 1, and
+       ``sg13g2_o21ai_1`` is banned by the kit update.
+     - medium
+     - The spare module holds no OAI. Its scan reset flops are kept for
+       later changes, named ``spare_*_sdfrbpq_1_*`` and set aside by
+       that name in the frozen comparison, with the reason written
+       there. The abort uses none of them.
+     - sign-off of ``orc_tile_spare`` and ``orc_top_spare``, and the
+       banned-cell check of ``make checks-spare``
+   * - R37
+     - The plan left placement and base layers out of the abort tile's
+       frozen comparison, so sign-off would not judge that only metal
+       changed, and the project would have written its own comparison
+       of the layers below Metal1. That repeats a sign-off check, and on
+       this kit the GDS layer numbers do not follow the stack (pSD,
+       NWell, PWell and ThickGateOx are numbered above Metal1).
+     - medium
+     - The abort tile keeps placement and base layers in its frozen
+       comparison, and its changed layers are limited to the metal and
+       via layers from Metal1 to TopMetal1. No own layer comparison is
+       written.
+     - sign-off of ``orc_tile_eco_abort``
