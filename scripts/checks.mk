@@ -189,6 +189,31 @@ seed-bench: seed-src
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Frame abort bench
+# ----------------------------------------------------------------------------
+# The tile bench of release 1.3 runs its abort test on the patched RTL and on
+# the routed tile netlists: the seed build's, whose aborted operations run on
+# into the next frame, must fail it and the abort build's pass. Another copy
+# of the patched sources can be named in ABORT_BENCH_SRC, and is then not
+# made first.
+ABORT_BENCH_SRC    ?= build/eco_abort/src
+ABORT_BENCH_RTL     = $(patsubst rtl/%,$(ABORT_BENCH_SRC)/rtl/%,$(filter-out rtl/orc_pkg.sv,$(TILE_RTL)))
+ABORT_BENCH_BEFORE ?= build/eco_seed/orc_tile/final.v
+ABORT_BENCH_AFTER  ?= build/eco_abort/orc_tile/final.v
+
+.PHONY: abort-bench
+
+abort-bench: $(if $(filter build/eco_abort/src,$(ABORT_BENCH_SRC)),abort-src)
+	@status=0; \
+	for run in "rtl pass $(ABORT_BENCH_RTL)" "release_1_1 fail $(ABORT_BENCH_BEFORE)" \
+	           "release_1_3 pass $(ABORT_BENCH_AFTER)"; do \
+	  set -- $$run; name=$$1; expect=$$2; shift 2; \
+	  FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/abort_bench.sh $(ABORT_CHECKS_BUILD)/abort_bench $$name $$expect \
+	    $(ABORT_BENCH_SRC)/tb $(ABORT_BENCH_SRC)/rtl/orc_pkg.sv "$$@" || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Own checks on the 125 MHz grade
 # ----------------------------------------------------------------------------
 # The same checks on the grade's layouts and sign-off reports, with its own

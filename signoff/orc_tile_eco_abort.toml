@@ -130,3 +130,25 @@ plusargs = ["+test=tile +seed=1", "+test=tile +seed=2", "+test=seeds_back_to_bac
 module = "orc_tile_store"
 text   = ["default: begin"]
 reason = "st_q holds only the thirteen named states: reset and bld_start set B_IDLE and every assignment names a state, so codes 13 to 15 of the four-bit register never occur"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The top never sends a seed at the first edge after a seed record, nor
+# bld_start with an operation open, so the port monitor's rules for both are
+# tried on patched copies. The first puts back the 1.0 scanner, which
+# answers such a seed with a later slot. The second lets tile 0 send a
+# record in its frame-start cycle, which a top copy that aborts a seed
+# reaches, so that the record leaves after the abort window.
+[[fault]]
+name  = "seed_after_seed_record"
+patch = "tests/faults/seed_after_seed_record_abort.patch"
+build = "cp rtl/orc_tile_scan.sv build/eco_abort/src/rtl/orc_tile_scan.sv"
+fails = "bench:run/test=directed,cases=big_cluster,overflow_tile"
+says  = "seed record, first unclaimed slot"
+
+[[fault]]
+name  = "record_after_abort_window"
+patch = "tests/faults/record_after_abort_window.patch"
+fails = "bench:run/test=directed,cases=big_cluster,overflow_tile"
+says  = "past the abort window"
