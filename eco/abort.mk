@@ -128,7 +128,7 @@ abort-tile-unequal: abort-synth spare-tile
 	  "$(SLOW_LIB) $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" -- $(ABORT_TILE_RTL) \
 	  > $(ABORT_TILE_DIR)/unequal/equiv.log 2>&1; \
 	status=$$?; \
-	python3 eco/equiv_verdict.py --expect unequal $$status $(ABORT_TILE_DIR)/unequal/work
+	python3 tools/equiv_verdict.py --expect unequal $$status $(ABORT_TILE_DIR)/unequal/work
 
 # ----------------------------------------------------------------------------
 # Top level
