@@ -311,17 +311,19 @@ so that a top can drop a frame with a seed, sweep or query open at any
 stage. The tile registers ``bld_start`` and clears the state of its open
 operations at the edge that ends the cycle after it: the query contexts,
 the node reads of the descent, the bucket queue, the scanner pipeline,
-the sweep, the seed search and the record buffer. No record leaves in
-that cycle. Table 5 gives the outcome at the ports with ``bld_start``
-high in cycle T.
+the sweep, the seed search and the record buffer. No record is taken
+from the record buffer in that cycle, so ``res_valid`` is low two cycles
+after ``bld_start``. Table 5 gives the outcome at the ports with
+``bld_start`` high in cycle T.
 
 =========  ==================================================================
 Cycle      Ports
 =========  ==================================================================
 T          ``bld_start`` is high. A point with ``bld_valid`` is stored in
            slot 0 of the new frame. An operation on ``qry_valid`` is
-           dropped. ``res_valid`` may carry a record of the aborted
-           operation, and a ``res_credit`` pulse is counted.
+           dropped, and a query then needs no free context.
+           ``res_valid`` may carry a record of the aborted operation, and
+           a ``res_credit`` pulse is counted.
 T+1        ``res_valid`` may carry one more record of the aborted
            operation. Points of the new frame may continue, and its
            build may follow them.
@@ -333,22 +335,25 @@ T+3 on     ``sts_count``, ``sts_full`` and ``sts_build_done`` describe the
 =========  ==================================================================
 
 Every record at ``res_valid`` up to cycle T+1 belongs to the aborted
-frame, and every later record to the new one. The aborted
-operation may have returned part of its records, and its done, seed or
-no-seed record is sent only if it left by T+1. Records still in the
-record buffer are dropped and need no credit. Records that left the tile
-keep their credit: the top returns one for each, in T or later, and
-until it does, the tile has fewer than ``RESULT_DEPTH`` credits for the
-new frame. Claims and expanded flags that the aborted operation had not
-yet written never reach the points of the new frame, which are stored
-with label 0 and both flags clear.
+frame, and every later record to the new one. The aborted operation may
+have returned part of its records, and its done, seed or no-seed record
+is sent only if it left by T+1. Records still in the record buffer are
+dropped and need no credit. Records that left the tile keep their
+credit. The top returns one for each record whose credit is still owed,
+in T or later, and until it does, the tile has fewer than
+``RESULT_DEPTH`` credits for the new frame. Claims and expanded flags
+that the aborted operation had not yet written never reach the points of
+the new frame, which are stored with label 0 and both flags clear.
 
-A build open at ``bld_start`` ends as well. ``bld_valid`` must then be
-low in cycle T, because a slot access of the build in cycle T+1 would
-take the place of the write of slot 0. The first point may follow in
-T+1. Operations of the new frame follow
-the rules of section 6.2, and the top waits for ``sts_build_done``
-after the build of the new frame before its first seed, sweep or query.
+A build open at ``bld_start`` ends as well. Its slot access in cycle
+T+1 would displace the write of slot 0, so slot 0 of the new frame would
+keep a point of the old one, and the new point could be written into the
+build's slot instead. ``bld_valid`` must therefore be low in cycle T
+while a build is open, and an assertion in the tile flags a point sent
+then in simulation. The first point may follow in T+1. Operations of the
+new frame follow the rules of section 6.2, and the top waits for
+``sts_build_done`` after the build of the new frame before its first
+seed, sweep or query.
 
 ``orc_top`` keeps the rule of section 6.2 and sends ``bld_start`` only
 with no operation open, so in its use the tile behaves exactly as in

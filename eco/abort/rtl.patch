@@ -16,10 +16,16 @@
      .c_req       (c_ds_req),
      .c_entry     (c_ds_entry),
      .c_gnt       (c_ds_gnt),
-@@ -448,5 +450,11 @@
+@@ -446,7 +448,15 @@
    // ------------------------------------------------------------------
-   // The top sends a query only when a context is free.
-   a_query_context : assert property (@(posedge clk) disable iff (!rst_sync_n) op_query |-> !(&c_busy));
+   // Checks
+   // ------------------------------------------------------------------
+-  // The top sends a query only when a context is free.
+-  a_query_context : assert property (@(posedge clk) disable iff (!rst_sync_n) op_query |-> !(&c_busy));
++  // The top sends a query only when a context is free. A query sent with
++  // bld_start is dropped by the frame start and may find both busy.
++  a_query_context : assert property (@(posedge clk) disable iff (!rst_sync_n)
++    (op_query && !bld_start_q) |-> !(&c_busy));
 +  // The store unit and the others never want a leaf bank in the same cycle,
 +  // except in a frame start that aborts an operation. The store's write of
 +  // slot 0 then takes the bank (orc_tile_arb), and the other accesses belong
@@ -187,3 +193,19 @@
        end
      end
    end
+--- a/rtl/orc_tile_store.sv
++++ b/rtl/orc_tile_store.sv
+@@ -498,4 +498,13 @@
+   assign full = full_q;
+   assign build_done = done_q;
+ 
++  // ------------------------------------------------------------------
++  // Checks
++  // ------------------------------------------------------------------
++  // A point sent with bld_start is written to slot 0. A build still open at
++  // that cycle would override the write with its own slot access, so the
++  // top must hold the first point back by a cycle.
++  a_start_store : assert property (@(posedge clk) disable iff (!rst_n)
++    (bld_start && bld_valid) |-> (lreq && lwe && (lslot == '0) && (lwdata == {12'd0, bld_point})));
++
+ endmodule
