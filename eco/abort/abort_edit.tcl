@@ -102,16 +102,28 @@ proc new_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# Spares and their tie nets are held dont_touch against repair, so the hold
+# is lifted for the connection and set again after it.
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "abort edit: [$inst getName] has no pin $pin"
   }
-  if {[$iterm getNet] ne "NULL"} {
-    lappend ::touched_nets [[$iterm getNet] getName]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched_nets [$old getName]
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
   lappend ::touched_nets [$net getName]
   lappend ::rewired "[$inst getName]/$pin=[$net getName]"
 }
@@ -227,30 +239,32 @@ abort_edits
 # ----------------------------------------------------------------------------
 # Buffers of the abort
 # ----------------------------------------------------------------------------
-# The loads are split into groups of seven by place, each group on the
-# drive-4 buffer nearest its centre.
-set groups {}
-set pending $abort_loads
-while {[llength $pending] > 0} {
-  set seed [lindex $pending 0]
-  lassign [centre_of [lindex $seed 0]] sx sy
-  set order {}
-  foreach load $pending {
-    lassign [centre_of [lindex $load 0]] lx ly
-    lappend order [list [expr {abs($lx - $sx) + abs($ly - $sy)}] $load]
+# The loads are split in halves across the longer side of their spread
+# until no group has more than seven, and each group takes the drive-4
+# buffer nearest its centre.
+proc split_loads {loads} {
+  if {[llength $loads] <= 7} {
+    return [list $loads]
   }
-  set order [lsort -real -index 0 $order]
-  set group {}
-  foreach entry [lrange $order 0 6] {
-    lappend group [lindex $entry 1]
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach load $loads {
+    lassign [centre_of [lindex $load 0]] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $load]
   }
-  lappend groups $group
-  set rest {}
-  foreach entry [lrange $order 7 end] {
-    lappend rest [lindex $entry 1]
-  }
-  set pending $rest
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low  [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 2}]
+  set high [lmap entry [lrange $keyed $half end] {lindex $entry 2}]
+  concat [split_loads $low] [split_loads $high]
 }
+set groups [split_loads $abort_loads]
 if {[llength $groups] > 8} {
   error "abort edit: [llength $groups] buffer groups exceed the root's fanout"
 }

@@ -129,7 +129,7 @@ proc register_named {name} {
     foreach inst [$::block getInsts] {
       if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> base] &&
           [string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
-        dict set ::registers_by_name $base $inst
+        dict set ::registers_by_name [string map {\\ {}} $base] $inst
       }
     }
   }
