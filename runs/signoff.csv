@@ -55,6 +55,20 @@ orc_tile_eco_seed,setup_slack_ns,0.583477
 orc_tile_eco_seed,synth_cells,16603
 orc_tile_eco_seed,timed_endpoints,22948
 orc_tile_eco_seed,wire_length_um,1.42094e+06
+orc_tile_spare,bench_frame_cycles,283304
+orc_tile_spare,cell_area_um2,482866
+orc_tile_spare,core_area_um2,1.17939e+06
+orc_tile_spare,die_area_um2,1.54904e+06
+orc_tile_spare,excepted_endpoints,8
+orc_tile_spare,exceptions,6
+orc_tile_spare,hold_slack_ns,0.109162
+orc_tile_spare,max_delays_ns,8.7
+orc_tile_spare,period_ns,8.7
+orc_tile_spare,power_mw,21.8077
+orc_tile_spare,setup_slack_ns,0.582222
+orc_tile_spare,synth_cells,16603
+orc_tile_spare,timed_endpoints,22948
+orc_tile_spare,wire_length_um,1.43412e+06
 orc_top,bench_frame_cycles,283304
 orc_top,cell_area_um2,445854
 orc_top,core_area_um2,1.48099e+06
