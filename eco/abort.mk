@@ -106,11 +106,17 @@ abort-tile-abstract: abort-tile-final
 	  VIEW_LIBRARY=$(TILE)_typ OUT_LIB=$(ABORT_TILE_DIR)/$(TILE)_typ.lib SPEF=$(ABORT_TILE_DIR)/final_typ.spef \
 	    CORNER_LIBS="$(TILE_TYP_LIBS)" $(PNR_RUN) $(FLOW_DIR)/tile_abstract.tcl)
 
-# Changed instances against the spare tile: none may be added, moved or
-# resized, so the share is zero.
+# Changes against the spare tile. No instance may be added, moved or
+# resized (a share of zero), and every instance whose connections changed
+# must be a spare or a pin that a spare now drives; that list is the
+# hand-off's list of changed instances.
 abort-tile-changes: abort-tile-final
 	@python3 eco/eco_changes.py --max-share 0 $(SPARE_TILE_DIR)/final.def \
-	  $(ABORT_TILE_DIR)/final.def $(ABORT_TILE_DIR)/replaced.tsv $(ABORT_TILE_DIR)/changes.tsv
+	  $(ABORT_TILE_DIR)/final.def $(ABORT_TILE_DIR)/replaced.tsv $(ABORT_TILE_DIR)/instances.tsv
+	@python3 scripts/check_changed_spares.py --require-change $(SPARE_TILE_DIR)/final.def \
+	  $(ABORT_TILE_DIR)/final.def --lef $(SPARES_TILE_LEFS) --out $(ABORT_TILE_DIR)/changes.tsv \
+	  > $(ABORT_TILE_DIR)/reports/changes.rpt || { cat $(ABORT_TILE_DIR)/reports/changes.rpt; exit 1; }
+	@tail -2 $(ABORT_TILE_DIR)/reports/changes.rpt
 
 # The routed netlist against the patched RTL
 abort-tile-equiv: abort-tile-final abort-synth

@@ -311,6 +311,32 @@ dict for {master count} $free_before {
 }
 close $file
 
+# Inventory of the spares with their state after the edit
+set used_names [dict create]
+foreach entry $used_spares {
+  dict set used_names [lindex $entry 0] 1
+}
+set file [open $::env(ECO_DIR)/spares.tsv w]
+puts $file "instance\tcell\tmodule\tx_um\ty_um\tstate"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  if {![regexp {^(spare_m\d+)_} $name -> module]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $used_names $name]} {
+    set state used
+  } elseif {[string match "*tie*" $master]} {
+    set state tie
+  } else {
+    set state free
+  }
+  puts $file [join [list $name $master $module [format %.3f [expr {double($x) / $dbu}]] \
+    [format %.3f [expr {double($y) / $dbu}]] $state] "\t"]
+}
+close $file
+
 set file [open $::env(ECO_DIR)/rewired.tsv w]
 puts $file "pin\tnet"
 foreach entry $rewired {
