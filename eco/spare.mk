@@ -259,3 +259,14 @@ spare-check:
 	  $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/final.v $(SPARE_TOP_DIR)/final.gds
 	@$(SPARE_CHECK) $(SEED_TILE_DIR)/final.def $(SPARE_TILE_DIR)/final.def $(SPARE_TILE_DIR)/spares.tsv
 	@$(SPARE_CHECK) $(SEED_TOP_DIR)/final.def $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/spares.tsv
+
+# ----------------------------------------------------------------------------
+# Pictures of the spare modules
+# ----------------------------------------------------------------------------
+.PHONY: spare-pictures
+
+spare-pictures: spare-tile-final spare-top-final
+	@$(PYTHON_EXE) eco/spare/spare_picture.py $(SPARE_TILE_DIR)/final.def $(SPARE_TILE_DIR)/spares.png \
+	  $(TECH_LEF) $(SC_LEF) $(foreach m,$(TILE_BANKS),$(SRAM_DIR)/lef/$(m).lef)
+	@$(PYTHON_EXE) eco/spare/spare_picture.py $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/spares.png \
+	  $(SPARE_TOP_LEFS)
