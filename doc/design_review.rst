@@ -549,3 +549,59 @@ fixed in the plan before any work, with the run that covers it.
        via layers from Metal1 to TopMetal1. No own layer comparison is
        written.
      - sign-off of ``orc_tile_eco_abort``
+
+The abort fix itself was reviewed once more before any netlist work, by a
+reviewer who had no part in it, with the interface text, the patched RTL
+and the mapping notes. Concrete cases were worked cycle by cycle (a sweep
+with tokens in each scanner stage, a seed with its hit at the claim stage
+in T-1, T and T+1, a query in each context state and descent stage with
+claim and flag writes landing in T to T+2, the result buffer full, partly
+full and free with credit pulses in T and T+1, ``bld_valid`` with
+``bld_start``, two ``bld_start`` in a row, and the next frame's seeds,
+queries and sweeps), and a scratch bench with a model of the merge's
+buffer ran about 19,000 abort cases. No case broke the credits or let a
+record of the aborted frame out after T+1, and in legal use the port
+output equalled release 1.1's cycle for cycle. Table 6 lists the three
+findings.
+
+.. list-table:: Table 6. Findings of the abort review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - Two queries open, both contexts busy, and a third query sent with
+       ``bld_start`` in T. The abort drops it as section 6.4 says, but
+       the tile's assertion that a query finds a free context fires at
+       the edge that ends T+1.
+     - low
+     - The assertion leaves out a query that comes with the frame start.
+       Interface section 6.4 states that such a query needs no free
+       context. The logic is unchanged.
+     - ``+test=build_abort``, case of a third query in T with both
+       contexts busy
+   * - R39
+     - ``bld_valid`` in T while a build is open, which section 6.4
+       forbids: the build's slot access in T+1 overrides the slot-0
+       store, so the new point is written into the build's slot or lost,
+       slot 0 keeps a point of the old frame and the next frame's seeds
+       return wrong points, and nothing in the tile flags it.
+     - low
+     - A store assertion requires a point sent with ``bld_start`` to be
+       written to slot 0. Section 6.4 gives the effect and keeps the rule
+       that the first point then waits a cycle. The logic is unchanged.
+     - the expected failure of ``make abort-bench`` on the forbidden
+       sequence, and ``+test=build_abort`` with the first point in T+1
+   * - R40
+     - Section 6.4 said that no record leaves in the cycle after
+       ``bld_start``, which its table contradicts, said that the top
+       returns a credit for each record without naming those still owed,
+       and gave the build rule's effect as a lost slot-0 write only.
+     - low
+     - The text names the buffer's held pop (so ``res_valid`` is low in
+       T+2), the credits still owed and the old point left in slot 0.
+     - review only

@@ -2,12 +2,24 @@
 # ============================================================================
 # abort_bench.sh : four-state run of the tile's frame abort test
 # ============================================================================
-# Usage: abort_bench.sh BUILD_DIR NAME pass|fail TB_DIR SOURCE...
-# SOURCE is rtl/orc_pkg.sv, then the tile's RTL or its netlist.
+# Usage: abort_bench.sh [-c CASES -a ASSERTION] BUILD_DIR NAME pass|fail TB_DIR SOURCE...
+# SOURCE is rtl/orc_pkg.sv, then the tile's RTL or its netlist. CASES selects the bench's cases (+cases=), and
+# ASSERTION is the path below the tile of the assertion that an expected failure must come from.
 set -uo pipefail
 
+usage="usage: abort_bench.sh [-c CASES -a ASSERTION] BUILD_DIR NAME pass|fail TB_DIR SOURCE..."
+case_set=""
+assertion=""
+while getopts "c:a:" option; do
+  case $option in
+    c) case_set=$OPTARG ;;
+    a) assertion=$OPTARG ;;
+    *) echo "abort bench: FAIL, $usage"; exit 1 ;;
+  esac
+done
+shift $((OPTIND - 1))
 if [ $# -lt 5 ]; then
-  echo "abort bench: FAIL, usage: abort_bench.sh BUILD_DIR NAME pass|fail TB_DIR SOURCE..."
+  echo "abort bench: FAIL, $usage"
   exit 1
 fi
 out=$1/$2
@@ -25,6 +37,12 @@ fail() {
 
 # Inputs
 [ "$expect" = pass ] || [ "$expect" = fail ] || fail "expected outcome '$expect' is neither pass nor fail"
+[ -z "$assertion" ] || [ "$expect" = fail ] || fail "an assertion is named for a run expected to pass"
+case $case_set in
+  "") want_checks=7 ;;
+  bld_valid_in_build) want_checks=2 ;;
+  *) fail "no case set '$case_set' in the bench" ;;
+esac
 [ -n "${FOUR_STATE_SIM:-}" ] || fail "FOUR_STATE_SIM, the four-state simulator command, is not set"
 command -v "${FOUR_STATE_SIM%% *}" >/dev/null || fail "simulator '${FOUR_STATE_SIM%% *}' not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -59,7 +77,7 @@ mkdir -p "$out"
 limit=${ABORT_BENCH_SECONDS:-3600}
 start=$SECONDS
 (cd "$repo" && timeout "$limit" $FOUR_STATE_SIM -f "$out/files.f" --top orc_tile_tb +test=build_abort \
-  +period_ns=8.7) >"$out/run.log" 2>&1
+  ${case_set:++cases=$case_set} +period_ns=8.7) >"$out/run.log" 2>&1
 status=$?
 took="$((SECONDS - start)) s"
 log=$out/run.log
@@ -69,12 +87,16 @@ grep "^FAIL" "$log" | head -n 8
 
 # Verdict
 # A check line holds its name padded to 36 characters, then pass or FAIL. Every failure inside a case of the
-# test starts with the case's name (abort OPERATION STATE OFFSET) or with that of the last probe.
+# test starts with the case's name (abort OPERATION STATE OFFSET) or with that of the last probe. A failed
+# assertion of the tile ends the run with a non-zero exit, and its message names it below orc_tile_tb.dut.
 verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1)
-[ $status -eq 0 ] || fail "exit $status after $took, see $log"
-grep -q "^summary " "$log" && [ -n "$verdict" ] || fail "no summary or BENCH line after $took, see $log"
+grep -q "^summary " "$log" && [ -n "$verdict" ] || fail "no summary or BENCH line after $took, exit $status, see $log"
+tile_message=$(grep -m 1 "orc_tile_tb\.dut\." "$log" | sed "s/^ *//")
+if [ -z "$assertion" ]; then
+  [ $status -eq 0 ] || fail "exit $status after $took${tile_message:+, $tile_message}, see $log"
+fi
 checks=$(grep -c "^check " "$log")
-[ "$checks" -eq 6 ] || fail "$checks of the 6 checks reported, see $log"
+[ "$checks" -eq "$want_checks" ] || fail "$checks of the $want_checks checks reported, see $log"
 failed=$(grep "^check " "$log" | grep -cE "^check .{36} FAIL  ")
 
 if [ "$expect" = pass ]; then
@@ -94,4 +116,16 @@ stray=$(grep "^FAIL" "$log" | grep -vE "$cases" | head -n 1)
 [ -z "$stray" ] || fail "a failure outside the abort cases: $stray"
 lost=$(grep -oE "[0-9]+ failed$" "$log" | awk '{s += $1} END {print s + 0}')
 [ "$lost" -gt 0 ] || fail "checks failed with no failed case counted, see $log"
-echo "abort bench $name: pass, fails as expected with $lost failed cases, $took"
+if [ -z "$assertion" ]; then
+  echo "abort bench $name: pass, fails as expected with $lost failed cases, $took"
+  exit 0
+fi
+
+# With an assertion named, it must fail once in every failed case, and nothing else of the tile may report.
+[ $status -ne 0 ] && [ $status -lt 128 ] || fail "exit $status where $assertion was expected to fail, see $log"
+path="orc_tile_tb\.dut\.${assertion//./\\.}"
+fired=$(grep -cE "$path([^A-Za-z0-9_]|$)" "$log")
+other=$(grep "orc_tile_tb\.dut\." "$log" | grep -vE "$path([^A-Za-z0-9_]|$)" | sed "s/^ *//" | head -n 1)
+[ -z "$other" ] || fail "a report of the tile other than $assertion: $other"
+[ "$fired" -eq "$lost" ] || fail "$fired failures of $assertion for $lost failed cases, see $log"
+echo "abort bench $name: pass, fails as expected by $assertion in each of $lost failed cases, $took"

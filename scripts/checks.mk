@@ -193,13 +193,15 @@ seed-bench: seed-src
 # ----------------------------------------------------------------------------
 # The tile bench of release 1.3 runs its abort test on the patched RTL and on
 # the routed tile netlists: the seed build's, whose aborted operations run on
-# into the next frame, must fail it and the abort build's pass. Another copy
-# of the patched sources can be named in ABORT_BENCH_SRC, and is then not
-# made first.
-ABORT_BENCH_SRC    ?= build/eco_abort/src
-ABORT_BENCH_RTL     = $(patsubst rtl/%,$(ABORT_BENCH_SRC)/rtl/%,$(filter-out rtl/orc_pkg.sv,$(TILE_RTL)))
-ABORT_BENCH_BEFORE ?= build/eco_seed/orc_tile/final.v
-ABORT_BENCH_AFTER  ?= build/eco_abort/orc_tile/final.v
+# into the next frame, must fail it and the abort build's pass. On the RTL a
+# point sent with bld_start into an open build must fail, by the store's
+# assertion alone. Another copy of the patched sources can be named in
+# ABORT_BENCH_SRC, and is then not made first.
+ABORT_BENCH_SRC       ?= build/eco_abort/src
+ABORT_BENCH_RTL        = $(patsubst rtl/%,$(ABORT_BENCH_SRC)/rtl/%,$(filter-out rtl/orc_pkg.sv,$(TILE_RTL)))
+ABORT_BENCH_BEFORE    ?= build/eco_seed/orc_tile/final.v
+ABORT_BENCH_AFTER     ?= build/eco_abort/orc_tile/final.v
+ABORT_BENCH_ASSERTION := u_store.a_start_store
 
 .PHONY: abort-bench
 
@@ -211,6 +213,9 @@ abort-bench: $(if $(filter build/eco_abort/src,$(ABORT_BENCH_SRC)),abort-src)
 	  FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/abort_bench.sh $(ABORT_CHECKS_BUILD)/abort_bench $$name $$expect \
 	    $(ABORT_BENCH_SRC)/tb $(ABORT_BENCH_SRC)/rtl/orc_pkg.sv "$$@" || status=1; \
 	done; \
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/abort_bench.sh -c bld_valid_in_build -a $(ABORT_BENCH_ASSERTION) \
+	  $(ABORT_CHECKS_BUILD)/abort_bench rtl_bld_valid_in_build fail $(ABORT_BENCH_SRC)/tb \
+	  $(ABORT_BENCH_SRC)/rtl/orc_pkg.sv $(ABORT_BENCH_RTL) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

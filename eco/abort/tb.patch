@@ -1,6 +1,6 @@
 diff -ru a/tb/orc_tile_monitor.sv b/tb/orc_tile_monitor.sv
---- a/tb/orc_tile_monitor.sv	2026-12-24 04:24:37.723248955 +0000
-+++ b/tb/orc_tile_monitor.sv	2026-12-24 04:24:37.727231964 +0000
+--- a/tb/orc_tile_monitor.sv	2026-12-24 04:40:31.381737193 +0000
++++ b/tb/orc_tile_monitor.sv	2026-12-24 04:40:28.688654747 +0000
 @@ -30,8 +30,10 @@
    input logic                sts_build_done
  );
@@ -215,8 +215,8 @@ diff -ru a/tb/orc_tile_monitor.sv b/tb/orc_tile_monitor.sv
    end
  
 diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
---- a/tb/orc_tile_tb.sv	2026-12-24 04:24:37.723839563 +0000
-+++ b/tb/orc_tile_tb.sv	2026-12-24 04:24:37.727456244 +0000
+--- a/tb/orc_tile_tb.sv	2026-12-24 04:40:31.382089353 +0000
++++ b/tb/orc_tile_tb.sv	2026-12-24 04:46:02.611995907 +0000
 @@ -18,6 +18,7 @@
    localparam int RADIUS         = 30;
    localparam int SEED_FRAMES    = 24;
@@ -225,7 +225,15 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
  
    // ----------------------------------------------------------------
    // Clock, reset and ports
-@@ -100,12 +101,20 @@
+@@ -79,6 +80,7 @@
+   // Run state and reporting
+   // ----------------------------------------------------------------
+   string       test_name = "tile";
++  string       case_set  = "";
+   int unsigned random_state = 32'h7f4a_7c15;
+   longint      cycle = 0;
+   int          errors = 0;
+@@ -100,12 +102,20 @@
      return {16'(next_random()), 32'(next_random())};
    endfunction
  
@@ -248,7 +256,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
    endfunction
  
    function automatic void report(string name, int errors_before, string detail);
-@@ -249,7 +258,21 @@
+@@ -249,7 +259,21 @@
    longint            records_taken = 0;
    longint            credits_given = 0;
    longint            credit_due [$];
@@ -271,7 +279,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -267,11 +290,6 @@
+@@ -267,11 +291,6 @@
          fail($sformatf("sts_full %b with sts_count %0d", sts_full, sts_count));
        if (sts_count > COUNT_W'(TILE_SLOTS))
          fail($sformatf("sts_count %0d over %0d", sts_count, TILE_SLOTS));
@@ -283,7 +291,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
        if (res_valid === 1'b1) begin
          records_taken++;
          if (records_taken > RESULT_DEPTH + credits_given)
-@@ -280,19 +298,23 @@
+@@ -280,19 +299,23 @@
          got_point.push_back(res_point);
          got_slot.push_back(res_slot);
          got_cycle.push_back(cycle);
@@ -310,7 +318,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
      end else begin
        res_credit = 1'b0;
      end
-@@ -359,14 +381,27 @@
+@@ -359,14 +382,27 @@
      qry_slot  = SLOT_W'(next_random());
    endtask
  
@@ -341,7 +349,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
        end
      end
      kind  = got_kind.pop_front();
-@@ -382,11 +417,13 @@
+@@ -382,11 +418,13 @@
        fail("sts_build_done high before the build");
      send_op(OP_BUILD, random_code(), 0, 1'b0, 0);
      waited = 0;
@@ -359,7 +367,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
        end
      end
    endtask
-@@ -635,8 +672,8 @@
+@@ -635,8 +673,8 @@
    // ----------------------------------------------------------------
    // Clustering of one frame in one tile, with a sweep after every seed
    // ----------------------------------------------------------------
@@ -370,7 +378,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
      int                cluster_of [$];
      bit                expanded [$];
      int                frontier [$];
-@@ -644,38 +681,12 @@
+@@ -644,38 +682,12 @@
      logic [1:0]        kind;
      logic [CODE_W-1:0] point;
      int                slot;
@@ -409,7 +417,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
      swept = 0;
      label = 0;
      while (1) begin
-@@ -752,6 +763,8 @@
+@@ -752,6 +764,8 @@
      end
  
      // clusters are the components under the radius
@@ -418,7 +426,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
      foreach (slots[i]) begin
        if (cluster_of[i] < 0)
          fail($sformatf("slot %0d never claimed", i));
-@@ -760,6 +773,38 @@
+@@ -760,6 +774,38 @@
            fail($sformatf("slots %0d and %0d within the radius in clusters %0d and %0d", i, j, cluster_of[i],
                           cluster_of[j]));
      end
@@ -457,7 +465,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
      report("clusters of one tile", errors_before, $sformatf("%0d clusters, %0d points swept", label, swept));
    endtask
  
-@@ -810,6 +855,531 @@
+@@ -810,12 +856,574 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -481,6 +489,10 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +  localparam int OPEN_QUERY   = 2;
 +  localparam int OPEN_QUERIES = 3;
 +  localparam int OPEN_BUILD   = 4;
++  localparam int OPEN_THIRD   = 5;
++
++  // With start_point set, the build cases send the first point of the new frame with bld_start.
++  bit                start_point = 1'b0;
 +
 +  // The frame of every aborted operation: a blob with the lowest codes, which the probe claims, a second blob
 +  // and lone points.
@@ -488,6 +500,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +  logic [CODE_W-1:0] probe_centre;
 +  logic [CODE_W-1:0] query_centre;
 +  logic [CODE_W-1:0] lone_centre;
++  logic [CODE_W-1:0] third_centre;
 +
 +  // Records of the reference case of a series, by cycle from the operation, and the first cycle of
 +  // sts_build_done after a build
@@ -509,7 +522,8 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +      OPEN_SWEEP:   return "sweep";
 +      OPEN_QUERY:   return "query";
 +      OPEN_QUERIES: return "two queries";
-+      default:    return "build";
++      OPEN_THIRD:   return "third query";
++      default:      return "build";
 +    endcase
 +  endfunction
 +
@@ -568,7 +582,8 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +      while (near_any(code, abort_codes));
 +      abort_codes.push_back(code);
 +    end
-+    lone_centre = abort_codes[abort_codes.size() - 1];
++    lone_centre  = abort_codes[abort_codes.size() - 1];
++    third_centre = abort_codes[abort_codes.size() - 2];
 +  endfunction
 +
 +  // A frame of one to three blobs of 2 to 6 points and one to four lone points
@@ -702,7 +717,7 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +      end
 +      if (complete && answer_kind.size() != sweep_list.size() + 1)
 +        fail($sformatf("sweep: %0d records of %0d", answer_kind.size(), sweep_list.size() + 1));
-+    end else if (op == OPEN_QUERY || op == OPEN_QUERIES) begin
++    end else if (op == OPEN_QUERY || op == OPEN_QUERIES || op == OPEN_THIRD) begin
 +      left  = 0;
 +      dones = 0;
 +      foreach (wanted[i])
@@ -766,6 +781,8 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +    int                queries;
 +    int                query_slot;
 +    int                lone_slot;
++    int                third_slot;
++    bit                pair;
 +    int                errors_before;
 +    int                index;
 +    int                store_offsets [$];
@@ -797,18 +814,20 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +    seed_slot  = first_unclaimed();
 +    query_slot = slot_of(query_centre);
 +    lone_slot  = slot_of(lone_centre);
-+    queries    = (op == OPEN_QUERIES) ? 2 : 1;
++    third_slot = slot_of(third_centre);
++    pair       = (op == OPEN_QUERIES || op == OPEN_THIRD);
++    queries    = pair ? 2 : 1;
 +    foreach (slots[i]) begin
 +      if (claimed[i])
 +        sweep_list.push_back(i);
 +      wanted.push_back(!claimed[i] && (in_radius(slots[i], slots[query_slot]) ||
-+                                       (op == OPEN_QUERIES && in_radius(slots[i], slots[lone_slot]))));
++                                       (pair && in_radius(slots[i], slots[lone_slot]))));
 +    end
 +
 +    // operation, bld_start and the points of the next frame
 +    make_next_frame(codes);
-+    // With a build open, bld_valid must be low in T.
-+    with_first = (op == OPEN_BUILD) ? (offset == 0) : offset[0];
++    // With a build open, bld_valid must be low in T. The cases of start_point break that rule.
++    with_first = (op == OPEN_BUILD) ? (offset == 0 || start_point) : offset[0];
 +    done_at    = (op == OPEN_BUILD) ? (reference ? -1 : reference_done) : 0;
 +    next_edge();
 +    op_cycle      = cycle;
@@ -833,8 +852,10 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +          default:    drive_op(OP_QUERY, slots[query_slot], 200, 1'b1, query_slot);
 +        endcase
 +      end
-+      if (op == OPEN_QUERIES && n == op_cycle + 1 && n <= abort_cycle)
++      if (pair && n == op_cycle + 1 && n <= abort_cycle)
 +        drive_op(OP_QUERY, slots[lone_slot], 201, 1'b1, lone_slot);
++      if (op == OPEN_THIRD && n == abort_cycle && n > op_cycle + 1)
++        drive_op(OP_QUERY, slots[third_slot], 202, 1'b1, third_slot);
 +
 +      bld_start = (n == abort_cycle);
 +      bld_valid = 1'b0;
@@ -927,11 +948,23 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +    fail_prefix = "";
 +  endtask
 +
++  function automatic string series_name(input int op);
++    case (op)
++      OPEN_QUERIES: return "abort of two queries";
++      OPEN_THIRD:   return "abort of two queries, a third in T";
++      OPEN_BUILD:   return start_point ? "abort of a build, bld_valid in T" : "abort of a build";
++      default:      return {"abort of a ", op_name(op)};
++    endcase
++  endfunction
++
 +  // Each operation in each credit state: the reference case with bld_start long after the operation, then
 +  // bld_start in the cycle of the operation and in every cycle after it up to two cycles past the last record of
 +  // the free reference (FULL_REACH further with credits held back). A build makes no record, and its cases
-+  // reach two cycles past its sts_build_done.
-+  task automatic test_abort();
++  // reach two cycles past its sts_build_done. The third query of OPEN_THIRD comes with bld_start while both
++  // queries hold their contexts, free or with no credit.
++  task automatic test_abort(input int first_op, input int last_op);
++    int  first;
++    int  last;
 +    int  reach;
 +    int  cases;
 +    int  failed_cases;
@@ -941,14 +974,16 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +
 +    soft_timeouts = 1'b1;
 +    make_abort_frame();
-+    for (int op = OPEN_SEED; op <= OPEN_BUILD; op++) begin
++    for (int op = first_op; op <= last_op; op++) begin
 +      errors_before = errors;
 +      cases         = 0;
 +      failed_cases  = 0;
++      first         = (op == OPEN_THIRD) ? 2 : 0;
 +      reach         = 0;
++      last          = 0;
 +      foreach (held[state]) begin
-+        if (op == OPEN_BUILD && state > 0)
-+          break;
++        if ((op == OPEN_BUILD && state > 0) || (op == OPEN_THIRD && state == 1))
++          continue;
 +        abort_case(op, held[state], (op == OPEN_BUILD) ? BUILD_GAP : REFERENCE_GAP, 1'b1, failed);
 +        cases++;
 +        failed_cases += failed;
@@ -958,16 +993,25 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
 +              reach = reference_offset[i] + 2;
 +          if (op == OPEN_BUILD)
 +            reach = reference_done + 2;
++          last = reach + ((op == OPEN_BUILD) ? 0 : FULL_REACH);
++
++          // A context turns idle in the cycle before its done record is at the port, so both are busy in T+1
++          // up to three cycles before the first done record of the reference.
++          if (op == OPEN_THIRD) begin
++            last = first - 1;
++            foreach (reference_kind[i])
++              if (last < first && reference_kind[i] == RES_DONE)
++                last = reference_offset[i] - 3;
++          end
 +        end
-+        for (int offset = 0; offset <= reach + ((state == 0) ? 0 : FULL_REACH); offset++) begin
++        for (int offset = first; offset <= ((state == 0 && op != OPEN_THIRD) ? reach : last); offset++) begin
 +          abort_case(op, held[state], offset, 1'b0, failed);
 +          cases++;
 +          failed_cases += failed;
 +        end
 +      end
-+      report($sformatf("abort of %s", (op == OPEN_QUERIES) ? "two queries" : {"a ", op_name(op)}), errors_before,
-+             $sformatf("%0d cases, bld_start 0 to %0d cycles after, %0d failed", cases,
-+                       reach + ((op == OPEN_BUILD) ? 0 : FULL_REACH), failed_cases));
++      report(series_name(op), errors_before, $sformatf("%0d cases, bld_start %0d to %0d cycles after, %0d failed",
++                                                        cases, first, last, failed_cases));
 +    end
 +
 +    // the credits of the last case
@@ -989,12 +1033,25 @@ diff -ru a/tb/orc_tile_tb.sv b/tb/orc_tile_tb.sv
    // Run
    // ----------------------------------------------------------------
    initial begin
-@@ -839,6 +1409,8 @@
+     int unsigned seed;
+ 
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("cases=%s", case_set));
+     void'($value$plusargs("period_ns=%f", clk_period));
+     if ($value$plusargs("seed=%d", seed))
+       random_state = seed * 32'h9e37_79b9 + 32'h0bad_5eed;
+@@ -839,8 +1447,13 @@
      end else if (test_name == "seeds_back_to_back") begin
        test_fill(1'b0);
        test_seed_frames();
-+    end else if (test_name == "build_abort") begin
-+      test_abort();
++    end else if (test_name == "build_abort" && case_set == "") begin
++      test_abort(OPEN_SEED, OPEN_THIRD);
++    end else if (test_name == "build_abort" && case_set == "bld_valid_in_build") begin
++      start_point = 1'b1;
++      test_abort(OPEN_BUILD, OPEN_BUILD);
      end else begin
-       fail({"unknown test ", test_name});
+-      fail({"unknown test ", test_name});
++      fail({"unknown test ", test_name, (case_set == "") ? "" : {" with cases ", case_set}});
      end
+     wait_cycles(20);
+     finish_run();
