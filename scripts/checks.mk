@@ -458,7 +458,7 @@ checks-spare: seed-src
 	echo "checks-spare: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
 
-checks-abort:
+checks-abort: abort-bench
 	@status=0; \
 	$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(ABORT_CHECKS_BUILD) \
 	  ECO_CHECKS_TILE=build/eco_abort/orc_tile ECO_CHECKS_TOP=build/eco_abort/orc_top \
