@@ -125,3 +125,17 @@ orc_top_eco_seed,setup_slack_ns,0.763776
 orc_top_eco_seed,synth_cells,16003
 orc_top_eco_seed,timed_endpoints,20245
 orc_top_eco_seed,wire_length_um,2.18922e+06
+orc_top_spare,bench_frame_cycles,283304
+orc_top_spare,cell_area_um2,540718
+orc_top_spare,core_area_um2,1.48099e+06
+orc_top_spare,die_area_um2,7.87261e+06
+orc_top_spare,excepted_endpoints,344
+orc_top_spare,exceptions,15
+orc_top_spare,hold_slack_ns,0.132562
+orc_top_spare,max_delays_ns,48.7
+orc_top_spare,period_ns,8.7
+orc_top_spare,power_mw,112.929
+orc_top_spare,setup_slack_ns,0.759953
+orc_top_spare,synth_cells,16003
+orc_top_spare,timed_endpoints,20245
+orc_top_spare,wire_length_um,2.20319e+06
