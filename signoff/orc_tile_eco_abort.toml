@@ -19,8 +19,7 @@ gds   = "build/eco_abort/orc_tile/final.gds"
 [frozen]
 start  = "build/eco_spare/orc_tile/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the frame abort is a metal-only change of the spare tile: spare gates that stand in the base layers are connected by new wires, and no instance is added, moved, resized or removed, fill included, so placement and base layers stay and only the tile's metal and via layers from Metal1 to TopMetal1 may change"
+reason = "the frame abort is a metal-only change of the spare tile: spare gates that stand in the base layers are connected by new wires, and no instance is added, moved, resized or removed, fill included, so placement and base layers stay and only the metal and via layers change; no metal layer is held, since the rewired nets run on every layer from Metal1 to TopMetal1"
 
 # ----------------------------------------------------------------------------
 # Corners
