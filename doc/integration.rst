@@ -10,22 +10,24 @@ holds four instances of the hardened search tile ``orc_tile`` and 20
 SRAMs. The ports, records and registers are specified in *Navarrete-ORC
 interface*, and the design in *Navarrete-ORC specification*.
 
-This is release 1.2. It adds a 125 MHz grade of the block (section 9)
-and keeps the 115 MHz block of release 1.1 as it was. The tile of release
-1.1 is a functional ECO of the kit-update tile of release 1.0, which
-corrects the tile's answer to a seed operation (section 8). The top of
-1.1 keeps the netlist and layout of 1.0 and is timed and merged again with
-the new tile's views, so its outline, pins and power grid are those of
-1.0. Sections 1 to 8 describe the 115 MHz block, and their figures come
-from the sign-off run of release 1.1, record signoff-04-release-1-1 of
-commit ``7bdfb1c``, unless another run is named. Section 11 gives how each
-release was built and signed off.
+This is release 1.3. Its 115 MHz block carries spare cells at both
+levels (section 8.1), and its tile ends a frame's open operations at
+``bld_start`` (section 8.2), made by a metal-only change on those spares.
+The tile of 1.3 is that metal change of the spare tile, which is the
+tile of release 1.1 with the spares added. The top of 1.3 is the top of
+1.1 with its own spares added, timed and merged again with the new
+tile's views, so its outline, pins and power grid are those of 1.0.
+Release 1.2's 125 MHz grade (section 9) is unchanged. Sections 1 to 8
+describe the 115 MHz block, and their figures come from the sign-off run
+of release 1.1, record signoff-04-release-1-1 of commit ``7bdfb1c``,
+unless another run is named. Section 11 gives how each release was built
+and signed off.
 
 1 Deliverables
 ==============
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
-release's build in ``build/eco_seed/``. Table 1 lists its files.
+release's build in ``build/eco_abort/``. Table 1 lists its files.
 ``MANIFEST`` names the build folders and gives the size and SHA-256 of
 each file and the commit it was built from.
 
@@ -39,6 +41,7 @@ File                                   Content
 ``orc_top/orc_top_CORNER.spef``        parasitics of the top level at each corner
 ``orc_top/orc_top.MODE.CORNER.sdc``    constraints of the block by mode and corner
 ``orc_top/orc_top.changes.tsv``        instances changed since the earlier hand-off
+``orc_top/orc_top.spares.tsv``         the top's spare cells with their places
 ``orc_tile/orc_tile.gds``              layout of the tile, SRAMs in
 ``orc_tile/orc_tile.lef``              abstract of the tile
 ``orc_tile/orc_tile_CORNER.lib``       timing model of the tile at each corner
@@ -46,6 +49,7 @@ File                                   Content
 ``orc_tile/orc_tile_CORNER.spef``      parasitics of the tile at each corner
 ``orc_tile/orc_tile.MODE.CORNER.sdc``  constraints of the tile by mode and corner
 ``orc_tile/orc_tile.changes.tsv``      instances changed since the earlier hand-off
+``orc_tile/orc_tile.spares.tsv``       the tile's spare cells with their places and state
 ``MANIFEST``                           build folders, sizes, checksums and commit
 =====================================  ============================================
 
@@ -61,12 +65,16 @@ each level, timed with these files and parasitics alone, gives sign-off's
 slacks within 3 ps in both modes. Of the 16 slacks of each level, the
 largest difference was 2.01 ps at the tile and 1.45 ps at the top.
 
-The changed-instance lists compare each level with the hand-off build of
-the earlier release. The tile's list holds the 44 cells that the seed
-correction added or resized, 0.15% of the tile's 28,655 instances: the
-14 gates of the correction, 28 hold buffers and 2 resized buffers. The
-top's list covers the top's own instances, whose netlist and placement
-this release keeps, and is empty.
+The changed-instance lists compare each level with the spare base of
+this release, the build on which its metal change was made. The tile's
+list holds the 170 instances whose connections the abort changed: 91
+spares (48 gates, inverters and buffers that it uses, and the tie cells
+whose loads it took) and 79 pins of the design that a spare now drives
+or that moved to a tie net. No instance was added, moved, resized or
+removed. The top's list is empty, since the top's netlist, placement and
+wiring are those of its spare base. The spare lists give every spare cell
+with its module and place, and at the tile whether the abort used it
+(48 used, 1,212 free, 441 tie cells).
 
 2 Timing models
 ===============
@@ -302,44 +310,73 @@ shift from one test clock or from two.
 8 Changes from the earlier release
 ==================================
 
-The tile now answers a seed operation sent straight after a seed record
-correctly. In the earlier release such a seed could meet the tile's
-scanner still draining the earlier search and be answered with a false
-no-seed record, so the top's sequencer had to avoid sending one, and did
-(interface section 6.2). The corrected tile drops the remaining seed and
-no-seed tokens of a search from its pipeline in the cycle that the seed
-is found. The top's sequencer is unchanged, so the block behaves at its
-ports as before.
-
-The ports, pin shapes and pin order, the outline, the power grid and the
-placement of the tiles and SRAMs are unchanged. The top's netlist and
-wiring are unchanged too, and its layout differs only inside the tiles,
-in the cells and wires that the tile's ECO changed, which the
-changed-instance lists give. Sign-off times the top with the new tile's
-models in both modes at every corner. Table 8 gives the worst slacks of
-both releases.
+Release 1.3 keeps the ports, pin shapes and pin order, the outline, the
+power grid, the clock trees and the placement of the tiles and SRAMs of
+release 1.1. It adds spare cells to both levels and changes the tile's
+answer to ``bld_start`` by a metal change on them. The top's sequencer
+never sends ``bld_start`` with an operation open, so the block behaves
+at its ports exactly as before. Table 8 gives the worst slacks of both
+releases.
 
 =====  =====================  ===============  =============
 Level  Check                  Earlier release  This release
 =====  =====================  ===============  =============
-tile   setup, slow corner     +0.584 ns        +0.583 ns
-tile   hold, worst corner     +0.106 ns        +0.107 ns
-top    setup, slow corner     +0.764 ns        +0.764 ns
-top    hold, worst corner     +0.133 ns        +0.133 ns
+tile   setup, slow corner     +0.583 ns        @@TS
+tile   hold, worst corner     +0.107 ns        @@TH
+top    setup, slow corner     +0.764 ns        @@PS
+top    hold, worst corner     +0.133 ns        @@PH
 =====  =====================  ===============  =============
 
-The top's timing models gain the shift mode. Table 9 gives the model
-files of the two releases. A chip flow that loaded ``orc_top_CORNER.lib``
-loads ``orc_top.func.CORNER.lib`` in its place, and
-``orc_top.shift.CORNER.lib`` in the shift mode. Every other file of
-Table 1 keeps its name.
+Every file of Table 1 keeps its name, and the spare lists are new.
 
-=====  ======================  ============================
-Mode   Earlier release         This release
-=====  ======================  ============================
-func   ``orc_top_CORNER.lib``  ``orc_top.func.CORNER.lib``
-shift  none                    ``orc_top.shift.CORNER.lib``
-=====  ======================  ============================
+8.1 Spare cells
+---------------
+
+Each level holds spare modules of 27 cells (348.36 um²) on a staggered
+lattice of 150 um columns and 130 um rows over its logic region, so that
+every register of the tightest groups has a module within 100 um
+(*Navarrete-ORC specification*, section 12). The tile holds 63 modules
+(4.55% of its cell area) and the top 64 in its band (4.12%). A module
+holds two ``sg13g2_inv_2``, one ``inv_4``, two each of ``nand2_2``,
+``nor2_2``, ``and2_2``, ``or2_2``, ``a21o_2`` and ``buf_4``, one each of
+``a21oi_2``, ``xor2_1``, ``xnor2_1`` and ``mux2_2``, a scan reset flop
+``sdfrbpq_1``, six ``tielo`` and one ``tiehi``, with no cell that the kit
+update bans. Every input is tied low by the module's own tie cells and
+every output is open, so the flop is unclocked and held in reset and is on
+no chain. The spares are named ``spare_mNN_CELL_I``, their tie nets
+``spare_mNN_tie_J``, and they are held ``dont_touch``.
+
+8.2 Frame abort
+---------------
+
+``bld_start`` now ends a tile's open seed, sweep or query at any stage
+(*Navarrete-ORC interface*, section 6.4). Records at ``res_valid`` up to
+the cycle after ``bld_start`` belong to the aborted frame, none of that
+frame leaves later, and the tile's credit count runs on through
+``bld_start``, so the top's unchanged merge returns a credit for every
+record that it pops, old ones included. The top keeps its rule of never
+sending ``bld_start`` with an operation open, so a top that wants to drop
+a frame early may use it, and this top does not. The change was made on
+48 of the tile's spares (21 ``a21o_2`` and 18 ``and2_2`` that gate 38
+register bits and the record pop, one ``inv_4`` and eight ``buf_4`` for
+the abort), with four pins of the credit counter moved to tie nets.
+
+8.3 Metal changes at the chip level
+-----------------------------------
+
+A later logic change of either level can be made in metal and vias on
+the free spares, without new base layers. It takes the free spares
+nearest the registers that it changes, by type, from the spare lists of
+the hand-off, connects their inputs and outputs by new wires and leaves
+their unused inputs on their tie nets. A spare flop needs a clock leaf
+with room (at most seven sinks), a reset from the nearest branch of the
+reset tree, and its scan ends left on their tie nets or stitched by a
+metal change. Each tie net feeds at most seven inputs and each used
+buffer at most seven loads, under the fanout limit of 8 of the kit's
+Liberty files. At the tile, 1,212 spare cells remain free after the
+abort, and at the top all 1,728. A change needs the tile's or the top's
+sign-off again, with placement and base layers frozen against this
+release, and the block's views written again.
 
 9 The 125 MHz grade
 ===================
@@ -453,14 +490,16 @@ configuration, and runs the own checks of each build and the hand-off.
 Only SIGNOFF PASS signs a configuration off. Table 12 gives the
 configurations and the build that each one signs.
 
-===========================================  ================  ===================  =============
-Configurations                               Build             Folder               Release
-===========================================  ================  ===================  =============
-``orc_tile``, ``orc_top``                    first build       ``build/``           1.0
-``orc_tile_eco``, ``orc_top_eco``            kit-update build  ``build/eco/``       1.0, hand-off
-``orc_tile_eco_seed``, ``orc_top_eco_seed``  seed build        ``build/eco_seed/``  1.1, hand-off
-``orc_tile_125``, ``orc_top_125``            125 MHz grade     ``build/g125/``      1.2
-===========================================  ================  ===================  =============
+=============================================  ================  ====================  =============
+Configurations                                 Build             Folder                Release
+=============================================  ================  ====================  =============
+``orc_tile``, ``orc_top``                      first build       ``build/``            1.0
+``orc_tile_eco``, ``orc_top_eco``              kit-update build  ``build/eco/``        1.0, hand-off
+``orc_tile_eco_seed``, ``orc_top_eco_seed``    seed build        ``build/eco_seed/``   1.1, hand-off
+``orc_tile_125``, ``orc_top_125``              125 MHz grade     ``build/g125/``       1.2
+``orc_tile_spare``, ``orc_top_spare``          spare base        ``build/eco_spare/``  1.3
+``orc_tile_eco_abort``, ``orc_top_eco_abort``  abort build       ``build/eco_abort/``  1.3, hand-off
+=============================================  ================  ====================  =============
 
 Table 13 gives the sign-off run of each release.
 
@@ -550,7 +589,12 @@ Banned cells, outline, macros   0 banned instances, all     0 at both levels of 
 --------------------------
 
 Release 1.1 corrects the tile's answer to a seed sent straight after a
-seed record (section 8) by a functional ECO on the kit-update tile. The
+seed record by a functional ECO on the kit-update tile. In release 1.0
+such a seed could meet the tile's scanner still draining the earlier
+search and be answered with a false no-seed record, so the top's
+sequencer had to avoid sending one, and did. The corrected tile drops the
+remaining seed and no-seed tokens of a search from its pipeline in the
+cycle that the seed is found. The
 fix is ``eco/seed/rtl.patch``, with ``eco/seed/tb.patch`` for the
 testbench, and both are applied to copies of ``rtl/`` and ``tb/`` under
 ``build/eco_seed/src``, which the seed configurations name. The fix was
@@ -560,7 +604,10 @@ the routed kit-update tile by script, routes only the touched nets,
 repairs and extracts with the kit-update settings, and writes the list of
 changed instances. Its netlist is proved equal to the patched RTL. The
 top keeps its netlist and layout and is timed and merged again with the
-new tile, and its timing models gain the shift mode. ``make checks-seed`` runs the own checks on the seed build with the
+new tile. Its timing models gained the shift mode: a chip flow that
+loaded ``orc_top_CORNER.lib`` loads ``orc_top.func.CORNER.lib`` in its
+place, and ``orc_top.shift.CORNER.lib`` in the shift mode. ``make
+checks-seed`` runs the own checks on the seed build with the
 seed test (``make seed-bench``), in which ``+test=seeds_back_to_back``
 passes on the patched RTL and on the seed-ECO netlist and fails on the
 1.0 tile netlist.

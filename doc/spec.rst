@@ -1082,5 +1082,10 @@ The tile is routed to GDS with its views (run orc_tile-06-route), and the
 top is routed to GDS on those views (run orc_top-05-routed-tile). The
 125 MHz grade of both levels is routed to GDS on the RTL of release 1.1
 (runs orc_tile_125-01-layout and orc_top_125-01-layout), and its RTL is
-that of 1.1 without change. The open items of both levels are listed in
+that of 1.1 without change. Release 1.3 adds the spare modules of
+section 12 to the routed 115 MHz build of both levels (run
+orc_tile-spare-01-base) and makes ``bld_start`` a frame abort at the tile
+by a metal-only change on them (run orc_tile-abort-01-metal-eco). Its
+RTL change is ``eco/abort/rtl.patch``, applied to a copy, and ``rtl/``
+stays as frozen. The open items of both levels are listed in
 ``signoff/pending``.
