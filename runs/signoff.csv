@@ -41,6 +41,20 @@ orc_tile_eco,setup_slack_ns,0.584301
 orc_tile_eco,synth_cells,17150
 orc_tile_eco,timed_endpoints,22948
 orc_tile_eco,wire_length_um,1.41949e+06
+orc_tile_eco_abort,bench_frame_cycles,283304
+orc_tile_eco_abort,cell_area_um2,482866
+orc_tile_eco_abort,core_area_um2,1.17939e+06
+orc_tile_eco_abort,die_area_um2,1.54904e+06
+orc_tile_eco_abort,excepted_endpoints,8
+orc_tile_eco_abort,exceptions,6
+orc_tile_eco_abort,hold_slack_ns,0.109226
+orc_tile_eco_abort,max_delays_ns,8.7
+orc_tile_eco_abort,period_ns,8.7
+orc_tile_eco_abort,power_mw,21.8165
+orc_tile_eco_abort,setup_slack_ns,0.53104
+orc_tile_eco_abort,synth_cells,16630
+orc_tile_eco_abort,timed_endpoints,22948
+orc_tile_eco_abort,wire_length_um,1.44389e+06
 orc_tile_eco_seed,bench_frame_cycles,283304
 orc_tile_eco_seed,cell_area_um2,460905
 orc_tile_eco_seed,core_area_um2,1.17939e+06
