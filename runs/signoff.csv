@@ -125,6 +125,20 @@ orc_top_eco,setup_slack_ns,0.763776
 orc_top_eco,synth_cells,16003
 orc_top_eco,timed_endpoints,20245
 orc_top_eco,wire_length_um,2.18922e+06
+orc_top_eco_abort,bench_frame_cycles,283304
+orc_top_eco_abort,cell_area_um2,540718
+orc_top_eco_abort,core_area_um2,1.48099e+06
+orc_top_eco_abort,die_area_um2,7.87261e+06
+orc_top_eco_abort,excepted_endpoints,344
+orc_top_eco_abort,exceptions,15
+orc_top_eco_abort,hold_slack_ns,0.132562
+orc_top_eco_abort,max_delays_ns,48.7
+orc_top_eco_abort,period_ns,8.7
+orc_top_eco_abort,power_mw,112.965
+orc_top_eco_abort,setup_slack_ns,0.759953
+orc_top_eco_abort,synth_cells,16003
+orc_top_eco_abort,timed_endpoints,20245
+orc_top_eco_abort,wire_length_um,2.20319e+06
 orc_top_eco_seed,bench_frame_cycles,283304
 orc_top_eco_seed,cell_area_um2,518423
 orc_top_eco_seed,core_area_um2,1.48099e+06
