@@ -321,10 +321,10 @@ releases.
 =====  =====================  ===============  =============
 Level  Check                  Earlier release  This release
 =====  =====================  ===============  =============
-tile   setup, slow corner     +0.583 ns        @@TS
-tile   hold, worst corner     +0.107 ns        @@TH
-top    setup, slow corner     +0.764 ns        @@PS
-top    hold, worst corner     +0.133 ns        @@PH
+tile   setup, slow corner     +0.583 ns        +0.531 ns
+tile   hold, worst corner     +0.107 ns        +0.109 ns
+top    setup, slow corner     +0.764 ns        +0.760 ns
+top    hold, worst corner     +0.133 ns        +0.133 ns
 =====  =====================  ===============  =============
 
 Every file of Table 1 keeps its name, and the spare lists are new.

@@ -8,42 +8,50 @@ squared distances, and returns a label for every point and a bounding box
 for every cluster of at least MIN_POINTS points. Four hardened tiles
 (`orc_tile`) sit under a top (`orc_top`) that holds the point intake, the
 clustering sequencer, the labeler, the register port and 20 SRAMs, on IHP
-SG13G2. The hand-off runs at 115 MHz (8.70 ns) at the slow corner, and a
-125 MHz grade (8.00 ns) has the same outline and pins.
+SG13G2. The hand-off runs at 115 MHz (8.70 ns) at the slow corner and
+carries spare cells at both levels, and a 125 MHz grade (8.00 ns) has the
+same outline and pins.
 
 ![Routed top level of the 125 MHz grade](runs/orc_top_125-01-layout.png)
 
 ## Releases
 
-Release 1.1 is the signed-off hand-off, and the 125 MHz grade of release
-1.2 is built and checked but not signed off. The build, sign-off run,
-figures and caveats of each release are given in doc/integration.rst
-section 11.
+Release 1.3 is the hand-off: the 115 MHz build of release 1.1 with spare
+modules added to both levels, and a metal-only change on those spares
+that makes `bld_start` abort a tile's open operations. The 125 MHz grade
+of release 1.2 is built and checked but not signed off. The build,
+sign-off run, figures and caveats of each release are given in
+doc/integration.rst section 11.
 
 | Release | Commit | Record | Change |
 |---|---|---|---|
 | 1.0 | `2fba882` | runs/signoff-03-one-commit.rst | both levels, then the kit's late update by ECO |
 | 1.1 | `7bdfb1c` | runs/signoff-04-release-1-1.rst | functional ECO of the tile's seed hazard |
 | 1.2 | `25f8791`, grade top `b0697b1` | runs/signoff-05-release-1-2.rst | 125 MHz grade in the 1.1 outline, not signed off |
+| 1.3 | not yet released | runs/orc_tile-spare-01-base.rst, runs/orc_tile-abort-01-metal-eco.rst | spare cells at both levels, metal-only frame abort |
 
-The targets and results of the 1.1 seed build and the grade follow, each
-from run signoff-05-release-1-2 unless another run is named.
+The targets and results of the 1.3 hand-off (the abort build) and the
+grade follow. The hand-off's come from run orc_tile-abort-01-metal-eco
+and the spare figures from run orc_tile-spare-01-base, and the grade's
+from run signoff-05-release-1-2, unless another run is named.
 
-| Target | Bound, 1.1 / grade | 1.1 seed build | 125 MHz grade |
+| Target | Bound, 1.3 / grade | 1.3 hand-off | 125 MHz grade |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.70 / 8.00 ns | tile +0.583, top +0.764, flat +0.629 ns | tile +0.516, top +0.810, flat +0.568 ns |
-| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | tile +0.107, top +0.133, flat +0.137 ns | tile +0.057, top +0.139, flat +0.073 ns |
+| Setup, slow corner, 5% OCV, 0.26 ns uncertainty | slack >= 0 at 8.70 / 8.00 ns | tile +0.531, top +0.760, flat +0.445 ns | tile +0.516, top +0.810, flat +0.568 ns |
+| Hold, 50 ps uncertainty, slow and fast | slack >= 0 | tile +0.109, top +0.133, flat +0.137 ns | tile +0.057, top +0.139, flat +0.073 ns |
 | Point, label, register port | 5.65, 3.9, 16 ns outside | met in both modes | met in both modes |
 | Tile ports | 80% of the period outside (6.96 / 6.40 ns) | met | met, +0.508 ns |
 | Electrical limits | library's (2.507 ns, fanout 8) / data 1.20 ns, clock 0.40 ns, fanout 8 | met | met |
 | Start utilization, top's core | 52% / 50 to 56% | 52.3% | 53.2% |
 | Channel between tiles | <= 25 um | 24.96 um | 24.96 um |
 | Die area, tile and top | <= 1,549,100 and 7,873,000 um² | 1,549,044 and 7,872,609 um² | as 1.1 |
-| Cell area, tile and top | - / <= 460,600 and 518,500 um² | 460,584 and 518,423 um² (kit-update build) | 416,472 and 465,597 um² |
-| Hold buffers, tile and top | < 10% of cell area | 4.03% and 2.69% | 3.83% and 0.70% |
-| Static IR drop, both levels | 1.5% a level, <= 3% a rail | 0.085% VDD, 0.063% VSS | 0.074% VDD, 0.065% VSS |
+| Cell area, tile and top | - / <= 460,600 and 518,500 um² | 482,866 and 540,718 um² with spares | 416,472 and 465,597 um² |
+| Spare modules, tile and top | a module within 100 um of every tight register | 63 and 64 (4.55% and 4.12% of cell area), farthest 80.0 and 66.4 um | none |
+| Metal-only abort | placement and base layers unchanged | 0 cells added, moved, resized or removed; 48 spares used | - |
+| Hold buffers, tile and top | < 10% of cell area | 3.85% and 2.58% | 3.83% and 0.70% |
+| Static IR drop, both levels | 1.5% a level, <= 3% a rail | 0.089% VDD, 0.063% VSS | 0.074% VDD, 0.065% VSS |
 | Reference frame | <= 300,000 cycles | 283,304 | 283,304 |
-| Mutants caught, tile and top (control) | >= 85% (70%) | 86.7% and 93.3% (95%) | 86.7% and 93.3% (95%) |
+| Mutants caught, tile and top (control) | >= 85% (70%) | 90.0% and 93.3% (95%) | 86.7% and 93.3% (95%) |
 
 ## Status
 
@@ -52,6 +60,10 @@ Closed:
 - Releases 1.0 and 1.1 pass sign-off at the release bars again from a
   clean clone (record signoff-05-release-1-2).
 - The seed ECO of 1.1 fixes the tile's seed hazard (`make seed-bench`).
+- The spare base and the abort build of 1.3 pass sign-off at both levels
+  in `--record` runs of the main checkout, and their own checks pass
+  (`make checks-spare checks-abort`). A `bld_start` during an open
+  operation now aborts it at the tile (R23, `make abort-bench`).
 
 Open, with reasons in doc/design_review.rst and tb/README.rst:
 
@@ -61,11 +73,17 @@ Open, with reasons in doc/design_review.rst and tb/README.rst:
   `levels` with it). These are the two `tool:` rows of `signoff/pending`,
   and `make gate-reset-125` stands in for them.
 - The label field of a tile slot is never read (R20).
-- A `bld_start` during a sweep runs into the new frame (R23). The top
-  never sends one, the interface forbids it, and the port monitor fails
-  such a run.
-- The monitor's seed-answer check and `bld_start` rule run only as the
-  two faults of `signoff/orc_tile_eco_seed.toml`.
+- Release 1.3 has not yet had its uninterrupted sign-off run from a
+  clean clone.
+- The monitor's seed-answer check and abort-window rule run only as the
+  two faults of `signoff/orc_tile_eco_abort.toml`, since the top never
+  sends either sequence; the monitor still fails an operation sent with
+  `bld_start`, which the tile now drops.
+- A point sent with `bld_start` while a build is open corrupts the new
+  frame (R39). The interface forbids it, and an assertion flags it in
+  simulation only.
+- The top's centre region between the frontier banks had no room for six
+  of its spare modules.
 - The 1.1 port monitor no longer flags a sequencer that asks for a seed
   early.
 - Density rules were not run, and the top's DRC and LVS treat tiles and
@@ -93,10 +111,12 @@ change.
 | `make layout-tile gds-top` | first build, tile then top |
 | `make eco-tile eco-top` | kit-update ECO |
 | `make seed-tile seed-top` | seed ECO of 1.1 |
+| `make spare-tile spare-top` | spare cells of 1.3 in `build/eco_spare/` |
+| `make abort-tile abort-top` | metal-only abort of 1.3 in `build/eco_abort/` |
 | `make grade-tile grade-top` | 125 MHz grade in `build/g125/` |
-| `make checks checks-eco checks-seed checks-grade` | own checks of each build |
+| `make checks checks-eco checks-seed checks-grade checks-spare checks-abort` | own checks of each build |
 | `make handoff` | hand-off sets in `build/handoff/` and `build/handoff_125/` |
-| `make signoff` | all builds, the eight configurations at the release bars, own checks and hand-off |
+| `make signoff` | all builds, the twelve configurations at the release bars, own checks and hand-off |
 
 ## Test
 
