@@ -63,7 +63,8 @@ plus or minus the mean clock arrival of the block's registers at that
 corner, so each mode has one file a corner. The hand-off fails unless
 each level, timed with these files and parasitics alone, gives sign-off's
 slacks within 3 ps in both modes. Of the 16 slacks of each level, the
-largest difference was 2.01 ps at the tile and 1.45 ps at the top.
+largest difference was 1.72 ps at the tile and 1.45 ps at the top on the
+build of run orc_tile-abort-01-metal-eco.
 
 The changed-instance lists compare each level with the spare base of
 this release, the build on which its metal change was made. The tile's

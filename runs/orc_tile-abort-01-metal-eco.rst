@@ -187,3 +187,9 @@ the tile's 1,701 spare cells used: 21 ``a21o_2``, 18 ``and2_2``, 8
 changed-instance check passed. The first run of the targets came before
 the top's sign-off report existed and failed on the missing drop figure,
 as it should; run again with the report, it passed.
+
+``make handoff`` then wrote the abort build's set into
+``build/handoff/``, with the changed-instance lists against the spare
+base and both spare lists, and the grade's set as before. Timed with its
+files alone, each level gave sign-off's 16 slacks within 1.72 ps (tile)
+and 1.45 ps (top), against a tolerance of 3 ps.
