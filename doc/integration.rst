@@ -716,3 +716,64 @@ the planned 0.10 ns, but the timer's derated skew over the routed tree is
 the tile port budget, the SRAM read near 7.5 ns, the point stream's input
 buffers and the merge's place between the frontier banks, in that order
 (run orc_top_125-01-layout, section 6).
+
+11.5 Release 1.3, spare cells and frame abort
+---------------------------------------------
+
+Release 1.3 adds spare modules to the routed seed build of both levels
+by an all-layer ECO (``make spare-tile spare-top``, run
+orc_tile-spare-01-base) and then makes ``bld_start`` abort a tile's open
+operations by a metal-only ECO on the spare tile (``make abort-tile
+abort-top``, run orc_tile-abort-01-metal-eco). The plan was reviewed
+before any work (design review R33 to R37), and the abort fix once more
+before any netlist work (R38 to R40). The fix is ``eco/abort/rtl.patch``
+with ``eco/abort/tb.patch`` for the tile bench, applied on top of the
+seed patches to copies under ``build/eco_abort/src``. The abort edit
+maps the change onto the nearest free spares by query and routes only
+the touched nets, with no instance added, moved, resized or removed, and
+its routed netlist is proved equal to the patched RTL, while the spare
+tile's netlist is shown unequal. ``make checks-spare`` and ``make
+checks-abort`` run the own checks on both builds, with the spare check
+(inventory, area share and reach) and, on the abort build, the abort
+bench and the check that every changed instance is a spare.
+
+Table 18 gives the figures of release 1.3 beyond the main targets in the
+README.
+
+.. list-table:: Table 18. Figures of release 1.3
+   :header-rows: 1
+   :widths: 28 28 30 14
+
+   * - Target
+     - Bound
+     - Measured
+     - Run
+   * - Spare reach
+     - a module within 100 um of every register with under 1.0 ns
+     - tile 80.0 um (159 registers), top 66.4 um (5 registers)
+     - orc_tile-spare-01-base
+   * - Spare area share
+     - follows from the pitch
+     - tile 4.55%, top 4.12% of the cell area
+     - orc_tile-spare-01-base
+   * - Metal-only abort
+     - placement and base layers unchanged, every changed instance a
+       spare
+     - 0 cells added, moved, resized or removed, 150 nets rerouted, 170
+       changed instances (91 spares, 79 pins a spare drives)
+     - orc_tile-abort-01-metal-eco
+   * - Abort bench
+     - passes on the patched RTL and the abort netlist, fails on the
+       seed netlist
+     - 770 cases pass on both, 421 fail on the seed netlist
+     - orc_tile-abort-01-metal-eco
+   * - Hand-off timing
+     - within 3 ps of sign-off
+     - tile 1.72 ps, top 1.45 ps
+     - orc_tile-abort-01-metal-eco
+
+The abort uses 48 of the tile's 1,260 free logic spares, and all of the
+top's remain free. Its binding path, from ``bld_start_q`` through the
+abort's root inverter and branch buffer to the record pop, leaves the
+tile +0.531 ns at sign-off against +0.583 ns before. The top's dense
+centre region had no room for six of its modules.
