@@ -511,6 +511,8 @@ Release  Commit                           Record                    Verdicts at 
 1.1      ``7bdfb1c``                      signoff-04-release-1-1    SIGNOFF PASS at 6 of 6                70 min
 1.2      ``25f8791``, the grade top from  signoff-05-release-1-2    SIGNOFF PASS at 6 of 8, SIGNOFF       114 min
          ``b0697b1``                                                FAIL at both grade configurations
+1.3      ``e3ae5fc``                      signoff-06-release-1-3    SIGNOFF PASS at 10 of 12, SIGNOFF     207 min
+                                                                    FAIL at both grade configurations
 =======  ===============================  ========================  ====================================  ========
 
 11.1 Release 1.0, first build

@@ -28,7 +28,7 @@ doc/integration.rst section 11.
 | 1.0 | `2fba882` | runs/signoff-03-one-commit.rst | both levels, then the kit's late update by ECO |
 | 1.1 | `7bdfb1c` | runs/signoff-04-release-1-1.rst | functional ECO of the tile's seed hazard |
 | 1.2 | `25f8791`, grade top `b0697b1` | runs/signoff-05-release-1-2.rst | 125 MHz grade in the 1.1 outline, not signed off |
-| 1.3 | not yet released | runs/orc_tile-spare-01-base.rst, runs/orc_tile-abort-01-metal-eco.rst | spare cells at both levels, metal-only frame abort |
+| 1.3 | `e3ae5fc` | runs/signoff-06-release-1-3.rst | spare cells at both levels, metal-only frame abort |
 
 The targets and results of the 1.3 hand-off (the abort build) and the
 grade follow. The hand-off's come from run orc_tile-abort-01-metal-eco
@@ -60,9 +60,9 @@ Closed:
 - Releases 1.0 and 1.1 pass sign-off at the release bars again from a
   clean clone (record signoff-05-release-1-2).
 - The seed ECO of 1.1 fixes the tile's seed hazard (`make seed-bench`).
-- The spare base and the abort build of 1.3 pass sign-off at both levels
-  in `--record` runs of the main checkout, and their own checks pass
-  (`make checks-spare checks-abort`). A `bld_start` during an open
+- Releases 1.0, 1.1 and 1.3 pass sign-off at the release bars from one
+  uninterrupted clean-clone run (record signoff-06-release-1-3), with
+  every own check (`make checks-spare checks-abort` included). A `bld_start` during an open
   operation now aborts it at the tile (R23, `make abort-bench`).
 
 Open, with reasons in doc/design_review.rst and tb/README.rst:
@@ -73,8 +73,6 @@ Open, with reasons in doc/design_review.rst and tb/README.rst:
   `levels` with it). These are the two `tool:` rows of `signoff/pending`,
   and `make gate-reset-125` stands in for them.
 - The label field of a tile slot is never read (R20).
-- Release 1.3 has not yet had its uninterrupted sign-off run from a
-  clean clone.
 - The monitor's seed-answer check and abort-window rule run only as the
   two faults of `signoff/orc_tile_eco_abort.toml`, since the top never
   sends either sequence; the monitor still fails an operation sent with
