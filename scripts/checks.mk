@@ -476,6 +476,20 @@ checks-abort: abort-bench
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Power breakdown of a sign-off run
+# ----------------------------------------------------------------------------
+# POWER_RUN names the run folder (build/signoff/orc_tile_eco_abort, say). The
+# breakdown fails when its rows miss the run's power figure by more than 0.5%.
+POWER_RUN ?=
+POWER_OUT ?= $(CHECKS_BUILD)/power/$(notdir $(patsubst %/,%,$(POWER_RUN))).rst
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@test -n "$(strip $(POWER_RUN))" || { echo "power breakdown: FAIL, POWER_RUN is not set"; exit 1; }
+	@python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_OUT)
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on the tile and then the top (each
