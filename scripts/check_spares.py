@@ -19,6 +19,9 @@ MODULE = {
     "sdfrbpq_1": 1, "tiehi": 1,
 }
 TIES = ("tielo", "tiehi")
+FLOP = "sdfrbpq_1"
+LOGIC = {cell: count for cell, count in MODULE.items() if cell not in TIES and cell != FLOP}
+LOGIC_GATES = sum(LOGIC.values())
 TIE_LOADS_MAX = 8
 NEIGHBOURS = 50
 TILE = "orc_tile"
@@ -261,6 +264,43 @@ def tight_registers(path):
 
 
 # ----------------------------------------------------------------------------
+# Capacity
+# ----------------------------------------------------------------------------
+# RTL register name of a bit: the cell name without the synthesis suffix
+# and the bit indices
+def group_of(register):
+    name = plain(register).split("$")[0] or plain(register)
+    return re.sub(r"(\[\d+\])+$", "", name)
+
+
+# A change that edits every bit of a group takes about a gate a bit, of the
+# module's mix, and a flop.
+def demand(bits):
+    wanted = {cell: math.ceil(bits * count / LOGIC_GATES) for cell, count in LOGIC.items()}
+    wanted[FLOP] = 1
+    return wanted
+
+
+# Maximum matching of claimants to gates by augmenting paths. Claimants are
+# taken in the given order and each tries its nearest gate first, so ties
+# go the same way every run.
+def match(order, reachable):
+    owner = {}
+
+    def augment(claimant, seen):
+        for gate in reachable[claimant]:
+            if gate in seen:
+                continue
+            seen.add(gate)
+            if gate not in owner or augment(owner[gate], seen):
+                owner[gate] = claimant
+                return True
+        return False
+
+    return {claimant: augment(claimant, set()) for claimant in order}
+
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 def check(args):
@@ -494,6 +534,79 @@ def check(args):
     else:
         print(f"reach: no tight register in {args.tight}")
 
+    # ------------------------------------------------------------------------
+    # Capacity of the tight register groups
+    # ------------------------------------------------------------------------
+    # Free gates are the spares that no change took. Every tight bit needs a
+    # free logic gate of its own within the bound, all groups at once, so a
+    # gate serves one bit and one group. Each group alone needs the module's
+    # mix for its bits and a flop within the bound of any of its bits.
+    bits = defaultdict(list)
+    for distance, register, slack, x, y, *_ in reach:
+        bits[group_of(register)].append((register, slack, x, y))
+    order = sorted(bits, key=lambda group: (min(slack for _, slack, _, _ in bits[group]), group))
+    free = defaultdict(list)
+    for name, (module, cell, master) in spares.items():
+        if (cell in LOGIC or cell == FLOP) and not used.get(name):
+            free[cell].append(centre(bounds[name]))
+    usable = list(LOGIC) + [FLOP]
+    wanted = {group: demand(len(bits[group])) for group in order}
+    supply = {group: {cell: sum(1 for gx, gy in free[cell]
+                                if any(math.hypot(gx - x, gy - y) <= args.bound for _, _, x, y in bits[group]))
+                      for cell in usable} for group in order}
+
+    tight_bits = sorted(((slack, register, x, y) for group in order for register, slack, x, y in bits[group]))
+    gates = [(cell, index, position) for cell in LOGIC for index, position in enumerate(free[cell])]
+    reachable = {}
+    for _, register, x, y in tight_bits:
+        near = sorted((math.hypot(gx - x, gy - y), cell, index) for cell, index, (gx, gy) in gates)
+        reachable[register] = [(cell, index) for distance, cell, index in near if distance <= args.bound]
+    registers = [register for _, register, _, _ in tight_bits]
+    served = match(registers, reachable)
+
+    print()
+    print(f"capacity: {len(order)} group{'s' if len(order) != 1 else ''} of {len(tight_bits)} tight bits, "
+          f"{sum(len(free[cell]) for cell in LOGIC)} free logic gates and {len(free[FLOP])} free flops, "
+          f"bound {args.bound:g} um")
+    shortfalls = []
+    if order:
+        width = max(len(group) for group in order + ["free in level"])
+        print("per type the free gates within the bound of the group's bits and the demand, and the tight bits "
+              "served by a gate of their own")
+        print(f"{'group':{width}s} {'bits':>4s} {'slack':>7s} " + " ".join(f"{cell:>9s}" for cell in usable)
+              + f" {'served':>7s}  shortfall")
+    for group in order:
+        count = len(bits[group])
+        slack = min(slack for _, slack, _, _ in bits[group])
+        gaps = [(wanted[group][cell] - supply[group][cell], cell) for cell in usable]
+        worst, cell = max(gaps, key=lambda item: (item[0], -usable.index(item[1])))
+        unserved = sum(1 for register, *_ in bits[group] if not served[register])
+        shortfalls.append((group, worst, cell, unserved))
+        cells = " ".join(f"{supply[group][cell]:>4d}/{wanted[group][cell]:<4d}" for cell in usable)
+        text = ", ".join(([f"{worst} {cell}"] if worst > 0 else []) +
+                         ([f"{unserved} bit{'s' if unserved != 1 else ''} without a gate"] if unserved else []))
+        print(f"{group:{width}s} {count:4d} {slack:+7.3f} {cells} {count - unserved:3d}/{count:<3d}  {text or 'none'}")
+    if order:
+        count = len(tight_bits)
+        print(f"{'free in level':{width}s} {count:4d} {'':7s} " + " ".join(f"{len(free[cell]):>9d}" for cell in usable)
+              + f" {sum(map(int, served.values())):3d}/{count:<3d}")
+
+    short = fail if args.capacity == "check" else (lambda text: print("short " + text))
+    for group, worst, cell, unserved in shortfalls:
+        missing = [f"{wanted[group][other] - supply[group][other]} {other}" for other in usable
+                   if supply[group][other] < wanted[group][other]]
+        if missing:
+            short(f"capacity of {group}: short of " + ", ".join(missing) + f" within {args.bound:g} um")
+        if unserved:
+            short(f"capacity of {group}: {unserved} of {len(bits[group])} tight bits without a free logic gate "
+                  f"of their own within {args.bound:g} um")
+    short_groups = [group for group, worst, _, unserved in shortfalls if worst > 0 or unserved]
+    if order:
+        unserved_total = len(tight_bits) - sum(map(int, served.values()))
+        print(f"capacity: {len(short_groups)} of {len(order)} groups short, "
+              f"{unserved_total} tight bit{'s' if unserved_total != 1 else ''} without a gate: "
+              + ("pass" if not short_groups else "FAIL" if args.capacity == "check" else "reported only"))
+
     if args.out:
         os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
         with open(args.out + ".modules.tsv", "w") as table:
@@ -506,6 +619,15 @@ def check(args):
             table.write("register\tslack_ns\tx_um\ty_um\tmodule\tdistance_um\n")
             for distance, register, slack, x, y, module, _ in reach:
                 table.write(f"{register}\t{slack:.3f}\t{x:.2f}\t{y:.2f}\tm{module:02d}\t{distance:.1f}\n")
+        with open(args.out + ".capacity.tsv", "w") as table:
+            table.write("group\tbits\tslack_ns\tserved\tcell\tdemand\tin_reach\tshort\n")
+            for group in order:
+                slack = min(slack for _, slack, _, _ in bits[group])
+                count = sum(1 for register, *_ in bits[group] if served[register])
+                for cell in usable:
+                    table.write(f"{group}\t{len(bits[group])}\t{slack:.3f}\t{count}\tsg13g2_{cell}\t"
+                                f"{wanted[group][cell]}\t{supply[group][cell]}\t"
+                                f"{max(0, wanted[group][cell] - supply[group][cell])}\n")
     return failed
 
 
@@ -520,8 +642,11 @@ def main():
                         help="base: the spare base as placed; used: after an ECO on the spares")
     parser.add_argument("--bound", type=float, default=100.0, help="reach of a module in um")
     parser.add_argument("--halo", type=float, default=20.0, help="macro halo in um")
-    parser.add_argument("--out", help="prefix of the module and reach tables")
+    parser.add_argument("--capacity", choices=("check", "report"), default="check",
+                        help="check: a group short of free gates fails; report: it is listed only")
+    parser.add_argument("--out", help="prefix of the module, reach and capacity tables")
     args = parser.parse_args()
+    sys.setrecursionlimit(20000)
     try:
         failed = check(args)
     except (Unreadable, ValueError, KeyError) as error:

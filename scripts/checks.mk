@@ -327,6 +327,9 @@ SPARES_THRESHOLD    ?= 1.0
 SPARES_BOUND        ?= 100
 SPARES_HALO         ?= 20
 SPARES_MODE         ?= base
+# The 1.3 lattice was drawn for reach alone, so its builds list the groups
+# short of capacity; the low-power build, whose flow fills them, fails on one.
+SPARES_CAPACITY     ?= report
 SPARES_CHECKS_BUILD ?= build/checks/eco_spare
 SPARES_CHECKS_TILE  ?= build/eco_spare/orc_tile
 SPARES_CHECKS_TOP   ?= build/eco_spare/orc_top
@@ -397,7 +400,9 @@ SPARE_CASE_RUNS := good:spares:good:good:tile:base:pass:- \
                    used_as_base:spares:used:good:tile:base:FAIL:and2_2_0/A \
                    changed_used:changed:good:used:tile:require:pass:- \
                    changed_rewired:changed:good:rewired:tile:require:FAIL:added \
-                   changed_none:changed:good:good:tile:require:FAIL:no+instance
+                   changed_none:changed:good:good:tile:require:FAIL:no+instance \
+                   short:spares:good:short:tile:base:FAIL:capacity+of+state_q \
+                   shared:spares:shared:shared:tile:base:FAIL:without+a+free+logic+gate
 
 spares-cases:
 	@mkdir -p $(CHECKS_BUILD)/spares

@@ -135,6 +135,24 @@ TIGHT = [("u_scan.state_q[3]$_DFF_PP0_", "u_scan", 0.412), ("u_store.state_q[11]
          ("g_ctx[1].state_q[0]$_DFF_PP0_", "g_ctx[1]", 0.871), ("state_q[5]$_DFF_PP0_", "(level)", 0.934)]
 FAR = TIGHT + [("far_q$_DFF_PP0_", "(level)", 0.720)]
 
+# All 28 bits of the level's state_q, within reach of module 3 alone, whose
+# 19 logic gates and two of each paired type are too few for them
+SHORT = [(f"state_q[{index}]$_DFF_PP0_", "(level)", 0.500 + 0.010 * index) for index in range(28)]
+
+
+# Two more units beside module 3, eight bits each, tight with eight bits of
+# the level. Each group alone finds its mix there, but the 24 bits share
+# 19 logic gates.
+def shared():
+    case = tile_case()
+    logic(case, "u_arb", 940.0, 270.0, 8)
+    logic(case, "u_desc", 1000.0, 290.0, 8)
+    return case
+
+
+SHARED = [(f"{prefix}state_q[{index}]$_DFF_PP0_", unit, 0.600 + 0.010 * index)
+          for prefix, unit in (("", "(level)"), ("u_arb.", "u_arb"), ("u_desc.", "u_desc")) for index in range(8)]
+
 
 def missing_cell():
     case = tile_case()
@@ -234,10 +252,12 @@ def main():
     os.makedirs(out, exist_ok=True)
     for name, case in (("good", tile_case()), ("missing_cell", missing_cell()), ("halo", halo()),
                        ("untied", untied()), ("broken", broken()), ("used", used()), ("rewired", rewired()),
-                       ("top_good", top_case()), ("top_channel", top_case(channel=True))):
+                       ("shared", shared()), ("top_good", top_case()), ("top_channel", top_case(channel=True))):
         case.write(os.path.join(out, f"{name}.def"))
     tight(os.path.join(out, "good.tight.tsv"), TIGHT)
     tight(os.path.join(out, "far.tight.tsv"), FAR)
+    tight(os.path.join(out, "short.tight.tsv"), SHORT)
+    tight(os.path.join(out, "shared.tight.tsv"), SHARED)
     tight(os.path.join(out, "top.tight.tsv"), TOP_TIGHT)
     with open(os.path.join(out, "tile.lef"), "w") as handle:
         handle.write(HEADER + TILE_LEF)

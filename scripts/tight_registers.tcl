@@ -2,6 +2,91 @@
 # tight_registers.tcl : register endpoints below a late slack
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Open database
+# ----------------------------------------------------------------------------
+# A layout stage that has its design loaded and its wires estimated sources
+# this file with TIGHT_OPEN set, and the table comes from that session's
+# own timing, in the columns of the routed lists. Only TIGHT_THRESHOLD and
+# TIGHT_PREFIX are read then, and a proc keeps the stage's variables apart.
+if {[info exists ::env(TIGHT_OPEN)] && $::env(TIGHT_OPEN)} {
+  proc tight_open {threshold prefix} {
+    set async_names {}
+    foreach pin [all_registers -async_pins] {
+      dict set async_names [get_full_name $pin] 1
+    }
+    set data_pins {}
+    foreach pin [all_registers -data_pins] {
+      set ref [get_property [$pin instance] ref_name]
+      if {[dict exists $async_names [get_full_name $pin]] || [string match RM_IHPSG13_* $ref]
+          || $ref eq "orc_tile"} {
+        continue
+      }
+      lappend data_pins $pin
+    }
+    if {![llength $data_pins]} {
+      error "tight open: no flop data pins"
+    }
+
+    set rows {}
+    foreach end [find_timing_paths -path_delay max -to $data_pins -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $threshold -sort_by_slack] {
+      set slack [get_property $end slack]
+      if {$slack >= $threshold} {
+        continue
+      }
+      set pin [get_property $end endpoint]
+      set register [string map {\\ {}} [get_full_name [$pin instance]]]
+      set unit "(level)"
+      set depth 0
+      for {set at 0} {$at < [string length $register]} {incr at} {
+        set char [string index $register $at]
+        if {$char eq "\["} {
+          incr depth
+        } elseif {$char eq "\]"} {
+          incr depth -1
+        } elseif {$char eq "." && $depth == 0} {
+          set unit [string range $register 0 [expr {$at - 1}]]
+          break
+        }
+      }
+      set start [get_property $end startpoint]
+      lappend rows [list [string map {\\ {}} [get_full_name $pin]] $register \
+                      [get_property [$pin instance] ref_name] $unit $slack \
+                      [string map {\\ {}} [get_full_name $start]] \
+                      [expr {[$start is_top_level_port] ? "port" : "register"}]]
+    }
+    set rows [lsort -real -index 4 $rows]
+
+    file mkdir [file dirname $prefix]
+    set table [open $prefix.tight.tsv w]
+    puts $table [join {endpoint register cell unit slack_ns startpoint start_kind} "\t"]
+    foreach row $rows {
+      puts $table [join [lreplace $row 4 4 [format %.3f [lindex $row 4]]] "\t"]
+    }
+    close $table
+
+    set units {}
+    foreach row $rows {
+      dict lappend units [lindex $row 3] [lindex $row 4]
+    }
+    set summary [open $prefix.tight.rpt w]
+    foreach channel [list stdout $summary] {
+      puts $channel [format "tight open: %d flop data pins, %d below %.2f ns late slack, worst %s" \
+                       [llength $data_pins] [llength $rows] $threshold \
+                       [expr {[llength $rows] ? [format "%+.3f ns" [lindex $rows 0 4]] : "none"}]]
+      foreach unit [lsort [dict keys $units]] {
+        set slacks [dict get $units $unit]
+        puts $channel [format "  %-16s %9d %+9.3f" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+      }
+    }
+    close $summary
+    return [llength $rows]
+  }
+  tight_open $::env(TIGHT_THRESHOLD) $::env(TIGHT_PREFIX)
+  return
+}
+
 set level     $::env(TIGHT_LEVEL)
 set corner    $::env(TIGHT_CORNER)
 set threshold $::env(TIGHT_THRESHOLD)

@@ -4,7 +4,8 @@
 # Instances are named spare_mNN_<cell>_<i> and tie nets spare_mNN_tie_<j>,
 # with NN counted row by row from the lower left, and later checks read
 # those names. A grid point in a macro, its halo, a channel between tile
-# columns or outside the logic region gets no module.
+# columns or outside the logic region gets no module. Modules added for
+# the capacity of the tight register groups follow the grid's.
 
 source [file dirname [info script]]/../eco_load.tcl
 
@@ -229,6 +230,124 @@ set kept [llength [lmap point $points {expr {[lindex $point 4] eq "" ? 1 : [cont
 set digits [expr {max(2, [string length [expr {$kept - 1}]])}]
 
 # ----------------------------------------------------------------------------
+# Placed or routed database
+# ----------------------------------------------------------------------------
+# A placed database has neither wires nor fill. Its modules take their room
+# from fill placed here for them and taken out again at the end, and their
+# tie nets are left to the flow's router.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set own_fill 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set own_fill 0
+    break
+  }
+}
+if {$own_fill} {
+  if {![info exists ::env(SPARE_FILL_CELLS)]} {
+    error "spare: no fill cells to take the modules' room from, and SPARE_FILL_CELLS names none"
+  }
+  filler_placement $::env(SPARE_FILL_CELLS)
+}
+puts "spare: [expr {$routed ? "routed" : "placed"}] database,\
+  [expr {$own_fill ? "fill placed for the modules' room" : "room from its fill"}]"
+
+# ----------------------------------------------------------------------------
+# Tight registers
+# ----------------------------------------------------------------------------
+# SPARE_TIGHT names a list of tight registers, as a table with a register
+# column or one name a line. SPARE_TIGHT_SLACK makes the list here from
+# placement timing instead. The stage was loaded with the propagated clock
+# of a built tree, which a placed database does not have yet, so the clocks
+# are made ideal and the constraints read again before the wires are
+# estimated.
+if {[info exists ::env(SPARE_TIGHT)] && [info exists ::env(SPARE_TIGHT_SLACK)]} {
+  error "spare: SPARE_TIGHT and SPARE_TIGHT_SLACK both set, give one"
+}
+set tight_file ""
+if {[info exists ::env(SPARE_TIGHT_SLACK)]} {
+  if {$routed} {
+    error "spare: SPARE_TIGHT_SLACK times estimated placement wires, a routed database takes SPARE_TIGHT"
+  }
+  set ::clock_tree_built 0
+  unset_propagated_clock [all_clocks]
+  if {$::env(ECO_LEVEL) eq "tile"} {
+    read_constraints
+  } else {
+    read_sdc $::env(TOP_SDC)
+  }
+  estimate_parasitics -placement
+  set ::env(TIGHT_OPEN)      1
+  set ::env(TIGHT_THRESHOLD) $::env(SPARE_TIGHT_SLACK)
+  set ::env(TIGHT_PREFIX)    $reports/place
+  source [file dirname [info script]]/../../scripts/tight_registers.tcl
+  set tight_file $reports/place.tight.tsv
+} elseif {[info exists ::env(SPARE_TIGHT)]} {
+  set tight_file $::env(SPARE_TIGHT)
+}
+
+proc read_tight {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found [dict create]
+  set column -1
+  set at_slack -1
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {$column < 0} {
+      set column [lsearch -exact $fields register]
+      set at_slack [lsearch -exact $fields slack_ns]
+      if {$column >= 0} {
+        continue
+      }
+      set column 0
+    }
+    set name [lindex $fields $column]
+    set slack [expr {$at_slack >= 0 ? [lindex $fields $at_slack] : 0.0}]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+# Each bit is {name group x y slack}, tightest first. The group is the RTL
+# register name, without the synthesis suffix and the bit indices.
+set tight_bits {}
+if {$tight_file ne ""} {
+  dict for {name slack} [read_tight $tight_file] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "spare: tight register $name of $tight_file is not in the design"
+    }
+    set plain [string map {\\ {}} $name]
+    set base [lindex [split $plain $] 0]
+    regsub {(\[\d+\])+$} [expr {$base eq "" ? $plain : $base}] {} group
+    set box [$inst getBBox]
+    lappend tight_bits [list $plain $group [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2.0}] $slack]
+  }
+  set tight_bits [lsort -real -index 4 [lsort -index 0 $tight_bits]]
+  if {![llength $tight_bits]} {
+    error "spare: no tight register in $tight_file"
+  }
+  puts "spare: [llength $tight_bits] tight registers from $tight_file"
+}
+
+# ----------------------------------------------------------------------------
 # Fill cells by bin
 # ----------------------------------------------------------------------------
 set bin [expr {10 * $dbu}]
@@ -322,10 +441,12 @@ proc module_fits {found} {
 # ----------------------------------------------------------------------------
 # Modules
 # ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment Metal2 $::env(GR_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GR_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(GR_ADJUST_UPPER)
-global_route -start_incremental
+if {$routed} {
+  set_global_routing_layer_adjustment Metal2 $::env(GR_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GR_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(GR_ADJUST_UPPER)
+  global_route -start_incremental
+}
 
 # The top's database was read from DEF, which drops the connection rules,
 # so they are set again here and kept for the later stages.
@@ -345,17 +466,13 @@ set modules {}
 set taken   [dict create]
 set index   0
 set removed 0
-for {set position 0} {$position < [llength $points]} {incr position} {
-  lassign [lindex $points $position] row column x y reason
-  if {$reason ne ""} {
-    continue
-  }
-  set prefix [format "spare_m%0*d" $digits $index]
 
-  # The window grows a micron a side until the module fits in its fill. A
-  # point with no room within half a row pitch is skipped.
+# The window grows a micron a side until the module fits in its fill. A
+# point with no room within half a row pitch gets no module, and an empty
+# result says so.
+proc place_module {prefix x y} {
+  global db block dbu cells taken removed placed_before limit step
   set half [expr {5 * $dbu}]
-  set room 1
   while {1} {
     set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     set found [window_fills {*}$window]
@@ -364,14 +481,8 @@ for {set position 0} {$position < [llength $points]} {incr position} {
     }
     incr half $step
     if {$half > $limit} {
-      set room 0
-      break
+      return ""
     }
-  }
-  if {!$room} {
-    lset points $position 4 "no free sites within [um $limit] um"
-    puts "spare: point ([um $x], [um $y]) skipped, no free sites within [um $limit] um"
-    continue
   }
   foreach inst $found {
     dict set taken $inst 1
@@ -418,11 +529,299 @@ for {set position 0} {$position < [llength $points]} {incr position} {
     }
   }
   set placed_before [cell_records]
-  dict set modules $prefix [list $x $y $window $members [llength $found]]
+  return [list $x $y $window $members [llength $found]]
+}
+
+for {set position 0} {$position < [llength $points]} {incr position} {
+  lassign [lindex $points $position] row column x y reason
+  if {$reason ne ""} {
+    continue
+  }
+  set prefix [format "spare_m%0*d" $digits $index]
+  set module [place_module $prefix $x $y]
+  if {$module eq ""} {
+    lset points $position 4 "no free sites within [um $limit] um"
+    puts "spare: point ([um $x], [um $y]) skipped, no free sites within [um $limit] um"
+    continue
+  }
+  dict set modules $prefix $module
   incr index
 }
 puts "spare: $index modules placed, [expr {[llength $points] - $index}] grid points skipped,\
   $removed fill cells taken out"
+set lattice_modules $index
+
+# ----------------------------------------------------------------------------
+# Capacity of the tight register groups
+# ----------------------------------------------------------------------------
+# Every tight bit needs a free logic gate of its own within the reach, all
+# groups at once, and each group on its own needs the module's mix for its
+# bits and a flop within the reach of any of its bits. A bit beyond the
+# reach of every module's centre counts as short too, as in the check.
+# While a group is short, a module is added at the legal point with room
+# nearest the centre of its short bits, or of all its bits when only the
+# mix is short.
+set reach [expr {round(([info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 100) * $dbu)}]
+set logic_counts [dict create]
+set logic_gates 0
+set flop_cell ""
+foreach {name count} $cells {
+  if {$name in {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  if {[[$db findMaster $name] isSequential]} {
+    set flop_cell $name
+  } else {
+    dict set logic_counts $name $count
+    incr logic_gates $count
+  }
+}
+set groups [dict create]
+for {set bit 0} {$bit < [llength $tight_bits]} {incr bit} {
+  dict lappend groups [lindex $tight_bits $bit 1] $bit
+}
+
+proc demand {bits} {
+  set wanted [dict create]
+  dict for {name count} $::logic_counts {
+    dict set wanted $name [expr {($bits * $count + $::logic_gates - 1) / $::logic_gates}]
+  }
+  if {$::flop_cell ne ""} {
+    dict set wanted $::flop_cell 1
+  }
+  return $wanted
+}
+
+proc augment {bit} {
+  foreach gate [dict get $::reachable $bit] {
+    if {[info exists ::seen($gate)]} {
+      continue
+    }
+    set ::seen($gate) 1
+    if {![info exists ::owner($gate)] || [augment $::owner($gate)]} {
+      set ::owner($gate) $bit
+      return 1
+    }
+  }
+  return 0
+}
+
+# State of each group: {missing unserved supply far}, the gates missing
+# from its mix by cell, its bits left without a gate, its gates in reach
+# and its bits beyond the reach of every module's centre
+proc capacity_state {} {
+  set bound [expr {double($::reach) * $::reach}]
+  set gates {}
+  set centres {}
+  dict for {prefix module} $::modules {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst [lindex $module 3] {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::logic_counts $master] || $master eq $::flop_cell} {
+        set box [$inst getBBox]
+        lappend gates [list [$inst getName] $master [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+
+  # Mix of each group on its own
+  set state [dict create]
+  dict for {group members} $::groups {
+    set supply [dict create]
+    foreach gate $gates {
+      lassign $gate name master gate_x gate_y
+      foreach bit $members {
+        lassign [lindex $::tight_bits $bit] - - x y
+        if {($gate_x - $x) ** 2 + ($gate_y - $y) ** 2 <= $bound} {
+          dict incr supply $master
+          break
+        }
+      }
+    }
+    set missing [dict create]
+    dict for {master count} [demand [llength $members]] {
+      set have [expr {[dict exists $supply $master] ? [dict get $supply $master] : 0}]
+      if {$have < $count} {
+        dict set missing $master [expr {$count - $have}]
+      }
+    }
+    set far {}
+    foreach bit $members {
+      lassign [lindex $::tight_bits $bit] - - x y
+      set inside 0
+      foreach centre $centres {
+        lassign $centre centre_x centre_y
+        if {($centre_x - $x) ** 2 + ($centre_y - $y) ** 2 <= $bound} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend far $bit
+      }
+    }
+    dict set state $group [list $missing {} $supply $far]
+  }
+
+  # A gate of its own for every bit, all groups at once
+  set ::reachable [dict create]
+  for {set bit 0} {$bit < [llength $::tight_bits]} {incr bit} {
+    lassign [lindex $::tight_bits $bit] - - x y
+    set near {}
+    foreach gate $gates {
+      lassign $gate name master gate_x gate_y
+      set distance [expr {($gate_x - $x) ** 2 + ($gate_y - $y) ** 2}]
+      if {$master ne $::flop_cell && $distance <= $bound} {
+        lappend near [list $distance $name]
+      }
+    }
+    dict set ::reachable $bit [lmap entry [lsort -real -index 0 $near] {lindex $entry 1}]
+  }
+  array unset ::owner
+  for {set bit 0} {$bit < [llength $::tight_bits]} {incr bit} {
+    array unset ::seen
+    if {![augment $bit]} {
+      set group [lindex $::tight_bits $bit 1]
+      set entry [dict get $state $group]
+      dict set state $group [lreplace $entry 1 1 [concat [lindex $entry 1] $bit]]
+    }
+  }
+  return $state
+}
+
+proc group_shortfall {entry} {
+  lassign $entry missing unserved supply far
+  expr {[tcl::mathop::+ 0 {*}[dict values $missing]] + [llength $unserved] + [llength $far]}
+}
+
+proc total_shortfall {state} {
+  set total 0
+  dict for {group entry} $state {
+    incr total [group_shortfall $entry]
+  }
+  return $total
+}
+
+# Centre of the bits, or the bit nearest it when the centre lies beyond
+# half the reach of every one of them, as between the ends of a wide group
+proc fill_target {bits} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach bit $bits {
+    lassign [lindex $::tight_bits $bit] - - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $bits]}]
+  set centre_y [expr {$sum_y / [llength $bits]}]
+  set nearest {}
+  foreach bit $bits {
+    lassign [lindex $::tight_bits $bit] - - x y
+    lappend nearest [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
+  }
+  lassign [lindex [lsort -real -index 0 $nearest] 0] distance x y
+  if {$distance > $::reach / 2} {
+    return [list [expr {round($x)}] [expr {round($y)}]]
+  }
+  return [list [expr {round($centre_x)}] [expr {round($centre_y)}]]
+}
+
+# Legal points in rings of 10 um around the target, out to half the reach
+proc fill_candidates {x y} {
+  set found {}
+  set ring [expr {10 * $::dbu}]
+  for {set count 0} {$count * $ring <= $::reach / 2} {incr count} {
+    set radius [expr {$count * $ring}]
+    set spokes [expr {max(1, 8 * $count)}]
+    for {set spoke 0} {$spoke < $spokes} {incr spoke} {
+      set angle [expr {2 * acos(-1) * $spoke / $spokes}]
+      set point_x [expr {$x + round($radius * cos($angle))}]
+      set point_y [expr {$y + round($radius * sin($angle))}]
+      if {[skip_reason $point_x $point_y] eq ""} {
+        lappend found [list $point_x $point_y]
+      }
+    }
+  }
+  return $found
+}
+
+set added {}
+set capacity {}
+if {[llength $tight_bits]} {
+  set capacity [capacity_state]
+  set need [total_shortfall $capacity]
+  puts "spare: [dict size $groups] tight groups of [llength $tight_bits] bits, shortfall $need on the grid"
+  while {$need > 0} {
+    set chosen ""
+    set largest 0
+    dict for {group entry} $capacity {
+      set short [group_shortfall $entry]
+      if {$short > $largest} {
+        set chosen  $group
+        set largest $short
+      }
+    }
+    lassign [dict get $capacity $chosen] missing unserved supply far
+    set needy [lsort -integer -unique [concat $unserved $far]]
+    set target [fill_target [expr {[llength $needy] ? $needy : [dict get $groups $chosen]}]]
+    set prefix [format "spare_m%0*d" $digits $index]
+    set module ""
+    foreach point [fill_candidates {*}$target] {
+      set module [place_module $prefix {*}$point]
+      if {$module ne ""} {
+        break
+      }
+    }
+    if {$module eq ""} {
+      error "spare: no room for a module within [um [expr {$reach / 2}]] um of\
+        ([um [lindex $target 0]], [um [lindex $target 1]]) for $chosen"
+    }
+    dict set modules $prefix $module
+    lappend added [list $prefix $chosen]
+    incr index
+    set capacity [capacity_state]
+    set was  $need
+    set need [total_shortfall $capacity]
+    puts "spare: $prefix at ([um [lindex $module 0]], [um [lindex $module 1]]) for $chosen, shortfall $need"
+    if {$need >= $was} {
+      error "spare: $prefix added for $chosen left the shortfall at $need"
+    }
+  }
+  puts "spare: [llength $added] modules added for capacity"
+}
+
+# More modules than the grid's can need a wider number, and every module
+# then takes it, so that the names keep one width.
+set wide [expr {max(2, [string length [expr {$index - 1}]])}]
+if {$wide > $digits} {
+  set renamed [dict create]
+  dict for {prefix module} $modules {
+    set new [format "spare_m%0*d" $wide [scan [string range $prefix 7 end] %d]]
+    foreach inst [lindex $module 3] {
+      set name [$inst getName]
+      if {![$inst rename $new[string range $name [string length $prefix] end]]} {
+        error "spare: $name not renamed"
+      }
+    }
+    dict set renamed $new $module
+  }
+  set modules $renamed
+  set added [lmap entry $added {
+    lassign $entry prefix group
+    list [format "spare_m%0*d" $wide [scan [string range $prefix 7 end] %d]] $group
+  }]
+  set digits $wide
+}
 
 
 # ----------------------------------------------------------------------------
@@ -510,10 +909,14 @@ dict for {prefix module} $modules {
 # ----------------------------------------------------------------------------
 # Routes of the tie nets
 # ----------------------------------------------------------------------------
-set changed [changed_cells $before]
-lassign [destroy_wires $changed] touched destroyed
-puts "spare: [llength $changed] cells changed, $touched nets touched, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $reports/place.congestion.rpt -verbose
+if {$routed} {
+  set changed [changed_cells $before]
+  lassign [destroy_wires $changed] touched destroyed
+  puts "spare: [llength $changed] cells changed, $touched nets touched, $destroyed wires destroyed"
+  global_route -end_incremental -congestion_report_file $reports/place.congestion.rpt -verbose
+} else {
+  puts "spare: tie nets left for the router"
+}
 
 set banned [banned_count]
 if {$banned > 0} {
@@ -539,17 +942,61 @@ foreach point $points {
   }
   puts $grid [format "%-5d %-6d %10s %10s  %s" $row $column [um $x] [um $y] $reason]
 }
+foreach entry $added {
+  lassign $entry prefix group
+  lassign [dict get $modules $prefix] x y window - taken
+  lassign $window x0 y0 x1 y1
+  puts $grid [format "%-5s %-6s %10s %10s  %s" fill - [um $x] [um $y] \
+                "$prefix for $group, window [um [expr {$x1 - $x0}]] um square, $taken fill cells out"]
+}
 close $grid
 
 set summary [open $reports/place.summary.rpt w]
 puts $summary [format "%-28s %d" "grid points" [llength $points]]
 puts $summary [format "%-28s %d" "modules" [dict size $modules]]
-puts $summary [format "%-28s %d" "grid points skipped" [expr {[llength $points] - [dict size $modules]}]]
+puts $summary [format "%-28s %d" "grid points skipped" [expr {[llength $points] - $lattice_modules}]]
 puts $summary [format "%-28s %d" "cells per module" [llength $widths]]
 puts $summary [format "%-28s %d" "spare cells" $count]
 puts $summary [format "%-28s %.2f" "spare area (um2)" $area]
 puts $summary [format "%-28s %d" "fill cells taken out" $removed]
+if {[llength $tight_bits]} {
+  set short_groups 0
+  dict for {group entry} $capacity {
+    if {[group_shortfall $entry]} {
+      incr short_groups
+    }
+  }
+  puts $summary [format "%-28s %d" "modules added for capacity" [llength $added]]
+  puts $summary [format "%-28s %d" "tight registers" [llength $tight_bits]]
+  puts $summary [format "%-28s %d" "tight groups" [dict size $groups]]
+  puts $summary [format "%-28s %d" "tight groups short" $short_groups]
+}
 close $summary
+
+# Capacity by group, each cell's gates in reach against the demand
+if {[llength $tight_bits]} {
+  set masters [concat [dict keys $logic_counts] $flop_cell]
+  set file [open $reports/place.capacity.rpt w]
+  puts $file "reach [um $reach] um, [llength $tight_bits] tight registers from $tight_file"
+  puts $file "per cell the free gates within the reach of the group's bits and the demand, the bits with"
+  puts $file "a gate of their own, the bits beyond the reach of every module's centre and the shortfall"
+  puts $file [format "%-24s %4s %7s %s %7s %6s  %s" group bits slack \
+                [join [lmap master $masters {format %9s [string range $master 7 end]}] " "] served beyond shortfall]
+  dict for {group members} $groups {
+    lassign [dict get $capacity $group] missing unserved supply far
+    set wanted [demand [llength $members]]
+    set columns [lmap master $masters {
+      format "%4d/%-4d" [expr {[dict exists $supply $master] ? [dict get $supply $master] : 0}] \
+        [dict get $wanted $master]
+    }]
+    set slack [tcl::mathfunc::min {*}[lmap bit $members {lindex $tight_bits $bit 4}]]
+    set count [llength $members]
+    puts $file [format "%-24s %4d %+7.3f %s %3d/%-3d %6d  %d" $group $count $slack [join $columns " "] \
+                  [expr {$count - [llength $unserved]}] $count [llength $far] \
+                  [group_shortfall [dict get $capacity $group]]]
+  }
+  close $file
+}
 
 set listing [open $::env(ECO_DIR)/replaced.tsv w]
 puts $listing "instance\tbanned cell\tdirect inputs\tnew cells"
@@ -558,6 +1005,11 @@ dict for {prefix module} $modules {
   puts $listing "$prefix\tspare module\t-\t[join $names { }]"
 }
 close $listing
+
+if {$own_fill} {
+  remove_fillers
+  check_placement
+}
 
 write_db  $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
