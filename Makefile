@@ -334,6 +334,7 @@ include flow/top.mk
 SCAN_TILE_NETLIST := $(TILE_DIR)/7_place.v
 
 include scripts/checks.mk
+include scripts/trace.mk
 include scripts/lphold.mk
 
 # ----------------------------------------------------------------------------
