@@ -26,7 +26,7 @@ report_worst_slack -min -digits 3 >> $reports/repair_before.rpt
 # which the repairs pass over. Buffers and inverters behind a tie cell are
 # replaced by tie cells of their output level, every tie load then gets a tie
 # of its own beside it, and the test controls are freed for design-rule
-# repair alone.
+# repair alone. Spare cells are dont_touch and keep their own ties.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ties {1 {sg13g2_tiehi L_HI} 0 {sg13g2_tielo L_LO}}
@@ -36,7 +36,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {[dict exists $gone $inst]} {
+    if {[dict exists $gone $inst] || [$inst isDoNotTouch]} {
       continue
     }
     set master [[$inst getMaster] getName]

@@ -1,0 +1,100 @@
+{
+  "top": "orc_top",
+  "files": [
+    "build/lp/src/rtl/orc_pkg.sv",
+    "build/lp/src/rtl/orc_clock_gate.sv",
+    "build/lp/src/rtl/orc_frontier.sv",
+    "build/lp/src/rtl/orc_intake.sv",
+    "build/lp/src/rtl/orc_labeler.sv",
+    "build/lp/src/rtl/orc_merge.sv",
+    "build/lp/src/rtl/orc_query.sv",
+    "build/lp/src/rtl/orc_regs.sv",
+    "build/lp/src/rtl/orc_reset_sync.sv",
+    "build/lp/src/rtl/orc_sequencer.sv",
+    "build/lp/src/rtl/orc_sram_256x64.sv",
+    "build/lp/src/rtl/orc_sram_2p512x32.sv",
+    "build/lp/src/rtl/orc_sram_512x32.sv",
+    "build/lp/src/rtl/orc_sram_512x64.sv",
+    "build/lp/src/rtl/orc_sync.sv",
+    "build/lp/src/rtl/orc_tile.sv",
+    "build/lp/src/rtl/orc_tile_arb.sv",
+    "build/lp/src/rtl/orc_tile_context.sv",
+    "build/lp/src/rtl/orc_tile_descend.sv",
+    "build/lp/src/rtl/orc_tile_scan.sv",
+    "build/lp/src/rtl/orc_tile_store.sv",
+    "build/lp/src/rtl/orc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "rp_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rp_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orc_tb",
+    "files": [
+      "build/lp/src/tb/orc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=directed +cases=big_cluster,overflow_tile",
+      "+test=directed +cases=two_boxes,box_limit_256,box_limit_257,stack_pops",
+      "+test=directed +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points",
+      "+test=directed +cases=sweep_tails,node_limit",
+      "+test=directed +cases=box_edges,late_entries,sweep_expanded",
+      "+test=backpressure +cases=big_cluster,two_boxes +seed=1",
+      "+test=backpressure +cases=overflow_tile,faces_r511 +seed=2",
+      "+test=reset_core +cases=two_boxes,overflow_tile +seed=3",
+      "+test=reset_port +cases=overflow_tile +seed=4",
+      "+test=reset_transfer +seed=5 +verilator+rand+reset+2",
+      "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile,dropped_points +seed=6"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/orc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "orc_tile"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/orc_top_lp.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
