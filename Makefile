@@ -304,7 +304,7 @@ clean-tile:
 # ----------------------------------------------------------------------------
 # Constraints and taps of each level, on the placed tile and on the top's
 # netlist.
-.PHONY: early-tile early-top early-tile-125
+.PHONY: early-tile early-top early-tile-125 early-tile-lp gated-share-lp-placed
 
 early-tile: place-tile
 	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/7_place.def
@@ -315,12 +315,19 @@ early-top: synth-top
 early-tile-125: grade-early-tile
 	signoff run signoff/$(TILE)_125.toml --early $(BUILD)/g125/$(TILE)/7_place.def --out $(BUILD)/signoff/early_$(TILE)_125
 
+early-tile-lp: lp-spare-tile
+	signoff run signoff/$(TILE)_lp.toml --early $(BUILD)/lp/$(TILE)/7_spare.def --out $(BUILD)/signoff/early_$(TILE)_lp
+
+# The derivative's placed tile holds its clock gates and their registers
+gated-share-lp-placed: lp-place-tile
+	python3 scripts/gated_share.py $(BUILD)/lp/$(TILE)/7_place.v --module $(TILE) --clock clk --min-share 0.60
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
 
-ci: check-floorplan-tile equiv-tile early-tile early-top early-tile-125
+ci: check-floorplan-tile equiv-tile early-tile early-top early-tile-125 early-tile-lp gated-share-lp-placed
 
 # ----------------------------------------------------------------------------
 # Top level

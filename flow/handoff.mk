@@ -47,7 +47,7 @@ HANDOFF_TOLERANCE_PS ?= 3
 
 .PHONY: handoff handoff-eco handoff-parasitics-tile handoff-parasitics-top handoff-sdc-tile \
         handoff-sdc-top handoff-views-top handoff-models-tile handoff-files-tile handoff-files-top \
-        handoff-timing-tile handoff-timing-top handoff-manifest handoff-125
+        handoff-timing-tile handoff-timing-top handoff-manifest handoff-125 handoff-lp
 
 handoff-eco: $(HANDOFF_ECO)
 	@[ -n "$(HANDOFF_TILE_BUILD)" ] && [ -n "$(HANDOFF_TOP_BUILD)" ] || \
@@ -371,5 +371,23 @@ HANDOFF_125_SETTINGS = HANDOFF_DIR=$(BUILD)/handoff_125 HANDOFF_ECO="grade-tile 
 handoff-125:
 	@$(MAKE) --no-print-directory handoff-manifest $(HANDOFF_125_SETTINGS)
 
+# ----------------------------------------------------------------------------
+# Low-power derivative
+# ----------------------------------------------------------------------------
+# The derivative's set, beside the release set, is written as the grade's
+# from layouts made from synthesis. Its spares were placed by the flow, and
+# their inventory is the spare check's module table of each level
+# (build/checks/lp/spares/LEVEL.modules.tsv, from make checks-lp).
+HANDOFF_LP_SETTINGS = HANDOFF_DIR=$(BUILD)/handoff_lp HANDOFF_ECO="lp-tile lp-top" \
+                      HANDOFF_TILE_BUILD=$(LP_TILE_DIR) HANDOFF_TOP_BUILD=$(LP_TOP_DIR) \
+                      HANDOFF_TILE_REPORT=build/signoff/orc_tile_lp/report.json \
+                      HANDOFF_TOP_REPORT=build/signoff/orc_top_lp/report.json \
+                      HANDOFF_TILE_CONSTRAINTS=orc_tile_lp HANDOFF_TOP_CONSTRAINTS=orc_top_lp \
+                      HANDOFF_WITH_CHANGES=no HANDOFF_WITH_SPARES=no HANDOFF_WITH_TILE_MODELS=yes
+
+handoff-lp:
+	@$(MAKE) --no-print-directory handoff-manifest $(HANDOFF_LP_SETTINGS)
+
 handoff: handoff-manifest
 	@$(MAKE) --no-print-directory handoff-125
+	@$(MAKE) --no-print-directory handoff-lp

@@ -481,6 +481,56 @@ checks-abort: abort-bench
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Own checks on the low-power derivative
+# ----------------------------------------------------------------------------
+# The ECO checks on the derivative's layouts and sign-off reports, with its
+# own constraints and floorplans, its macros against the 1.3 abort build and
+# its patched sources; the spare check with the capacity rule on its own
+# tight registers; the banned cells; the share of flops behind clock gates
+# at each level (bounds a little below the 63.7% and 60.4% of synthesis);
+# the abort bench on its RTL and tile netlist; the hold-value check of its
+# enables on the 1.3 RTL; and its port traces against the 1.3 RTL.
+LP_CHECKS_BUILD    ?= build/checks/lp
+LP_TILE_SHARE_MIN  := 0.60
+LP_TOP_SHARE_MIN   := 0.55
+
+.PHONY: checks-lp gated-share-lp
+
+checks-lp: lp-src
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks-eco ECO_CHECKS_BUILD=$(LP_CHECKS_BUILD) \
+	  ECO_CHECKS_TILE=build/lp/orc_tile ECO_CHECKS_TOP=build/lp/orc_top \
+	  ECO_CHECKS_TILE_REPORT=build/signoff/orc_tile_lp/report.json \
+	  ECO_CHECKS_TOP_REPORT=build/signoff/orc_top_lp/report.json \
+	  ECO_CHECKS_TILE_START=build/eco_abort/orc_tile/final.def \
+	  ECO_CHECKS_TOP_START=build/eco_abort/orc_top/final.def \
+	  ECO_CHECKS_SRC=build/lp/src \
+	  FLAT_MODES="func:constraints/orc_top_lp.func.sdc shift:constraints/orc_top_lp.shift.sdc" \
+	  TARGETS_TOP_FLOORPLAN=build/lp/orc_top/floorplan.def \
+	  TARGETS_TILE_FLOORPLAN=build/lp/orc_tile/1_floorplan.def || status=1; \
+	$(MAKE) --no-print-directory spares-check SPARES_CHECKS_BUILD=$(LP_CHECKS_BUILD) SPARES_MODE=base \
+	  SPARES_CAPACITY=check SPARES_TIGHT_DIR=build/lp SPARES_TIGHT_OUT=$(LP_CHECKS_BUILD)/spares/tight \
+	  SPARES_CHECKS_TILE=build/lp/orc_tile SPARES_CHECKS_TOP=build/lp/orc_top || status=1; \
+	python3 eco/check_banned.py $(ECO_SETTINGS) build/lp/orc_tile/final.def build/lp/orc_tile/final.v \
+	  build/lp/orc_top/final.def build/lp/orc_top/final.v || status=1; \
+	$(MAKE) --no-print-directory gated-share-lp || status=1; \
+	$(MAKE) --no-print-directory abort-bench ABORT_CHECKS_BUILD=$(LP_CHECKS_BUILD) ABORT_BENCH_SRC=build/lp/src \
+	  ABORT_BENCH_AFTER=build/lp/orc_tile/final.v || status=1; \
+	$(MAKE) --no-print-directory lp-hold || status=1; \
+	$(MAKE) --no-print-directory lp-trace || status=1; \
+	echo "checks-lp: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$status
+
+gated-share-lp:
+	@mkdir -p $(LP_CHECKS_BUILD)/gated
+	@status=0; \
+	python3 scripts/gated_share.py build/lp/orc_tile/final.v --module orc_tile --clock clk \
+	  --min-share $(LP_TILE_SHARE_MIN) --table $(LP_CHECKS_BUILD)/gated/orc_tile.tsv || status=1; \
+	python3 scripts/gated_share.py build/lp/orc_top/final.v --module orc_top --clock clk --clock rp_clk \
+	  --min-share $(LP_TOP_SHARE_MIN) --table $(LP_CHECKS_BUILD)/gated/orc_top.tsv || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Power breakdown of a sign-off run
 # ----------------------------------------------------------------------------
 # POWER_RUN names the run folder (build/signoff/orc_tile_eco_abort, say). The
@@ -503,8 +553,9 @@ power-breakdown:
 # tile and then of the top with its banned-cell check, the ECO's sign-off,
 # the own checks on the ECO build, then the same for the seed ECO on the
 # kit-update build, for the 125 MHz grade, for the spare cells on the seed
-# build and for the metal-only abort ECO on the spares, and last the
-# hand-off sets of the abort build and of the grade. Every step runs, and
+# build, for the metal-only abort ECO on the spares and for the low-power
+# derivative, and last the hand-off sets of the abort build, the grade and
+# the derivative. Every step runs, and
 # the target fails if any of them failed. SIGNOFF_FLAGS goes to every
 # sign-off run, with the release bars by default, which compare the figures
 # with runs/signoff.csv, so that file is written by runs of their own.
@@ -552,6 +603,11 @@ signoff:
 	signoff run signoff/orc_tile_eco_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/orc_top_eco_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-abort || status=1; \
+	$(MAKE) lp-tile || status=1; \
+	$(MAKE) lp-top || status=1; \
+	signoff run signoff/orc_tile_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orc_top_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks-lp || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$status
