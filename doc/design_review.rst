@@ -262,10 +262,12 @@ clean-clone run is record signoff-03-one-commit.
      - The label field of a slot is written by every claim and never
        read. Mutants that corrupt it survive (tile survivors 21 and 102).
      - low
-     - Open. The RTL stays frozen for this release. The field costs 12
-       bits a slot word, and the top takes every label from its own
-       records.
-     - open, see tb/README.rst
+     - Settled in the low-power derivative of release 1.4 by R48, whose
+       claim write no longer drives the field. The builds of releases 1.0
+       to 1.3 keep it, at 12 bits a slot word, and the top takes every
+       label from its own records.
+     - sign-off's mutant draw of ``orc_tile_lp``, and for 1.0 to 1.3
+       tb/README.rst
 
 
 3 Review of the seed fix
@@ -605,3 +607,140 @@ findings.
      - The text names the buffer's held pop (so ``res_valid`` is low in
        T+2), the credits still owed and the old point left in slot 0.
      - review only
+
+6 Review of release 1.4
+=======================
+
+Release 1.4 is the low-power derivative of specification section 13. Its
+plan was reviewed twice before any RTL change, by reviewers who had no
+part in it. A first reading of the plan gave R41 to R43. A second reading,
+with the 1.3 RTL, the interface, the 1.3 sign-off reports and power
+tables, the activity of the tile's power run, the kit's SRAM models and
+the Liberty of ``sg13g2_slgcp_1``, gave six more (R44 to R49). It ran
+nothing but sums over the reports, graded none of its findings high, and
+found the goals within reach of the listed measures. Table 7 lists the
+nine findings with the test or run that covers each. Their fixes went into
+the plan and the derivative's RTL.
+
+.. list-table:: Table 7. Findings of the release 1.4 plan reviews
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - A gate enable taken from the loads that the workload shows misses
+       other conditions under which the 1.3 RTL assigns its group, such as
+       the frame abort on ``bld_start_q`` and the credit updates. The gate
+       then stays closed in a cycle in which 1.3 changes the register, and
+       the derivative keeps a stale value.
+     - high
+     - Each enable is the OR of every condition under which the 1.3 RTL
+       assigns its group, and a group is gated only where 1.3 holds its
+       value whenever the enable is low (specification section 13.2). A
+       hold-value assertion bound to the 1.3 RTL checks this at every edge
+       of every bench run before any gate goes in.
+     - ``make lp-hold`` on the 1.3 RTL (58 of 58 runs pass, and a
+       left-out entry enable fails it), and ``make abort-bench`` and
+       ``+test=build_abort`` on the derivative's RTL and netlists
+   * - R42
+     - The comparison of the derivative's port traces with 1.3's had no
+       self-test and no rule for the first cycle it compares. A
+       comparison that compares nothing would pass unseen, and a
+       random-start run would be compared in cycles that the interface
+       leaves undefined before reset.
+     - medium
+     - Each clock domain is compared from the first edge after its reset
+       has reached every flop, control outputs at every edge and data
+       under its valid. A run fails on a data port compared at no edge
+       and on a short trace. Four edits of a recorded trace must each get
+       their verdict (scripts/README.rst, section 10.4).
+     - ``make lp-trace-selftest`` and ``make lp-trace``
+   * - R43
+     - The block goal of 96.0 mW needs the top's own 25.70 mW to come to
+       22.0 mW with the tiles at 18.5 mW. Sign-off counts each tile with
+       the report that the top's tile macro names, so a top that named the
+       1.3 tile's report would count 4 x 21.82 mW whatever the new tile
+       draws, and one top figure would not show which part missed.
+     - low
+     - The top has measures of its own (T1 to T4 and the box read), the
+       tile macro of ``orc_top_lp`` names the report of ``orc_tile_lp``,
+       and the top's run record gives the tiles' part and its own apart.
+     - sign-off of ``orc_top_lp`` and its run record
+   * - R44
+     - ``rd_lf_q`` and ``rd_nd_q`` reload the macro output at every edge
+       in 1.3, and the macros have no reset. In ``+test=reset_core`` the
+       first edge after reset loads the word of the bank's last read,
+       while a register gated on the registered read keeps 0, so the rule
+       of R41 fails and G5 could not go in. At power-up the macro output
+       is X in four-state runs.
+     - medium
+     - The G5 gates also open at the first edge after reset. One flop a
+       tile, set by the reset and cleared by the first edge, joins each
+       read enable, and the registers reload the held words as 1.3 does.
+     - ``make lp-hold`` (its reset runs) and ``make lp-trace``
+   * - R45
+     - G6 was planned with a coarse enable (store not idle, or
+       ``bld_start``) and no hold selects. In ``B_COUNT`` 1.3 steps one
+       child count and holds the other seven, and ``B_FETCH`` to
+       ``B_NEXTC`` assign none of ``ccnt_q``, ``nxt_q``, ``p_q`` or
+       ``pw_slot_q``. Loaded at every gated edge, they would give wrong
+       child counts and slot moves, which the check of R41 cannot see,
+       since it looks only at cycles with the enable low.
+     - medium
+     - G6 keeps the 1.3 next-state logic with its holds inside the gated
+       block, with ``st_q != B_IDLE`` as its enable and no ``bld_start``
+       term. It is the one exception to the rule that counts stay free.
+     - ``make lp-trace`` over every run
+   * - R46
+     - The planned gate of ``lb_data_q`` opens on ``out_load``, which
+       ``lb_ready`` holds high in 0.999999 of the workload, so its 64
+       flops keep their 0.306 mW and gain a gate. It would also put
+       ``lb_ready`` (3.9 ns outside) on a gate enable, whose earlier clock
+       takes about 0.55 ns of the +1.69 ns of that path in 1.3.
+     - low
+     - ``lb_data_q`` stays on the free clock, and T3 is the three gates of
+       ``spare_q`` alone.
+     - the ``lp-hold`` counts (``lb_data_q`` enabled in 100% of the
+       workload's cycles)
+   * - R47
+     - The plan named G1 and G6 as the enables that carry
+       ``bld_start_q``. G7's enable ``rec_valid`` is the 1.3 tile's worst
+       path itself (+0.531 ns, from ``bld_start_q`` through the select
+       fan-out to the 60 result registers), and G4 carries ``bld_start_q``
+       through the store's write (+1.498 ns). A gate's clock arrives about
+       0.55 to 0.6 ns ahead of its registers' at the slow corner.
+     - low
+     - The enables of G1, G4 and G7 are named as carrying ``bld_start_q``
+       (G6 lost its term by R45), and each is timed by the gate's setup at
+       its earlier clock (specification section 13.3). One gate in place
+       of 60 selects takes about 3 ns off G7's fan-out.
+     - sign-off timing of ``orc_tile_lp``
+   * - R48
+     - With R20 settled nothing in the tile stores a label, but interface
+       sections 6.3 and 7, the specification's slot word,
+       integration.rst and tb/README.rst still say that claims write it,
+       and ``qry_label_q``, the contexts' ``label_q`` and ``sd_label_q``
+       lose their loads and would stay as dead RTL.
+     - low
+     - The label path leaves the RTL, and ``qry_label`` stays in the ports
+       unread. A claim's bit mask covers the claimed bit alone, the label
+       field keeps the store's 0, and the documents state that the tile
+       ignores ``qry_label``.
+     - the documents, and sign-off's mutant draw, in which the 1.3
+       survivors 21 and 102 are gone
+   * - R49
+     - Figures of the plan did not match 1.3. ``QUERY_CONTEXTS`` is 2, so
+       G2 has 32 gates and not 64. The 1.3 context gates hold 332 flops,
+       not 236. G5's registers are 54 and 100 flops. The gates come to
+       about 57 in the tile and 38 in the top, not 85 to 90, and a 1.3
+       gate costs 1.7 to 1.8 uW. The 87 ps of skew is the 1.0 tile's, and
+       sign-off reads 0.125 ns on the 1.3 tile and 0.2465 ns on the 1.3
+       top, whose tree was built with no skew bound.
+     - low
+     - The figures are corrected, and the top has a register spread of its
+       own, 0.25 ns (specification Table 8b).
+     - the corrected figures in specification section 13

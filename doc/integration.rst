@@ -468,7 +468,9 @@ bound on ``rp_rdata`` of section 2.2 unchanged:
 ====================
 
 - The label field of each slot in the tiles' leaf banks is written and
-  never read. Mutants that corrupt it survive at the tile level.
+  never read. Mutants that corrupt it survive at the tile level. In the
+  low-power derivative of release 1.4 claims no longer write the field,
+  which stays 0 (specification section 13).
 - Mutants that survive the testbench are listed with their cause in
   ``tb/README.rst``.
 - Density rules were not run at either level. The chip's fill must meet

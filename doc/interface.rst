@@ -300,6 +300,10 @@ before. Release 1.1 and earlier loaded ``RESULT_DEPTH`` credits at
   ``qry_label``, returns each as a point record and ends with one done
   record. When two queries test the same point, exactly one claims it.
 
+In the low-power derivative of release 1.4 (``orc_tile_lp``), a seed or
+query claim writes the claimed bit alone and the tile ignores
+``qry_label``. The label field of every slot then stays 0.
+
 A point or seed record carries the Morton code and slot of its point. A
 done or no-seed record carries 0 in ``res_point`` and ``res_slot``.
 
@@ -366,7 +370,9 @@ ran on into the new frame.
 
 The leaf banks hold 1,024 slots, slot i in bank i[0] at address i[9:1].
 A slot word holds the Morton code in bits 47:0, the label in 59:48, the
-claimed flag in bit 60 and the expanded flag in bit 61.
+claimed flag in bit 60 and the expanded flag in bit 61. In the
+low-power derivative claims leave bits 59:48 alone, so they keep the 0 of
+the store.
 
 The node banks hold 1,024 entries, entry i in bank i[0] at address
 i[9:1]. An internal node word holds the occupancy mask in bits 7:0 and

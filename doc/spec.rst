@@ -12,8 +12,9 @@ SG13G2 at 115 MHz (8.70 ns) at the slow corner and is then carried
 through the late kit update by an ECO. The ports, records, registers and
 resets seen from outside are specified in *Navarrete-ORC interface*, which
 this document cites by section. This edition describes
-release 1.3. Where release 1.0 behaved otherwise, the text names it as
-the earlier release. Release 1.2 adds a 125 MHz grade (8.00 ns) of both
+release 1.3 and its low-power derivative of release 1.4 (section 13).
+Where release 1.0 behaved otherwise, the text names it as the earlier
+release. Release 1.2 adds a 125 MHz grade (8.00 ns) of both
 levels, with the function, outline, pins and supplies of release 1.1,
 laid out afresh from synthesis on the updated kit. Where the grade
 differs, the text gives its figure beside that of the 115 MHz build.
@@ -220,7 +221,8 @@ Leaf node      node, 32    leaf flag 31 (1), point count 20:10,
 The store writes a slot with label 0 and both flags clear. Claims and the
 expanded flag are written later through the bit mask of the bank
 (``A_BM``), so that a claim writes only the label and the claimed bit and
-the expanded flag is written alone.
+the expanded flag is written alone. In the low-power derivative a claim
+writes the claimed bit alone, and the label field keeps the 0 of the store.
 
 4 Search pipelines
 ==================
@@ -229,7 +231,8 @@ the expanded flag is written alone.
 -----------
 
 A query is taken by the lowest-numbered idle context, which loads the
-centre, label and slot. A cycle later it loads the clamped box of section
+centre, label and slot (centre and slot alone in the low-power
+derivative). A cycle later it loads the clamped box of section
 8 of *Navarrete-ORC interface*, which the tile forms from its input
 registers and ``cfg_radius``. A context with ``qry_owner`` set first
 writes the expanded flag of the centre's slot. The context then descends
@@ -306,7 +309,8 @@ Cycle  Action
 4      The squares are summed and compared with r².
 5      Claim stage. The claim is decided, the record is written into the
        record buffer and the claim write is registered at the bank.
-6      The label and the claimed bit are written through the bit mask.
+6      The label and the claimed bit are written through the bit mask. The
+       low-power derivative writes the claimed bit alone.
 =====  ======================================================================
 
 A point is claimed at the claim stage when it lies within the radius, its
@@ -345,7 +349,9 @@ Seeds and sweeps run only when no query is in flight at the tile, and
 cannot meet a claim. The seed pointer starts each frame at slot 0 and
 only rises. A seed search reads the slots from the seed pointer on, one
 a cycle, claims the first unclaimed slot with ``qry_label`` and returns
-it as the seed, and later slots of the search are dropped. The query of
+it as the seed, and later slots of the search are dropped. In the
+low-power derivative the seed claim writes the claimed bit alone and
+``qry_label`` is not read. The query of
 the seed therefore cannot return it again. In the cycle in which the
 seed is claimed, the seed and no-seed tokens of the same search still in
 the scanner's pipeline are dropped, so that a seed sent at once after the
@@ -1068,7 +1074,252 @@ frontier banks and their halos left out. The inventory by type and region
 of each level is written by ``make checks-spare`` and handed off with the
 build (``orc_tile.spares.tsv``, ``orc_top.spares.tsv``).
 
-13 Status
+13 Power
+========
+
+Release 1.4 is a low-power derivative of the 1.3 hand-off
+(``orc_tile_lp``, ``orc_top_lp``) with the function, ports, outline, pins
+and macros of 1.3. It gates register groups through ``orc_clock_gate``,
+settles review R20 by a claim write that no longer drives the label field of a
+slot, and reads the box banks only when a read is issued. On the reference
+frame workload at the typical corner, as sign-off's power check measures
+it, a tile must draw at most 18.5 mW and the block 96.0 mW. Release 1.3
+draws 21.82 mW and 112.96 mW (runs orc_tile_eco_abort and
+orc_top_eco_abort of record signoff-06-release-1-3). The top's own share
+is 112.965 - 4 x 21.8165 = 25.70 mW, so with the tiles at 18.5 mW it must
+come to 22.0 mW. Sign-off counts each tile with the report that the top's
+tile macro names, the report of ``orc_tile_lp`` for ``orc_top_lp``, and
+the top's run record must give the tiles' part and its own apart (R43).
+
+13.1 Breakdown of release 1.3
+-----------------------------
+
+The power run reads the final netlist, the extracted parasitics and the
+workload's activity at typ_1p20V_25C with ``clk`` at 114.94 MHz, and
+``make power-breakdown`` divides it up. Table 18 gives the units of each
+level and the clock tree (runs orc_tile_eco_abort and orc_top_eco_abort).
+The top's shares are of its own 25.70 mW.
+
+.. table:: Table 18. Power of release 1.3 by unit
+
+   =====  ============================================  =====  ======  =====
+   Level  Unit                                          Flops  mW      Share
+   =====  ============================================  =====  ======  =====
+   tile   ``u_scan``                                    1,237  5.703   26.1%
+   tile   ``g_ctx[0]`` and ``g_ctx[1]``                 1,384  4.990   22.9%
+   tile   ``u_arb`` with the node and leaf banks        390    2.089   9.6%
+   tile   ``u_store``                                   332    1.614   7.4%
+   tile   tile level and ``u_descend``                  336    1.454   6.7%
+   tile   clock tree, 564 buffers                              5.932   27.2%
+   tile   ``u_rst``, hold buffers and spares            2      0.035   0.2%
+   tile   total                                         3,681  21.817  100%
+   top    ``u_merge``                                   2,025  9.463   36.8%
+   top    ``u_labeler`` with the box banks              619    2.158   8.4%
+   top    ``u_intake``                                  360    1.701   6.6%
+   top    ``u_frontier`` with the frontier banks        284    1.124   4.4%
+   top    ``u_query``                                   250    0.979   3.8%
+   top    ``u_sequencer`` and ``u_regs``                279    0.722   2.8%
+   top    top level                                     411    1.808   7.0%
+   top    clock tree, 739 buffers                              7.722   30.0%
+   top    reset synchronizers, config gate, hold cells  4      0.023   0.1%
+   top    own total                                     4,232  25.699  100%
+   =====  ============================================  =====  ======  =====
+
+The flops and the clock tree draw 96.9% of the tile and 98.9% of the
+top's own part, and the flops' clock pins with the tree alone 95.2% and
+98.1%. The SRAMs draw 1.1% and 0.3%, and logic and hold buffers less than
+2%. Nearly every flop is clocked at every edge, since 1.3 gates only 332
+flops of the tile and 262 of the top.
+
+Sign-off books a flop's clock pin at every edge, whether or not the flop
+changes. The power run adds the ``CLK`` group without a condition (21.5 fJ
+a cycle at the runs' clock slews in the typical Liberty) to the state
+group of the flop (21.1 to 21.2 fJ with Q low, 21.7 to 21.8 fJ with Q
+high), so a held ``sg13g2_sdfrbpq_1`` costs 42.6 to 43.3 fJ a cycle, 4.89
+to 4.98 uW at 114.94 MHz. A closed gate saves that for each flop behind
+it, and the flops behind the 1.3 tile's gates are booked at 0.01 to
+0.06 uW.
+
+Table 19 gives the register groups that the measures of section 13.2 touch
+and the largest ones that stay free, with their power in the same runs.
+The open share is the part of the workload's cycles with the enable high,
+as the hold-value check counts it on the 1.3 RTL (``make lp-hold``, run
+``+test=workload +case=workload`` of the top bench, 567,036 cycles), over
+the gates of the group and the four tiles.
+
+.. table:: Table 19. Register groups of release 1.3
+
+   =====  ===================================================================  =====  =====  ===========  =======
+   Level  Registers                                                            Flops  mW     Open share   Measure
+   =====  ===================================================================  =====  =====  ===========  =======
+   tile   record buffer (``u_scan.f_kind_q``, ``f_point_q``, ``f_slot_q``)     480    2.222  0.17%        G1
+   tile   stack frames of both contexts (``cand_q``, ``occ_q``, ``base_q``)    768    3.527  0.36%        G2
+   tile   bucket queue (``u_scan.bq_ctx_q``, ``bq_first_q``, ``bq_count_q``,   184    0.781  0.50%        G3
+          ``bq_last_q``)
+   tile   leaf write data (``u_arb.lf_din_q``)                                 120    0.575  3.69%        G4, R20
+   tile   bank read data (``u_arb.rd_lf_q``, ``rd_nd_q``)                      154    0.649  10.2%, 5.9%  G5
+   tile   build registers of ``u_store``                                       253    1.205  12.1%        G6
+   tile   result port (``res_kind_q``, ``res_point_q``, ``res_slot_q``)        60     0.289  1.33%        G7
+   tile   labels (``qry_label_q``, ``u_scan.sd_label_q``, the contexts'        48     0.103  \-           R20
+          ``label_q``)
+   tile   scanner pipeline (``t3`` to ``t6`` stages, ``tslot_q``,              435    1.880  every edge   free
+          ``win_slot_q``)
+   tile   input registers and ``q_lo_q``, ``q_hi_q``                           236    0.967  every edge   free
+   tile   node write data (``u_arb.nd_din_q``)                                 64     0.316  every edge   free
+   top    merge entries (``u_merge.entry_q``)                                  1,920  8.915  0.17%        T1
+   top    merge output (``u_merge.out_entry_q``, ``out_tile_q``)               62     0.291  5.32%        T2
+   top    spare records (``u_labeler.spare_q``)                                192    0.746  0.49%        T3
+   top    frontier buffer (``u_frontier.buffer_entry_q``)                      120    0.454  1.43%        T4
+   top    label output (``u_labeler.lb_data_q``)                               64     0.306  100%         free
+   top    result inputs (``res_point_q``, ``res_slot_q``, ``res_kind_q``)      240    1.159  every edge   free
+   top    intake skid (``u_intake.skid_entry_q``)                              98     0.465  every edge   free
+   =====  ===================================================================  =====  =====  ===========  =======
+
+Table 20 gives the clock tree and the SRAM banks of each level (same
+runs). The capacitances are those of the extracted clock nets and of their
+loads' pins.
+
+.. table:: Table 20. Clock tree and SRAMs of release 1.3
+
+   ===============================  ========================  ===========================
+   Item                             orc_tile                  orc_top, own part
+   ===============================  ========================  ===========================
+   Tree buffers                     564 (473 ``buf_4``)       739 (572 ``buf_4``)
+   Tree power                       5.932 mW                  7.722 mW
+   Leaf ``buf_4`` power             5.138 mW                  5.596 mW
+   Wire and pin capacitance         10.205 pF and 13.570 pF   12.550 pF and 16.840 pF
+   Flop clock pins                  3,681                     4,232
+   Flop clock pins as booked        14.845 mW                 17.492 mW
+   Clock gates                      4, with 332 flops         3, with 262 flops
+   SRAM banks                       0.246 mW                  0.087 mW
+   ===============================  ========================  ===========================
+
+The leaf buffers cost 1.40 uW a flop in the tile and 1.32 uW in the top.
+The tile's leaf banks take 0.109 mW each. The box banks take 0.039 and 0.038 mW,
+nearly all because their wrapper holds ``A_REN`` high outside writes
+(0.99975 of the cycles), which the Liberty charges at every edge.
+
+13.2 Measures
+-------------
+
+A group is gated only where the 1.3 RTL holds its value in every cycle
+with the enable low (R41). The enable is the OR of every condition under
+which the 1.3 RTL assigns the group, frame start, abort (``bld_start_q``),
+credits and shifts included, and is never read off the workload's loads.
+Data arrays are gated by entry on their write enables. Pointers, counts,
+valid bits and state stay free, except in G6, whose block keeps the 1.3
+holds of each state (R45). Elsewhere a gated register has no hold select,
+and asynchronous resets stay where 1.3 has them. ``make lp-hold`` binds
+each enable to the 1.3 RTL and requires the next value to equal the
+present one at every edge with the enable low, over sign-off's bench runs
+in two-state and four-state simulation and the abort bench. All 58 runs
+pass.
+
+Table 21 gives the measures. The saving is the registers' power and their
+leaf buffers' times the share of cycles with the enable low, less 1.75 uW
+a gate (the gates' share of the 1.3 tile's clock power).
+
+.. table:: Table 21. Measures of release 1.4
+
+   ========  ======================  ==================================  ======  ======  ====================================
+   ID        Registers, gates        Enable                              1.3 mW  Saving  Cost
+   ========  ======================  ==================================  ======  ======  ====================================
+   G1        record buffer,          a record is pushed into the entry   2.222   2.87    the enable carries ``bld_start_q``
+             8 x 60 flops            and no frame starts
+   G2        stack frames,           the context takes a pick result in  3.527   4.53    none beyond the common cost
+             32 gates, 768 flops     descent at the frame's level
+   G3        bucket queue,           push 0 at the write pointer, or     0.781   1.02    none beyond the common cost
+             8 x 23 flops            push 1 behind it
+   G4        leaf write data,        a store word or a claim for the     0.575   0.68    the enable carries ``bld_start_q``
+             2 x 48 flops            bank                                                through the store (+1.498 ns in 1.3)
+   G5        bank read data,         the bank's read in the cycle        0.649   0.78    5 enable flops, and no select goes,
+             2 x 27 and 2 x 50       before, or the first edge after                     since 1.3 loads these at every edge
+             flops                   reset (R44)
+   G6        build registers,        the store is not idle               1.205   1.37    the holds stay inside the gated
+             1 x 253 flops                                                               block (R45), so no area is saved
+   G7        result port,            a record leaves the record buffer   0.289   0.37    the 1.3 tile's worst path (+0.531 ns),
+             1 x 60 flops                                                                which loses the fan-out to 60
+                                                                                         selects (R47)
+   T1        merge entries,          a result of the entry's tile at     8.915   11.38   ``entry_q/D`` from ``res_valid_q``
+             32 x 60 flops           its write index                                     has +1.33 ns in 1.3
+   T2        merge output,           the output register loads           0.291   0.35    the top's worst path (+0.760 ns from
+             1 x 62 flops                                                                ``count_q``) loses its hold select
+   T3        spare records,          a record is pushed into the entry   0.746   0.99    ``lb_data_q`` stays free (R46)
+             3 x 64 flops
+   T4        frontier buffer,        a word for the entry, and for       0.454   0.60    entry 0 keeps a select between a
+             2 x 60 flops            entry 0 also a pop                                  new word and entry 1
+   R20       labels,                 \-                                  0.103   0.10    the claim's bit mask covers bit 60
+             72 flops removed                                                            alone (R48)
+   Box read  ``A_REN`` of the two    a read is issued                    0.077   0.07    one gate on each bank's ``A_REN``
+             box banks
+   ========  ======================  ==================================  ======  ======  ====================================
+
+With R20 a claim sets the claimed bit alone, the label field of a slot word
+(Table 3) keeps the 0 that the store writes, and ``qry_label`` stays in the
+tile's ports unread. The tile has 3,614 flops, the 3,681 of 1.3 less 72
+label flops and with the 5 enable flops of G5.
+
+Each gate costs its enable the earlier clock of section 13.3. In 1.3 every
+enable path but G7's had at least +1.27 ns, and the slack grows where a
+group's selects go. Enable hold gains, because the enable is launched by a
+later clock than the gate's. A gate takes 30.8 um². The first synthesis of
+the derivative's RTL puts 2,303 of the tile's 3,614 flops behind its 60
+gates (63.7%) in 266,725 um² of own cells against 296,510 um² in 1.3
+(10.0% less), and 2,556 of the top's 4,232 flops behind 41 gates (60.4%)
+in 269,171 um² against 312,167 um² (13.8% less).
+
+The groups that the 1.3 RTL loads at every edge stay free (Table 19),
+because a gate on them would be open in every cycle or would change their
+values in cycles without valid data. ``lb_data_q`` loads whenever
+``lb_valid`` is low or ``lb_ready`` high, which is every cycle of the
+workload, and its gate would put a port input on an enable (R46).
+
+The sums give about 10.1 mW for the tile and 12.3 mW for the top's own
+part. They take a gated branch's leaf buffers as switching only with its
+gate open and leave the trunk and the gates' own buffers aside, so about
+10 to 12 mW is expected for the tile and 12 to 15 mW for the top's own
+part. Without T1 the top's own part would stay at about 23.7 mW.
+
+13.3 Clock tree of the gated build
+----------------------------------
+
+The gated build keeps the plan of Table 8b. Placement leaves a gate near
+its enable logic (the 1.3 context gates stood 140 to 215 um from the mean
+place of their registers), so before the tree the flow moves every gate
+that stands more than 25 um farther from that place than the register
+nearest to it onto that register, and the legalizer gives it a site
+beside it. Each gate drives one buffer, below which the tree builds leaf
+clusters of at most 8 sinks. The builder balances the gated branches
+against the free ones and copies no gate, so that the netlist keeps the
+RTL's gates for the equivalence check. The tree stage stops where a gate
+drives more than 8 pins or where the ``clk`` registers, gated and free,
+spread over more than 0.10 ns in the tile or 0.25 ns in the top. The
+top's tree is built to the tile's bound of 0.10 ns, which its 1.3 flow
+left out. Sign-off reads 0.125 ns of skew on the 1.3 tile and 0.2465 ns on
+the 1.3 top and sets no bar on it (R49).
+
+An enable is timed by the gate's setup at the rising edge of the gate's own
+clock, which is earlier than its registers' by the gate and the buffer
+below it (R47). At the slow corner a ``buf_4`` takes 0.20 to 0.23 ns and
+the gate 0.33 ns at 40 fF or 0.41 ns at 60 fF, about 0.55 to 0.6 ns in all,
+and the gate's setup of 0.09 to 0.31 ns replaces the flop's 0.359 ns. The
+enables of G1, G4 and G7 carry ``bld_start_q``. The four 1.3 gates landed
+within 7 ps of the free registers' mean at every corner, and the gate
+drifts about 26 ps from slow to fast against a ``buf_4``, small against
+the 1.3 tile's hold slack of +0.109 ns.
+
+The only integrated gate used is ``sg13g2_slgcp_1``, the kit's gate with a
+test enable, at drive 1 as are all the kit's integrated gates.
+``orc_clock_gate`` ties its test enable to ``scan_en``, so that every gate
+is open in shift.
+
+13.4 Results
+------------
+
+The figures of the recorded layouts and sign-off runs of ``orc_tile_lp``
+and ``orc_top_lp`` are given in their run records in ``runs/``.
+
+14 Status
 =========
 
 The RTL is frozen at commit ``7a4c68c``. The bench passed every run on it,
