@@ -70,6 +70,28 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# Placement gives every input its own buffer. The repair after the tree
+# removed the one of rp_rst_n and hung the port synchronizer's flops on the
+# port net, which sign-off's port-buffer rule fails, so each input net that
+# reaches a buffer alone is held as built.
+set held_ports 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [lsearch {clk rp_clk} [$term getName]] >= 0} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+  $net setDoNotTouch 1
+  $inst setDoNotTouch 1
+  incr held_ports
+}
+puts "cts: $held_ports input port buffers held"
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
