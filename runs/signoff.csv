@@ -69,6 +69,20 @@ orc_tile_eco_seed,setup_slack_ns,0.583477
 orc_tile_eco_seed,synth_cells,16603
 orc_tile_eco_seed,timed_endpoints,22948
 orc_tile_eco_seed,wire_length_um,1.42094e+06
+orc_tile_lp,bench_frame_cycles,283304
+orc_tile_lp,cell_area_um2,407108
+orc_tile_lp,core_area_um2,1.17939e+06
+orc_tile_lp,die_area_um2,1.54904e+06
+orc_tile_lp,excepted_endpoints,8
+orc_tile_lp,exceptions,6
+orc_tile_lp,hold_slack_ns,0.054912
+orc_tile_lp,max_delays_ns,8.7
+orc_tile_lp,period_ns,8.7
+orc_tile_lp,power_mw,10.6979
+orc_tile_lp,setup_slack_ns,0.524529
+orc_tile_lp,synth_cells,14315
+orc_tile_lp,timed_endpoints,22608
+orc_tile_lp,wire_length_um,1.20087e+06
 orc_tile_spare,bench_frame_cycles,283304
 orc_tile_spare,cell_area_um2,482866
 orc_tile_spare,core_area_um2,1.17939e+06
