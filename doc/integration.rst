@@ -502,6 +502,7 @@ Configurations                                 Build             Folder         
 ``orc_tile_125``, ``orc_top_125``              125 MHz grade     ``build/g125/``       1.2
 ``orc_tile_spare``, ``orc_top_spare``          spare base        ``build/eco_spare/``  1.3
 ``orc_tile_eco_abort``, ``orc_top_eco_abort``  abort build       ``build/eco_abort/``  1.3, hand-off
+``orc_tile_lp``, ``orc_top_lp``                low-power build   ``build/lp/``         1.4
 =============================================  ================  ====================  =============
 
 Table 13 gives the sign-off run of each release.
@@ -781,3 +782,74 @@ top's remain free. Its binding path, from ``bld_start_q`` through the
 abort's root inverter and branch buffer to the record pop, leaves the
 tile +0.531 ns at sign-off against +0.583 ns before. The top's dense
 centre region had no room for six of its modules.
+
+11.6 Release 1.4, low-power derivative
+--------------------------------------
+
+Release 1.4 is a derivative of the 1.3 hand-off that draws half its
+power and drops into the same chip floorplan: the outline, pins, pin
+order and macro places of 1.3, the same ports and the same behaviour at
+them, the kit update's settings and scaled extraction. Its RTL is the 1.3
+copy with the patches of ``lp/`` (specification section 13), built under
+``build/lp/`` by ``make lp-tile lp-top``, and both levels are new layouts
+from synthesis with the spare modules placed by the flow. The plan was
+reviewed twice before any RTL change (design review R41 to R49).
+
+For the chip, four things differ from 1.3. About 60% of each level's
+flops stand behind ``sg13g2_slgcp_1`` gates, whose test enable is
+``scan_en``, so scan shift needs ``scan_en`` high as before and no other
+control. The tile ignores ``qry_label``, which the top still drives, and
+no longer writes a slot's label field. The tile's timing views are those
+of the new layout (``build/handoff_lp/``, written by ``make handoff``),
+and its registers take their clock 1.47 to 1.55 ns after the clock pin
+at the slow corner, as the tree stage estimated it.
+The spare inventory of each level is the module table of the spare check
+(``build/checks/lp/spares/``), and its modules were placed with the
+capacity rule.
+
+Table 19 gives the figures of the derivative beyond the main targets in
+the README.
+
+.. list-table:: Table 19. Figures of the low-power derivative
+   :header-rows: 1
+   :widths: 28 28 30 14
+
+   * - Target
+     - Bound
+     - Measured
+     - Run
+   * - Tile power, reference frame, typical corner
+     - at most 18.5 mW
+     - 10.70 mW (1.3: 21.82 mW)
+     - orc_tile_lp-01-gated
+   * - Block power, each tile at its own run
+     - at most 96.0 mW, the top's own part 22.0 mW
+     - 55.10 mW, of which the top's own 12.30 mW
+     - orc_top_lp-01-gated
+   * - Flops behind clock gates
+     - 60% tile, 55% top (``make checks-lp``)
+     - 63.7% behind 60 gates, 60.4% behind 41 gates
+     - orc_top_lp-01-gated
+   * - Spare capacity
+     - a free logic gate within 100 um of every tight bit, and each
+       group's mix
+     - 0 groups short at either level (65 and 70 modules)
+     - orc_top_lp-01-gated
+   * - Port traces against 1.3
+     - equal in every RTL bench run
+     - 28 of 28 runs
+     - orc_top_lp-01-gated
+   * - Hold-value check of the enables on the 1.3 RTL
+     - holds in every bench run
+     - 58 of 58 runs
+     - orc_top_lp-01-gated
+   * - Hand-off timing
+     - within 3 ps of sign-off
+     - tile 1.27 ps, top 1.03 ps
+     - orc_top_lp-01-gated
+
+The derivative is not released. Its tile's bench catches 25 of 30
+mutants, one short of the bar, with survivors that change cycles or test
+mode only (``tb/README.rst`` section 4.5), and no uninterrupted ``make
+signoff`` has been run with it. Its top needs 7.25% of its cell area in
+hold buffers, against 2.58% in 1.3.

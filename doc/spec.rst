@@ -1316,8 +1316,31 @@ is open in shift.
 13.4 Results
 ------------
 
-The figures of the recorded layouts and sign-off runs of ``orc_tile_lp``
-and ``orc_top_lp`` are given in their run records in ``runs/``.
+Table 22 gives the result of the recorded layouts (runs
+orc_tile_lp-01-gated and orc_top_lp-01-gated) against release 1.3.
+
+.. table:: Table 22. Power of the derivative
+
+   ===========================  ==========  ==========  ==========
+   Figure                       Goal        1.3         Derivative
+   ===========================  ==========  ==========  ==========
+   Tile                         18.5 mW     21.82 mW    10.70 mW
+   Tile clock tree              \-          5.94 mW     3.71 mW
+   Tile flops                   \-          15.22 mW    6.41 mW
+   Block                        96.0 mW     112.96 mW   55.10 mW
+   Top's own part               22.0 mW     25.70 mW    12.30 mW
+   Tile setup, hold             \-          +0.531,     +0.525,
+                                            +0.109 ns   +0.055 ns
+   Top setup, hold              \-          +0.760,     +0.901,
+                                            +0.133 ns   +0.111 ns
+   ===========================  ==========  ==========  ==========
+
+The measures saved close to their estimates: the gated groups fell from
+9.25 to 0.49 mW in the tile and from 10.41 to 0.10 mW in the top. Both
+levels meet every other target of the hand-off. The tile's bench catches
+25 of 30 mutants, one short of the bar, and the top needs 7.25% of its
+cell area in hold buffers, because its gated merge entries take their
+clock after the free registers that feed them.
 
 14 Status
 =========
@@ -1338,5 +1361,7 @@ section 12 to the routed 115 MHz build of both levels (run
 orc_tile-spare-01-base) and makes ``bld_start`` a frame abort at the tile
 by a metal-only change on them (run orc_tile-abort-01-metal-eco). Its
 RTL change is ``eco/abort/rtl.patch``, applied to a copy, and ``rtl/``
-stays as frozen. The open items of both levels are listed in
+stays as frozen. The low-power derivative of release 1.4 applies the
+patches of ``lp/`` to the 1.3 copy and is laid out afresh in
+``build/lp/`` (section 13). The open items of both levels are listed in
 ``signoff/pending``.

@@ -37,4 +37,6 @@ grade125-01-budget (1.1 at 8.00)    timing only     -0.071  -0.071  -       -   
 orc_tile_125-01-layout              sign-off        +0.516  0.000   +0.057  0         0    876,115
 orc_top_125-01-layout               sign-off        +0.810  0.000   +0.139  0         0    953,258
 signoff-05-release-1-2 (grade top)  sign-off        +0.810  0.000   +0.139  -         0    953,258
+orc_tile_lp-01-gated                sign-off        +0.525  0.000   +0.055  0.099     0    866,752
+orc_top_lp-01-gated                 sign-off        +0.901  0.000   +0.111  104       0    968,183
 ==================================  ==============  ======  ======  ======  ========  ===  =======

@@ -167,6 +167,20 @@ orc_top_eco_seed,setup_slack_ns,0.763776
 orc_top_eco_seed,synth_cells,16003
 orc_top_eco_seed,timed_endpoints,20245
 orc_top_eco_seed,wire_length_um,2.18922e+06
+orc_top_lp,bench_frame_cycles,283304
+orc_top_lp,cell_area_um2,480522
+orc_top_lp,core_area_um2,1.48099e+06
+orc_top_lp,die_area_um2,7.87261e+06
+orc_top_lp,excepted_endpoints,344
+orc_top_lp,exceptions,15
+orc_top_lp,hold_slack_ns,0.111091
+orc_top_lp,max_delays_ns,48.7
+orc_top_lp,period_ns,8.7
+orc_top_lp,power_mw,55.0963
+orc_top_lp,setup_slack_ns,0.901186
+orc_top_lp,synth_cells,11929
+orc_top_lp,timed_endpoints,20225
+orc_top_lp,wire_length_um,2.05907e+06
 orc_top_spare,bench_frame_cycles,283304
 orc_top_spare,cell_area_um2,540718
 orc_top_spare,core_area_um2,1.48099e+06
