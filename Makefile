@@ -315,7 +315,7 @@ early-top: synth-top
 early-tile-125: grade-early-tile
 	signoff run signoff/$(TILE)_125.toml --early $(BUILD)/g125/$(TILE)/7_place.def --out $(BUILD)/signoff/early_$(TILE)_125
 
-early-tile-lp: lp-spare-tile
+early-tile-lp: lp-early-tile
 	signoff run signoff/$(TILE)_lp.toml --early $(BUILD)/lp/$(TILE)/7_spare.def --out $(BUILD)/signoff/early_$(TILE)_lp
 
 # The derivative's placed tile holds its clock gates and their registers
