@@ -661,6 +661,57 @@ def stack_pops():
     return radius, 2, points
 
 
+def frame_pops():
+    """Pairs across the midline of a node of each level from 8 to 14."""
+    rng = random.Random(29)
+    radius = 2
+    points = []
+    origins = []
+    cells = cells_of_home(0, range(4, 60))
+
+    # Each group lies in one node of level L (size s = 2^(16-L)) in tile 0.
+    # Its gate G is 1 unit below the node's midline on one axis and its tail T
+    # 1 unit above it, so that T is G's only neighbour and lies in a later
+    # child. A chain of crowd points joins G in the lower child, clear of T,
+    # so that the node holds more than a bucket and is split, and the
+    # cluster's queries overlap in both contexts. The cluster seeds in the
+    # lower child, and G's query reaches T only by popping the level-L frame
+    # of its stack; T's own query comes later and finds G claimed, so a lost
+    # pop leaves T a cluster of its own.
+    for level in range(8, 15):
+        size = 1 << (16 - level)
+        half = size // 2
+        for _ in range(6):
+            while True:
+                cell = rng.choice(cells)
+                origin = [(value << 10) + size * rng.randint(1, 1024 // size - 2) for value in cell]
+                if all(max(abs(a - b) for a, b in zip(origin, other)) > 64 for other in origins):
+                    break
+            origins.append(origin)
+            axis = rng.randrange(3)
+            gate_code = [value + 1 for value in origin]
+            gate_code[axis] = origin[axis] + half - 1
+            tail_code = list(gate_code)
+            tail_code[axis] = origin[axis] + half + 1
+            low = list(origin)
+            high = [value + half - 1 for value in origin]
+            gate = from_code(*gate_code)
+            tail = from_code(*tail_code)
+            grown = [gate]
+            while len(grown) < min(8, half ** 3 - 1) + 1:
+                base = rng.choice(grown)
+                point = tuple(value + rng.randint(-radius, radius) for value in base)
+                code = [model.code_coord(value) for value in point]
+                if (all(a <= c <= b for a, c, b in zip(low, code, high)) and model.within(point, base, radius)
+                        and point not in grown and not model.within(point, tail, radius)):
+                    grown.append(point)
+            points += [tail] + grown
+
+    assert len(set(points)) == len(points)
+    rng.shuffle(points)
+    return radius, 2, points
+
+
 CASES = {
     "workload":       workload,
     "big_cluster":    big_cluster,
@@ -679,6 +730,7 @@ CASES = {
     "late_entries":   late_entries,
     "sweep_expanded": sweep_expanded,
     "stack_pops":     stack_pops,
+    "frame_pops":     frame_pops,
 }
 
 
