@@ -848,8 +848,10 @@ the README.
      - tile 1.27 ps, top 1.03 ps
      - orc_top_lp-01-gated
 
-The derivative is not released. Its tile's bench catches 25 of 30
-mutants, one short of the bar, with survivors that change cycles or test
-mode only (``tb/README.rst`` section 4.5), and no uninterrupted ``make
+The derivative is not released. Its tile's benches catch 26 of 30
+mutants, but the design's bench, which alone counts at a release, catches
+24: two survivors change only what a frame start does to an open
+operation, which the top never makes, and four change cycles or hold
+equal values (``tb/README.rst`` section 4.5). No uninterrupted ``make
 signoff`` has been run with it. Its top needs 7.25% of its cell area in
 hold buffers, against 2.58% in 1.3.

@@ -39,4 +39,5 @@ orc_top_125-01-layout               sign-off        +0.810  0.000   +0.139  0   
 signoff-05-release-1-2 (grade top)  sign-off        +0.810  0.000   +0.139  -         0    953,258
 orc_tile_lp-01-gated                sign-off        +0.525  0.000   +0.055  0.099     0    866,752
 orc_top_lp-01-gated                 sign-off        +0.901  0.000   +0.111  104       0    968,183
+orc_tile_lp-02-frame-pops           sign-off        +0.525  0.000   +0.055  0.099     0    866,752
 ==================================  ==============  ======  ======  ======  ========  ===  =======

@@ -59,7 +59,7 @@ a power goal of its own.
 | Hold buffers, tile and top | < 10% of cell area | 3.85% and 2.58% | 3.83% and 0.70% | 3.87% and 7.25% |
 | Static IR drop, both levels | 1.5% a level, <= 3% a rail | 0.089% VDD, 0.063% VSS | 0.074% VDD, 0.065% VSS | 0.066% VDD, 0.060% VSS |
 | Reference frame | <= 300,000 cycles | 283,304 | 283,304 | 283,304 |
-| Mutants caught, tile and top (control) | >= 85% (70%) | 90.0% and 93.3% (95%) | 86.7% and 93.3% (95%) | 83.3% (95%), one short and listed, and 90.0% (95%) |
+| Mutants caught, tile and top (control) | >= 85% (70%) | 90.0% and 93.3% (95%) | 86.7% and 93.3% (95%) | 86.7% (95%); 80.0% at release, listed; and 90.0% (95%) |
 | Power, reference frame, typical corner | derivative: tile <= 18.5, block <= 96.0 mW | tile 21.82, block 112.96 mW | - | tile 10.70, block 55.10 mW (top own 12.30) |
 | Flops behind clock gates, tile and top | - | 9.0% and 6.2% | - | 63.7% and 60.4% |
 
@@ -82,9 +82,12 @@ Closed:
 
 Open, with reasons in doc/design_review.rst and tb/README.rst:
 
-- The derivative is not released: its tile's bench catches 25 of 30
-  mutants against 26 (`signoff/pending`), which also holds its top at
-  `levels`, and no uninterrupted `make signoff` with it has been run.
+- The derivative is not released. Its tile's benches catch 26 of 30
+  mutants, which meets the bar in a plain run, but at the release bars
+  only the design's bench counts, and it catches 24: two frame-start
+  mutants act only on an operation that the top never leaves open
+  (`signoff/pending`, tb/README.rst section 4.5). This also holds its top
+  at `levels`, and no uninterrupted `make signoff` with it has been run.
 - The derivative's top needs 7.25% of its cell area in hold buffers
   (1.3: 2.58%), since its gated merge entries take their clock after the
   free registers that feed them.
