@@ -712,6 +712,24 @@ def frame_pops():
     return radius, 2, points
 
 
+def low_corner():
+    """Small clusters and single points at the lowest corner of the space."""
+    rng = random.Random(31)
+
+    # Every point lies within 64, the reset radius, of (-32768, -32768,
+    # -32768), which is code 0 in tile 0, the centre that a context holds
+    # after a core reset. Whatever word the leaf banks last read in a core
+    # reset is then in range of that centre, so a scanner token that a frame
+    # start left valid after the reset claims and returns a point of the old
+    # frame.
+    points = set()
+    while len(points) < 200:
+        points.add(tuple(-32768 + rng.randint(0, 36) for _ in range(3)))
+    points = sorted(points)
+    rng.shuffle(points)
+    return 4, 4, points
+
+
 CASES = {
     "workload":       workload,
     "big_cluster":    big_cluster,
@@ -731,6 +749,7 @@ CASES = {
     "sweep_expanded": sweep_expanded,
     "stack_pops":     stack_pops,
     "frame_pops":     frame_pops,
+    "low_corner":     low_corner,
 }
 
 
