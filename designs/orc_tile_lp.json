@@ -55,11 +55,11 @@
       "+test=directed +cases=big_cluster,overflow_tile",
       "+test=directed +cases=two_boxes,box_limit_256,box_limit_257,stack_pops",
       "+test=directed +cases=faces_r0,faces_r511,dup_points,one_point,dropped_points",
-      "+test=directed +cases=sweep_tails,node_limit,frame_pops",
-      "+test=directed +cases=box_edges,late_entries,sweep_expanded",
+      "+test=directed +cases=box_edges,late_entries,sweep_expanded,sweep_tails,node_limit,frame_pops",
       "+test=backpressure +cases=big_cluster,two_boxes +seed=1",
       "+test=backpressure +cases=overflow_tile,faces_r511 +seed=2",
       "+test=reset_core +cases=two_boxes,overflow_tile +seed=3",
+      "+test=reset_core +cases=low_corner,overflow_tile +seed=7",
       "+test=reset_port +cases=overflow_tile +seed=4",
       "+test=reset_transfer +seed=5 +verilator+rand+reset+2",
       "+test=registers +cases=faces_r511,faces_r0,box_limit_257,overflow_tile,dropped_points +seed=6"
