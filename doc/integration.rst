@@ -850,8 +850,7 @@ the README.
 
 The derivative is not released. Its tile's benches catch 26 of 30
 mutants, but the design's bench, which alone counts at a release, catches
-24: two survivors change only what a frame start does to an open
-operation, which the top never makes, and four change cycles or hold
-equal values (``tb/README.rst`` section 4.5). No uninterrupted ``make
-signoff`` has been run with it. Its top needs 7.25% of its cell area in
+25 (run orc_tile_lp-03-low-corner): one survivor changes only what a
+frame start does to an open operation, which the top never makes, and
+four change cycles or hold equal values (``tb/README.rst`` section 4.5). Its top needs 7.25% of its cell area in
 hold buffers, against 2.58% in 1.3.

@@ -1338,8 +1338,9 @@ orc_tile_lp-01-gated and orc_top_lp-01-gated) against release 1.3.
 The measures saved close to their estimates: the gated groups fell from
 9.25 to 0.49 mW in the tile and from 10.41 to 0.10 mW in the top. Both
 levels meet every other target of the hand-off. The tile's benches catch
-26 of 30 mutants (24 by the design's bench, which alone counts at a
-release, section 4.5 of the bench README), and the top needs 7.25% of its
+26 of 30 mutants (25 by the design's bench, which alone counts at a
+release, run orc_tile_lp-03-low-corner and section 4.5 of the bench
+README), and the top needs 7.25% of its
 cell area in hold buffers, because its gated merge entries take their
 clock after the free registers that feed them.
 

@@ -40,4 +40,5 @@ signoff-05-release-1-2 (grade top)  sign-off        +0.810  0.000   +0.139  -   
 orc_tile_lp-01-gated                sign-off        +0.525  0.000   +0.055  0.099     0    866,752
 orc_top_lp-01-gated                 sign-off        +0.901  0.000   +0.111  104       0    968,183
 orc_tile_lp-02-frame-pops           sign-off        +0.525  0.000   +0.055  0.099     0    866,752
+orc_tile_lp-03-low-corner           bench only      -       -       -       -         -    -
 ==================================  ==============  ======  ======  ======  ========  ===  =======

@@ -84,10 +84,11 @@ Open, with reasons in doc/design_review.rst and tb/README.rst:
 
 - The derivative is not released. Its tile's benches catch 26 of 30
   mutants, which meets the bar in a plain run, but at the release bars
-  only the design's bench counts, and it catches 24: two frame-start
-  mutants act only on an operation that the top never leaves open
-  (`signoff/pending`, tb/README.rst section 4.5). This also holds its top
-  at `levels`, and no uninterrupted `make signoff` with it has been run.
+  only the design's bench counts, and it catches 25 (run
+  orc_tile_lp-03-low-corner): one frame-start mutant acts only on an
+  operation that the top never leaves open, and sign-off's set-aside
+  analysis stops undecided on the rest (`signoff/pending`, tb/README.rst
+  section 4.5). This also holds its top at `levels`.
 - The derivative's top needs 7.25% of its cell area in hold buffers
   (1.3: 2.58%), since its gated merge entries take their clock after the
   free registers that feed them.
