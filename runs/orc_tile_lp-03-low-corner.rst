@@ -92,3 +92,24 @@ CPU limit (``mutants/proofs/spread3.log`` and ``spread5.log`` end in the
 middle of a frame of the proof). A run with ``patience = 10`` gave the
 same limit, so the configuration keeps 3. The row of ``signoff/pending``
 stays.
+
+4 Own check of survivors 3 and 5
+================================
+
+Each of the two was applied by hand to a copy of ``build/lp/src``, in
+bank 0 of every tile, and the port traces of the copy were compared with
+those of the 1.3 RTL over every bench run. The edits were these:
+
+.. code-block:: text
+
+   3: orc_tile_arb.sv, u_node_read_gate   .scan_en (b == 0 ? !scan_en : scan_en),
+   5: orc_tile_arb.sv, u_leaf             .ren  (b == 0 ? 1'b1 : lf_ren_q[b]),
+
+   make lp-trace LP_TRACE_THREADS=3 LP_TRACE_SRC=COPY/src LP_TRACE_OUT=COPY/trace
+
+Both ended ``trace: 30 passed, 0 failed``, after the comparison's
+self-tests passed. Neither mutant changed a control output in any
+compared cycle or a data output under its valid, on any run. That is a
+simulation over the bench's runs, not a proof, so it does not stand for
+sign-off's set-aside rule.
+
