@@ -364,7 +364,7 @@ spares-check: spares-tight
 	  echo "spares of $$level, $$dir"; \
 	  python3 scripts/check_spares.py $$dir/final.def --level $$level --mode $(SPARES_MODE) --lef "$$@" \
 	    --tight $(SPARES_TIGHT_OUT)/$$level.tight.tsv --banned $(ECO_SETTINGS) --bound $(SPARES_BOUND) \
-	    --halo $(SPARES_HALO) --out $(SPARES_CHECKS_BUILD)/spares/$$level \
+	    --halo $(SPARES_HALO) --capacity $(SPARES_CAPACITY) --out $(SPARES_CHECKS_BUILD)/spares/$$level \
 	    | tee $(SPARES_CHECKS_BUILD)/spares/$$level.log || status=1; \
 	done; \
 	exit $$status
