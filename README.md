@@ -78,7 +78,10 @@ Closed:
 - The low-power derivative meets its power goals at both levels with
   every other target of the hand-off (runs orc_tile_lp-01-gated and
   orc_top_lp-01-gated, `make checks-lp`), ending SIGNOFF OPEN on one
-  listed miss.
+  listed miss. One uninterrupted clean-clone `make signoff` of all
+  fourteen configurations (record signoff-07-release-1-4) passed 1.0 to
+  1.3 again and failed only on the grade's `tool:` rows, that miss, and
+  a spare-check setting fixed since.
 
 Open, with reasons in doc/design_review.rst and tb/README.rst:
 
