@@ -19,9 +19,9 @@ the text names that release.
 Table 1 lists the ports of ``orc_top``. Every input is sampled on the
 rising edge of its clock, and every output is driven from a register.
 
-========================  =====  ========  ======  ====================================
+========================  =====  ========  ======  =============================================================
 Port                      Dir    Width     Clock   Function
-========================  =====  ========  ======  ====================================
+========================  =====  ========  ======  =============================================================
 clk                       in     1         -       core clock, 115 MHz
 rst_n                     in     1         -       core reset, active low, asynchronous
 pt_valid                  in     1         clk     point stream valid
@@ -38,20 +38,28 @@ rp_ack                    out    1         rp_clk  acknowledge, four-phase
 rp_write                  in     1         rp_clk  1 for a write, 0 for a read
 rp_addr                   in     6         rp_clk  register address
 rp_wdata                  in     16        rp_clk  write data
-rp_rdata                  out    16        rp_clk  read data, valid while rp_ack is high
+rp_rdata                  out    16        rp_clk  read data of the last read, valid while rp_ack answers a read
 scan_en                   in     1         -       scan shift enable
 scan_mode                 in     1         -       test mode, bypasses reset synchronizers
 scan_in                   in     20        -       scan chain inputs
 scan_out                  out    20        -       scan chain outputs
-========================  =====  ========  ======  ====================================
+========================  =====  ========  ======  =============================================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
+
+In functional mode ``clk`` may run at any period from its rated one to
+40 ns, and the reset minimum of section 5 holds over that range.
+``rp_clk`` may stop while no request is open, and ``clk`` between
+frames, where a request waits without ``rp_ack`` until ``clk`` runs
+again.
 
 2 Point stream
 ==============
 
 A point is transferred in each cycle in which ``pt_valid`` and
-``pt_ready`` are both high. ``pt_data`` holds x in bits 15:0, y in
+``pt_ready`` are both high. Only the transfer cycle counts. While
+``pt_ready`` is low, the source may lower ``pt_valid`` or change
+``pt_data`` and ``pt_last``. ``pt_data`` holds x in bits 15:0, y in
 bits 31:16 and z in bits 47:32. ``pt_last`` marks the last point of a
 frame. A frame is every point from the first after reset or after the
 previous frame's ``pt_last``, up to and including the next ``pt_last``.
@@ -65,8 +73,9 @@ empty frame cannot be sent.
 cycle in which the end record of that frame is accepted on ``lb_``, and
 rises in the cycle after that. The first point of the next frame can be
 accepted then. ``pt_ready`` is also low while ``rst_n`` or its
-synchronized release holds the core in reset, and it can be low for one
-cycle early in each frame.
+synchronized release holds the core in reset, and it can be low in one
+cycle of each frame, the third after the cycle in which its first point
+is accepted.
 
 A frame uses the values of RADIUS and MIN_POINTS at its first point. A
 write to either whose ``rp_ack`` has risen before the first point of a
@@ -133,7 +142,12 @@ Once high, ``rp_ack`` stays high until ``rp_req`` is low, also across a
 core reset, and only a register-port reset takes it low earlier.
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` must stay unchanged while
 ``rp_req`` is high, and a new request may start once ``rp_ack`` is low.
-An access takes about 4 ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``.
+With ``clk`` at its rated period, ``rp_ack`` rises on the fourth
+``rp_clk`` edge after ``rp_req`` rises, or the fifth if a synchronizer
+resolves late, and falls on the first edge after ``rp_req`` falls. A
+request that is high when ``rp_rst_n`` rises, or rises within two
+``rp_clk`` cycles after, gets ``rp_ack`` by the ninth edge after the
+release, with the core running.
 
 4.2 Register map
 ----------------
@@ -148,8 +162,9 @@ Address  Name           Access  Width  Reset     Function
 0x00     ID             RO      16     0x4F52    design identifier
 0x01     RADIUS         RW      9      0x040     search radius in coordinate units, 0 to 511
 0x02     MIN_POINTS     RW      13     0x0004    smallest cluster that gets a box (0 acts as 1)
-0x03     STATUS         RO      10     0x000     phase 2:0, overflow flags 7:4, points
-                                                 dropped 8, boxes dropped 9
+0x03     STATUS         RO      10     0x000     phase 2:0, overflow flags 7:4 (bit 4 is
+                                                 tile 0), points dropped 8, boxes
+                                                 dropped 9
 0x04     FRAMES         RO      16     0x0000    frames completed, wraps
 0x05     LAST_POINTS    RO      13     0x0000    points of the last frame
 0x06     LAST_CLUSTERS  RO      13     0x0000    clusters of the last frame
@@ -162,7 +177,15 @@ Address  Name           Access  Width  Reset     Function
 =======  =============  ======  =====  ========  ==============================================
 
 The phase field reads 0 when idle, 1 in load, 2 in build, 3 in
-clustering and 4 in output. The overflow and dropped flags belong to
+clustering and 4 in output. A read returns STATUS as the core holds it
+in the ``clk`` cycle in which it performs the read. The load phase shows
+within 8 cycles of the first point, the build phase within 8 cycles of
+``pt_last``, the clustering phase by the first label record and the
+output phase by the first box or end record. A flag shows within 8
+cycles of the point that sets it, and the flags of a new frame replace
+those of the last within 8 cycles of its first point. The output phase
+and the boxes-dropped flag can show while up to 8 label records of the
+frame still wait for ``lb_``. The overflow and dropped flags belong to
 the frame in progress, or to the last frame when idle. A read whose
 ``rp_req`` rises after the end record of a frame has been accepted
 returns the last-frame registers and FRAMES of that frame. The cycle count of a frame runs from the cycle its first point is
@@ -382,7 +405,7 @@ in bits 20:10, with bit 31 set.
 
 The build starts with entry 0, the root, covering slots 0 to n-1 at
 level 0, and takes the entries in index order. A node of level L over
-slots lo to hi-1 becomes a leaf if it holds at most ``BUCKET`` points or
+slots lo to hi-1 becomes a leaf if it holds at most ``BUCKET`` (8) points or
 if L is 16. Otherwise its child counts are taken, and if its k non-empty
 children do not fit behind the last entry written, the node becomes a
 leaf too. Otherwise the slots are permuted so that each child's points
