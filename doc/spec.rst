@@ -107,7 +107,8 @@ saturates at 2,047 in the end record and at 8,191 in LAST_DROPPED.
 
 The first point of a frame waits one cycle in the code stage while
 ``bld_start`` goes out ahead of it. The skid buffer can fill in that
-cycle, so ``pt_ready`` can be low for one cycle early in each frame.
+cycle, so ``pt_ready`` can be low in one cycle early in each frame, the
+one that section 2 of *Navarrete-ORC interface* names.
 
 2.2 Build
 ---------
@@ -450,17 +451,24 @@ The request is dropped after the first two steps, and the acknowledge
 synchronizer is clean after the third. The front end accepts the next
 request two ``rp_clk`` edges after ``rst_n`` rises, when the reset state
 of the core shows it running. The top and each tile release their own
-synchronizers within one ``clk`` cycle of each other, which the
-registered tile ports absorb.
+synchronizers within two ``clk`` cycles of each other, which the
+registered tile ports absorb: the first transfer to a tile after a reset
+comes no earlier than the sixth ``clk`` edge after the top's release.
 
 The register-port reset needs less. When ``rp_rst_n`` falls, the front
 end clears its request, its acknowledge synchronizer and ``rp_ack``. The
 core must then see the request fall and lower its acknowledge before the
 front end leaves reset and samples it again. That takes one ``clk``
 cycle to the next edge, two through the request synchronizer and one for
-the acknowledge register, 4 ``clk`` cycles (34.8 ns). The common minimum
-of 160 ns covers it with margin, and one pulse of that length can drive
-both resets.
+the acknowledge register, 4 ``clk`` cycles (34.8 ns at the rated
+period). The common minimum of 160 ns covers it with margin, and one
+pulse of that length can drive both resets. It still does with ``clk``
+at 40 ns, the slowest period that section 1 of *Navarrete-ORC
+interface* allows, where the 4 ``clk`` cycles take the whole 160 ns:
+the front end's acknowledge synchronizer is reset by the port's release
+synchronizer, so it stays in reset for that synchronizer's two
+``rp_clk`` edges after ``rp_rst_n`` rises and samples the acknowledge
+only after them.
 
 6.4 Reset of one domain
 -----------------------
