@@ -145,9 +145,12 @@ core reset, and only a register-port reset takes it low earlier.
 With ``clk`` at its rated period, ``rp_ack`` rises on the fourth
 ``rp_clk`` edge after ``rp_req`` rises, or the fifth if a synchronizer
 resolves late, and falls on the first edge after ``rp_req`` falls. A
-request that is high when ``rp_rst_n`` rises, or rises within two
-``rp_clk`` cycles after, gets ``rp_ack`` by the ninth edge after the
-release, with the core running.
+request that waits for ``rp_ack`` when ``rst_n`` rises, or rises before
+the second ``rp_clk`` edge after it, gets ``rp_ack`` on the sixth
+``rp_clk`` edge after ``rst_n`` rises, or the seventh if a synchronizer
+resolves late. A request that is high when ``rp_rst_n`` rises, or
+rises within two ``rp_clk`` cycles after, gets ``rp_ack`` by the ninth
+edge after the release, with the core running.
 
 4.2 Register map
 ----------------
@@ -205,8 +208,9 @@ A core reset alone returns the registers of the core to their reset
 values, empties the tiles, drops the frame in progress and its output
 records, and holds ``pt_ready`` and ``lb_valid`` low. The register port
 keeps running; a request waits without acknowledge until the core
-leaves reset. A register-port reset alone holds ``rp_ack`` low and
-ignores ``rp_req``, while the core keeps running with its registers.
+leaves reset, and section 4.1 gives when it is then answered. A
+register-port reset alone holds ``rp_ack`` low and ignores ``rp_req``,
+while the core keeps running with its registers.
 
 The held address, write data, write flag and read data of the
 crossing are cleared by neither reset. An access whose ``rp_ack`` has
