@@ -81,13 +81,13 @@ scan-sample:
 # Continuous integration, function side
 # ----------------------------------------------------------------------------
 # The layout side of ci is in the Makefile. These add the model's tests, the
-# bench on the RTL with the lock, design and coverage checks, the
-# unknown-output check, the query-context check and the scan shift of the
+# bench on the RTL with the lock, design and coverage checks, the top's
+# second bench, the unknown-output check, the query-context check and the scan shift of the
 # tile placed by ci. The mutants run once the bench passes, on fewer threads
 # so that the layout side can run beside them (make -j2 ci).
 .PHONY: ci-model ci-bench ci-mutants
 
-ci: ci-model ci-bench ci-mutants xcheck contexts scan-shift-tile macros-cases spares-cases top-ports-current gate-reset-cases
+ci: ci-model ci-bench ci-mutants stall-bench xcheck contexts scan-shift-tile macros-cases spares-cases top-ports-current gate-reset-cases
 
 # The placed tile is built first when it is the netlist to shift.
 ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
@@ -108,6 +108,14 @@ ci-bench:
 
 ci-mutants: ci-bench
 	signoff run signoff/orc_top.toml --only mutants -j 6 --out $(CHECKS_BUILD)/signoff-mutants
+
+# The top's second bench on the RTL (tests/orc_output_stall_tb.sv), which
+# sign-off runs only inside its coverage and mutant checks
+.PHONY: stall-bench
+stall-bench:
+	BENCH_BUILD='$(BENCH_BUILD)' BENCH_RUN_SEED='$(BENCH_RUN_SEED)' python3 scripts/extra_bench.py \
+	  --config signoff/orc_top.toml --top orc_output_stall_tb --out $(CHECKS_BUILD)/stall_bench \
+	  --jobs $(CHECKS_THREADS)
 
 # ----------------------------------------------------------------------------
 # Own checks on the kit-update build

@@ -132,3 +132,13 @@ scheme = "other"
 from   = ["u_regs.rdata_q"]
 to     = ["rp_rdata"]
 reason = "read data is held in a core register from before the acknowledge rises until the request falls, and the requester samples it with rp_ack, which comes through the acknowledge synchronizer"
+
+# ----------------------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------------------
+# lb_ready held low with the last label records queued until the output phase
+# has begun, so that the box and end records meet a full output buffer.
+[[extra_bench]]
+top      = "orc_output_stall_tb"
+files    = ["tests/orc_output_stall_tb.sv"]
+plusargs = ["+cases=two_boxes,big_cluster +seed=1", "+cases=overflow_tile,faces_r511 +seed=2"]
