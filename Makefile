@@ -325,9 +325,16 @@ gated-share-lp-placed: lp-place-tile
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
+.PHONY: ci ci-layout
 
-ci: check-floorplan-tile equiv-tile early-tile early-top early-tile-125 early-tile-lp gated-share-lp-placed
+# The fault check copies the project and its build folder, so it runs alone
+# first, while no other job writes into build/. The layout and function sides
+# then run beside each other.
+ci:
+	$(MAKE) ci-faults
+	$(MAKE) ci-layout ci-function
+
+ci-layout: check-floorplan-tile equiv-tile early-tile early-top early-tile-125 early-tile-lp gated-share-lp-placed
 
 # ----------------------------------------------------------------------------
 # Top level

@@ -84,10 +84,12 @@ scan-sample:
 # bench on the RTL with the lock, design and coverage checks, the top's
 # second bench, the unknown-output check, the query-context check and the scan shift of the
 # tile placed by ci. The mutants run once the bench passes, on fewer threads
-# so that the layout side can run beside them (make -j2 ci).
-.PHONY: ci-model ci-bench ci-mutants
+# so that the layout side can run beside them (make -j2 ci). The faults of
+# the top's configuration, each of which a bench must catch, run before both
+# sides.
+.PHONY: ci-model ci-bench ci-mutants ci-faults ci-function
 
-ci: ci-model ci-bench ci-mutants stall-bench xcheck contexts scan-shift-tile macros-cases spares-cases top-ports-current gate-reset-cases
+ci-function: ci-model ci-bench ci-mutants stall-bench xcheck contexts scan-shift-tile macros-cases spares-cases top-ports-current gate-reset-cases
 
 # The placed tile is built first when it is the netlist to shift.
 ifeq ($(SCAN_TILE_NETLIST),$(TILE_DIR)/7_place.v)
@@ -108,6 +110,9 @@ ci-bench:
 
 ci-mutants: ci-bench
 	signoff run signoff/orc_top.toml --only mutants -j 6 --out $(CHECKS_BUILD)/signoff-mutants
+
+ci-faults:
+	signoff run signoff/orc_top.toml --only faults -j $(CHECKS_THREADS) --out $(CHECKS_BUILD)/signoff-faults
 
 # The top's second bench on the RTL (tests/orc_output_stall_tb.sv), which
 # sign-off runs only inside its coverage and mutant checks

@@ -142,3 +142,15 @@ reason = "read data is held in a core register from before the acknowledge rises
 top      = "orc_output_stall_tb"
 files    = ["tests/orc_output_stall_tb.sv"]
 plusargs = ["+cases=two_boxes,big_cluster +seed=1", "+cases=overflow_tile,faces_r511 +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A fourth entry in the labeler's output queue shows only when a box or end
+# record meets a full output buffer, which the second bench brings about. The
+# bench check runs only the design's bench, so make stall-bench runs the second.
+[[fault]]
+name    = "labeler_queue_depth"
+patch   = "tests/faults/labeler_queue_depth.patch"
+command = "make stall-bench"
+says    = "label records before the box records"
