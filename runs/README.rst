@@ -41,4 +41,5 @@ orc_tile_lp-01-gated                sign-off        +0.525  0.000   +0.055  0.09
 orc_top_lp-01-gated                 sign-off        +0.901  0.000   +0.111  104       0    968,183
 orc_tile_lp-02-frame-pops           sign-off        +0.525  0.000   +0.055  0.099     0    866,752
 orc_tile_lp-03-low-corner           bench only      -       -       -       -         -    -
+orc_top-08-output-stall             bench only      -       -       -       -         -    -
 ==================================  ==============  ======  ======  ======  ========  ===  =======
