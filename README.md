@@ -120,6 +120,13 @@ Open, with reasons in doc/design_review.rst and tb/README.rst:
   capture (doc/integration.rst section 2.1).
 - The grade tile's derated clock skew is 0.127 ns against 0.10 ns
   planned (run orc_tile_125-01-layout).
+- No check bounds the time of the output phase apart from the frame's
+  300,000 cycles: a labeler fault that costs a cycle a box (37 cycles in
+  the reference frame) is caught only because it also loses records when
+  the output buffer is full (`make stall-bench`, run
+  orc_top-08-output-stall). That second bench of the top runs on the RTL
+  alone, since sign-off's bench and gate-level checks run only the
+  design's bench.
 
 ## Tools
 
